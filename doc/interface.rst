@@ -24,34 +24,34 @@ cycles of the clock named.
 The signal pins are listed in the following table. All outputs are driven by
 16 mA pads. ``tdo`` and ``spi_miso`` are three-state pads.
 
-========================  ====  ===========  ================================================
-Pin                       Dir   Clock        Function
-========================  ====  ===========  ================================================
-``clk``                   in    (source)     core clock, 103 MHz (9.708 ns); scan clock in test mode
-``rst_n``                 in    async        chip reset, active low
-``test_mode``             in    static       1 selects scan test; 0 in normal use
-``scan_en``               in    ``clk``      scan shift enable, used only with ``test_mode`` high
-``tck``                   in    (source)     TAP clock, at most 10 MHz, asynchronous to ``clk``
-``tms``                   in    ``tck``      TAP mode select, sampled on the rising ``tck`` edge
-``tdi``                   in    ``tck``      TAP data in, sampled on the rising ``tck`` edge; ``scan_in[7]``
-``tdo``                   out   ``tck``      TAP data out, changes on the falling ``tck`` edge
-``trst_n``                in    async        TAP reset, active low
-``afe_sclk``              out   ``clk_if``   AFE clock, forwarded interface clock
-``afe_conv``              out   ``afe_sclk`` AFE conversion strobe
-``afe_sdata[3:0]``        in    ``afe_sclk`` serial sample data, one line per AFE; ``scan_in[3:0]``
-``rd_sclk``               out   ``clk_if``   row-driver clock, forwarded interface clock
-``rd_latch``              out   ``rd_sclk``  row-driver latch strobe
-``rd_sdata[3:0]``         out   ``rd_sclk``  serial row bits, one line per row driver; ``scan_out[3:0]``
-``host_clk``              out   ``clk_if``   host clock, forwarded interface clock
-``host_valid``            out   ``host_clk`` report byte valid
-``host_data[7:0]``        out   ``host_clk`` report byte; bits 3:0 are ``scan_out[7:4]``
-``spi_sclk``              in    async        SPI clock, mode 0, at most ``clk`` / 16; ``scan_in[4]``
-``spi_cs_n``              in    async        SPI chip select, active low; ``scan_in[5]``
-``spi_mosi``              in    async        SPI data in; ``scan_in[6]``
-``spi_miso``              out   ``clk``      SPI data out, driven only while selected
-========================  ====  ===========  ================================================
+==================  ===  ============  ===============================================================
+Pin                 Dir  Clock         Function
+==================  ===  ============  ===============================================================
+``clk``             in   (source)      core clock, 103 MHz (9.708 ns); scan clock in test mode
+``rst_n``           in   async         chip reset, active low
+``test_mode``       in   static        1 selects scan test; 0 in normal use
+``scan_en``         in   ``clk``       scan shift enable, used only with ``test_mode`` high
+``tck``             in   (source)      TAP clock, at most 10 MHz, asynchronous to ``clk``
+``tms``             in   ``tck``       TAP mode select, sampled on the rising ``tck`` edge
+``tdi``             in   ``tck``       TAP data in, sampled on the rising ``tck`` edge; ``scan_in[7]``
+``tdo``             out  ``tck``       TAP data out, changes on the falling ``tck`` edge
+``trst_n``          in   async         TAP reset, active low
+``afe_sclk``        out  ``clk_if``    AFE clock, forwarded interface clock
+``afe_conv``        out  ``afe_sclk``  AFE conversion strobe
+``afe_sdata[3:0]``  in   ``afe_sclk``  serial sample data, one line per AFE; ``scan_in[3:0]``
+``rd_sclk``         out  ``clk_if``    row-driver clock, forwarded interface clock
+``rd_latch``        out  ``rd_sclk``   row-driver latch strobe
+``rd_sdata[3:0]``   out  ``rd_sclk``   serial row bits, one line per row driver; ``scan_out[3:0]``
+``host_clk``        out  ``clk_if``    host clock, forwarded interface clock
+``host_valid``      out  ``host_clk``  report byte valid
+``host_data[7:0]``  out  ``host_clk``  report byte; bits 3:0 are ``scan_out[7:4]``
+``spi_sclk``        in   async         SPI clock, mode 0, at most ``clk`` / 16; ``scan_in[4]``
+``spi_cs_n``        in   async         SPI chip select, active low; ``scan_in[5]``
+``spi_mosi``        in   async         SPI data in; ``scan_in[6]``
+``spi_miso``        out  ``clk``       SPI data out, driven only while selected
+==================  ===  ============  ===============================================================
 
-The forwarded clocks ``afe_sclk``, ``rd_sclk`` and ``host_clk`` are the
+The forwarded clocks ``afe_sclk``, ``rd_sclk`` and ``host_clk``  are the
 interface clock ``clk_if`` (``clk`` divided by 4, high for two ``clk`` cycles
 and low for two). Each is stopped low while the chip is in reset and in test
 mode. Data on the AFE, row-driver and host pins is launched by a rising edge
@@ -82,13 +82,13 @@ through two-stage synchronizers or are held stable while read.
 
 The resets are listed in the following table.
 
-=================  ===================  ==========================================================
-Reset              Minimum length       Clears
-=================  ===================  ==========================================================
-``rst_n`` low      8 ``clk`` cycles     core and interface domains; not the TAP
-``trst_n`` low     1 ``tck`` cycle      the TAP alone (instruction IDCODE, state Test-Logic-Reset)
-``tms`` high       5 ``tck`` rising     the TAP alone, as ``trst_n``
-=================  ===================  ==========================================================
+==============  ================  ==========================================================
+Reset           Minimum length    Clears
+==============  ================  ==========================================================
+``rst_n`` low   8 ``clk`` cycles  core and interface domains; not the TAP
+``trst_n`` low  100 ns            the TAP alone (instruction IDCODE, state Test-Logic-Reset)
+``tms`` high    5 ``tck`` rising  the TAP alone, as ``trst_n``
+==============  ================  ==========================================================
 
 ``rst_n`` is applied asynchronously and released through a two-stage
 synchronizer in each domain. The core domain leaves reset two ``clk`` cycles
@@ -113,6 +113,9 @@ A reset of one domain alone has the following effects.
   returns the macros to functional use through the same exit as a normal
   end (section 8), and reports ``ABORTED``. Acquisition and the SPI registers
   are not affected.
+
+A BIST start requested through the TAP while ``rst_n`` is low is ignored. It
+starts no run after the reset and does not set ``REFUSED``.
 
 No pin accepts a transfer while the logic behind it is in reset: SPI
 transactions, AFE data and row-driver or host output are ignored or idle while
@@ -163,7 +166,8 @@ binary and ``x = word - 8192``. The correlation of column ``c`` with code
 
     corr(c, i) = sum over k of (H(i, k) == 0 ? x(c, k) : -x(c, k))
 
-which lies between -2^20 and 2^20 - 128 and is exact in 21 bits. It is scaled
+which lies between -2^20 and 2^20 - 64 and is exact in 21 bits. The scaled
+value thus lies between -8,192 and +8,192. It is scaled
 in 22-bit arithmetic as ``scaled = (corr + 64) >>> 7`` (arithmetic shift).
 
 4.3 Image
@@ -221,9 +225,9 @@ Setting ``CTRL.ENABLE`` while the chip is idle starts an acquisition:
 3. Frames 0, 1, 2 and so on follow without gaps, 128 chips each. In the last
    chip of a frame the bits shifted are chip 0 of the next frame, with the
    next frame's permutation.
-4. Clearing ``CTRL.ENABLE`` ends the acquisition after the frame in progress
-   (the table build and the preamble count as part of frame 0). In the last
-   chip of that frame the bits shifted are all 0 and are latched as usual.
+4. ``CTRL.ENABLE`` is sampled at the start of chip 127 of every frame. If it
+   is 0 there, the acquisition ends after that frame. Chip 127 then shifts
+   all-zero bits, which are latched as usual.
    One readout-only chip follows, with no ``afe_conv`` and no ``rd_latch``,
    which collects the samples of chip 127. When the last frame's decode and
    report have finished, ``STATUS.IDLE`` is set.
@@ -246,14 +250,14 @@ interface cycle with ``host_valid`` high, 16,388 cycles without a gap.
 
 The header words are listed in the following table.
 
-======  =====  ===========================================
-Word    Bits   Content
-======  =====  ===========================================
-0       15:8   0xA5
-0       7:1    0
-0       0      1 for a capture frame
-1       15:0   frame number within the acquisition
-======  =====  ===========================================
+====  ====  ===================================
+Word  Bits  Content
+====  ====  ===================================
+0     15:8  0xA5
+0     7:1   0
+0     0     1 for a capture frame
+1     15:0  frame number within the acquisition
+====  ====  ===================================
 
 The latency from the interface edge that captures the last sample bit of a
 frame (edge ``E240`` of its chip 127's readout) to the first ``clk`` edge at
@@ -288,21 +292,21 @@ and ``spi_cs_n`` high for at least 8 ``clk`` cycles between transactions.
 The registers are listed in the following table. Unlisted addresses read 0
 and ignore writes.
 
-=======  ============  ====  ========  ==============================================================
-Address  Name          Bits  Reset     Function
-=======  ============  ====  ========  ==============================================================
-0x0000   ``ID``        15:0  0x75C1    constant
-0x0001   ``CTRL``      0     0         ``ENABLE``: acquisition requested
-0x0001   ``CTRL``      1     0         ``OFFSET_BIN``: samples are offset binary
-0x0001   ``CTRL``      2     0         ``CAPTURE``: write 1 to request a capture frame; reads 1 while pending
-0x0002   ``STATUS``    0     1         ``IDLE``: no acquisition, decode, report or table build
-0x0002   ``STATUS``    1     0         ``RUNNING``: an acquisition is in progress
-0x0002   ``STATUS``    2     0         ``BIST_BUSY``: a BIST run is in progress
-0x0002   ``STATUS``    3     0         ``BASELINE_VALID``: a capture frame has completed since reset or BIST
-0x0003   ``CHIP_LEN``  11:0  838       chip length in interface cycles, 240 to 4095
-0x0004   ``SEED``      15:0  0xACE1    LFSR seed for the next acquisition
-0x0005   ``FRAMES``    15:0  0         number of reports sent since reset, modulo 2^16
-=======  ============  ====  ========  ==============================================================
+=======  ============  ====  ======  =======================================================================
+Address  Name          Bits  Reset   Function
+=======  ============  ====  ======  =======================================================================
+0x0000   ``ID``        15:0  0x75C1  constant
+0x0001   ``CTRL``      0     0       ``ENABLE``: acquisition requested
+0x0001   ``CTRL``      1     0       ``OFFSET_BIN``: samples are offset binary
+0x0001   ``CTRL``      2     0       ``CAPTURE``: write 1 to request a capture frame; reads 1 while pending
+0x0002   ``STATUS``    0     1       ``IDLE``: no acquisition, decode, report or table build
+0x0002   ``STATUS``    1     0       ``RUNNING``: from acquisition start to the end of the readout-only chip
+0x0002   ``STATUS``    2     0       ``BIST_BUSY``: a BIST run is in progress
+0x0002   ``STATUS``    3     0       ``BASELINE_VALID``: a capture frame has completed since reset or BIST
+0x0003   ``CHIP_LEN``  11:0  838     chip length in interface cycles, 240 to 4095
+0x0004   ``SEED``      15:0  0xACE1  LFSR seed for the next acquisition
+0x0005   ``FRAMES``    15:0  0       number of reports sent since reset, modulo 2^16
+=======  ============  ====  ======  =======================================================================
 
 A ``CHIP_LEN`` write outside 240 to 4095 is clamped to the nearer limit, and
 a ``SEED`` write of 0 is stored as 0xACE1. Both registers read back the value
@@ -322,8 +326,9 @@ Where requests meet on one register or resource, the outcome is as follows.
   0 and no SPI write setting ``CTRL.ENABLE`` takes effect in the same ``clk``
   cycle. Otherwise it is refused and ``MBIST_STAT.REFUSED`` is set. A start
   and an enable in the same cycle thus give acquisition, not BIST.
-- ``CTRL.ENABLE`` cleared and set again before the end of the frame in
-  progress leaves the acquisition running without a break.
+- ``CTRL.ENABLE`` cleared and set again before the start of chip 127 of the
+  frame in progress leaves the acquisition running without a break. Set
+  again later, it is held pending until idle.
 - ``CTRL.CAPTURE`` makes the next frame to start a capture frame. Several
   writes before that frame count once. A request made while idle waits for
   the next acquisition.
@@ -346,30 +351,30 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
 Shift-DR and is high-impedance otherwise. The instructions are listed in the
 following table. Unlisted codes select BYPASS.
 
-===========  ======  ========  ============================================================
-Instruction  Code    DR bits   Function
-===========  ======  ========  ============================================================
-IDCODE       0001    32        0x175C0001 (version 1, part 0x75C0, manufacturer field 0)
-MBIST_CTRL   1000    1         Update-DR with 1 requests a BIST start; captures 0
-MBIST_STAT   1001    103       BIST status, below
-BYPASS       1111    1         captures 0
-===========  ======  ========  ============================================================
+===========  ====  =======  =========================================================
+Instruction  Code  DR bits  Function
+===========  ====  =======  =========================================================
+IDCODE       0001  32       0x175C0001 (version 1, part 0x75C0, manufacturer field 0)
+MBIST_CTRL   1000  1        Update-DR with 1 requests a BIST start; captures 0
+MBIST_STAT   1001  103      BIST status, below
+BYPASS       1111  1        captures 0
+===========  ====  =======  =========================================================
 
 IDCODE is selected in Test-Logic-Reset. ``MBIST_STAT`` is shifted out least
 significant bit first, with the fields in the following table. Macro order
 ``m`` is ``u_samp0``, ``u_samp1``, ``u_samp2``, ``u_samp3``, ``u_base0``,
 ``u_base1``, ``u_img0``, ``u_img1``, ``u_perm``.
 
-===============  ==============================================================
-Bits             Field
-===============  ==============================================================
-0                ``DONE``: the last run completed
-1                ``BUSY``: a run is in progress
-2                ``REFUSED``: the last start was refused
-3                ``ABORTED``: the last run was aborted by a TAP reset
-4 + m            ``FAIL[m]``: macro ``m`` failed in the last completed run
+====================  =========================================================
+Bits                  Field
+====================  =========================================================
+0                     ``DONE``: the last run completed
+1                     ``BUSY``: a run is in progress
+2                     ``REFUSED``: the last start was refused
+3                     ``ABORTED``: the last run was aborted by a TAP reset
+4 + m                 ``FAIL[m]``: macro ``m`` failed in the last completed run
 13 + 10m to 22 + 10m  ``FAIL_ADDR[m]``: first failing address of macro ``m``
-===============  ==============================================================
+====================  =========================================================
 
 An accepted start clears every field but ``BUSY``, which is set. A refused
 start sets ``REFUSED`` and changes nothing else.
@@ -398,3 +403,4 @@ functional pins. The eight scan chains use the pins given in section 2:
 ``spi_cs_n`` and ``spi_mosi``, ``scan_in[7]`` on ``tdi``, ``scan_out[3:0]`` on
 ``rd_sdata`` and ``scan_out[7:4]`` on ``host_data[3:0]``. In test mode these
 outputs carry the chain outputs. The TAP is not scanned and keeps working.
+

@@ -1,0 +1,205 @@
+.. ==========================================================================
+.. design_review.rst    Findings of the plan review and their fixes
+.. ==========================================================================
+
+============================
+Hualpen-TSC design review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Findings R1 to
+R13 come from that review, and S1 to S4 from a second reading of the plan.
+Section numbers refer to the Hualpen-TSC design specification. Severity is
+high for a fault that breaks the function or a target in normal use, medium
+for one that needs a corner case, a mode change or a rule of a macro or a
+standard, and low for a figure that was wrong without a failure.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With the divider and test mux at the core root, a ``clk_if`` register
+       at the west pads sees 0.4 ns (pad) + 1.0 (trunk) + 0.35 to 0.45
+       (divider) + 0.3 (mux) + 0.9 (distribution) + 0.8 (leaves), about
+       3.8 ns at the slow corner, over the 3.5 ns cap. The clock-gate figure
+       of 0.2 ns was also below one ``sg13g2_slgcp_1``.
+     - high
+     - Divider and test mux beside the root buffer at the clock pad, a
+       separate placed ``clk_if`` trunk, budgets per clock (3.25 ns core,
+       2.85 ns interface), and the interface tree padded to the core's
+       within 0.3 ns (section 8.5).
+     - planned: insertion and skew script for both clocks on the clock-tree
+       and routed databases, slow corner
+   * - R2
+     - At 64 accumulators, pass 1 must correlate with codes 64 to 127, but
+       ``parity(i & k)`` repeats codes 0 to 63. Accumulator 0 yields the
+       common mode again and rows ``inv[64..127]`` keep the old image. Widths
+       from 65 to 127 also need two passes, so decode time is not inversely
+       proportional there.
+     - high
+     - ``ACC_PER_PASS`` is 128 or 64. At 64 the pass bit is broadcast and the
+       code bit is ``parity(i & k) ^ (p & k[6])`` (section 3.2).
+     - planned: unit testbench of the bank at 128 and 64 against the
+       reference model
+   * - R3
+     - ``spi_miso`` is launched by ``clk_core`` but had neither an output
+       delay nor a bound, an unconstrained endpoint in ``func`` and
+       ``mbist``. In the scan modes the 16 ns default timed ``tms``, ``tdi``
+       and ``tdo`` against ``tck`` at 16 ns, below the 40 ns requirement.
+     - high
+     - ``spi_miso`` is bounded by a maximum delay of one core period without
+       a hold check, with its reason in the SDC. ``tms`` and ``tdo`` keep
+       40 ns in every mode. ``tdi`` keeps 40 ns in ``func`` and ``mbist`` and
+       is timed as ``scan_in[7]`` in the scan modes (sections 6.3 and 6.4).
+     - planned: early sign-off run (sdc and constrained checks) in every
+       mode, in CI
+   * - R4
+     - At enable, the table set of frame 0 and the row bits of chip 0 were
+       never written. After BIST ``u_perm`` holds zeros, so every row would
+       get code 0, which must never be driven. During chip 0 the AFEs return
+       a chip that was never sent, and after a stop at chip 127 that chip is
+       never read, so the last decode waits forever.
+     - high
+     - On enable, the set of frame 0 is built and a preamble chip follows
+       whose readout is discarded. On disable, a readout-only chip follows,
+       then decode and report finish, then the idle flag is set
+       (section 3.5).
+     - planned: testbench start and stop run (enable after reset and after
+       BIST with an assertion that code 0 is never driven, stop after the
+       last chip, enable, disable and enable again)
+   * - R5
+     - 7,200 scan flops at 63.5 um2 take 0.457 of the planned 0.65 mm2,
+       leaving 7.8 um2 for each other cell. The routed cell area is about
+       0.9 mm2, so a 2,330 um core would sit near 56%, and a bank region of
+       0.72 mm2 would be 82% full before the tree and repair.
+     - high
+     - Core about 2,430 um, die about 3,000 um, bank region at least
+       0.85 mm2. Trial synthesis replaces the estimates and the outline is
+       fixed at RTL freeze (sections 8.1 and 8.4).
+     - planned: trial synthesis area, and the floorplan check script on the
+       placed and routed designs
+   * - R6
+     - In a capture frame the frame engine would read ``base(c, inv[i])``
+       for the subtraction and write the scaled values of column ``c`` to the
+       same single-port macro, 128 reads and 128 writes in 128 cycles.
+     - high
+     - A capture frame writes the baseline and the image without reading the
+       baseline, and its report is flagged (section 3.3).
+     - planned: testbench capture run, a capture frame followed by normal
+       frames, checked against the model
+   * - R7
+     - After a stop the last decode runs up to 8,340 cycles and its report
+       16,388 interface cycles. A BIST start then flips ``A_BIST_EN`` while
+       the host port reads ``u_img``, against the macro rule of no access one
+       cycle either side, and the host receives March patterns. A TAP reset
+       during BIST could drop the enable in the same way.
+     - medium
+     - Start only when idle, else refused in ``MBIST_STAT``. All enables are
+       low one cycle around each ``A_BIST_EN`` change, acquisition enable is
+       blocked during BIST, and a TAP reset aborts through the same exit
+       (section 7.4).
+     - planned: testbench JTAG run (refused start during acquisition, TAP
+       reset in mid-BIST, acquisition after BIST)
+   * - R8
+     - With offset-binary samples, code 0 at mid-scale sums
+       128 x 8,192 = 2^20, one above the 21-bit maximum, and wraps. With two's
+       complement every sum fits, but ``sum + 64`` for the rounding reaches
+       2^20.
+     - medium
+     - Two's complement samples, an offset-binary conversion bit in
+       ``afe_rx``, and rounding in 22 bits (section 3.3).
+     - planned: testbench frames at -8,192 and 8,191 on every chip, in both
+       sample formats, checked against the model
+   * - R9
+     - With the divider reset asynchronously, ``rst_n`` falling 3 ns after a
+       ``clk_if`` rise gives a 3 ns pulse on all three forwarded clocks,
+       below the 3.8 ns rise of the pad at 10 pF.
+     - medium
+     - The divider is reset synchronously, and each forwarded clock passes
+       through a latch-based clock gate that stops it low (section 2.3).
+     - planned: testbench assertion on the minimum high and low time of
+       each forwarded clock, with ``rst_n`` asserted in each core phase and
+       in mid-traffic
+   * - R10
+     - ``CHIP_LEN`` below 240 cuts the AFE readout and shortens the frame
+       below the report time, so a decode overwrites the image being sent. A
+       seed of 0 locks the LFSR and every frame gets the same permutation.
+     - medium
+     - ``CHIP_LEN`` is clamped to 240 to 4095, a zero seed is replaced by
+       0xACE1, both read back as applied, and a new ``CHIP_LEN`` is taken at
+       a frame boundary (section 3.5).
+     - planned: testbench register run writing 0, 239, 4096 and a zero
+       seed, checking read-back and behaviour
+   * - R11
+     - On ``sg13g2_IOPadOut16mA``, ``tdo`` drives in every TAP state,
+       against IEEE 1149.1.
+     - medium
+     - ``sg13g2_IOPadTriOut16mA`` for ``tdo``, enabled in Shift-IR and
+       Shift-DR, and for ``spi_miso``, enabled while ``spi_cs_n`` is low
+       (section 8.2).
+     - planned: four-state testbench check that both are high-impedance
+       outside those states
+   * - R12
+     - The macro input hold at the slow corner is up to 1.05 ns on data and
+       mask pins and 0.85 ns on address pins, against about 0.4 ns of
+       register clock-to-output, on about 2,500 pins.
+     - medium
+     - One delay stage per distinct input net in each wrapper, and no
+       deliberate clock advance of the macros (section 8.8).
+     - planned: hold slack at the slow and fast corners in the sign-off
+       timing, and the hold-cell count in the run record
+   * - R13
+     - The plan gave 1.6 ns of margin on the read path. With the 0.49 ns
+       setup of a scan flop it is about 1.1 ns before skew.
+     - low
+     - Corrected, with the capture registers placed at the macro pins
+       (section 8.7).
+     - planned: slow-corner setup of the ``A_DOUT`` paths in placed and
+       routed timing
+   * - S1
+     - An enable written while the tail of a stopped acquisition still runs
+       (readout-only chip, decode, report) would rebuild table set 0 and
+       start writing samples, overwriting tables and samples that the old
+       decode may still read.
+     - high
+     - The enable is held pending until idle (Hualpen-TSC interface
+       specification, section 6.3, and section 3.5).
+     - planned: testbench start and stop run with enable writes throughout
+       the stop sequence
+   * - S2
+     - The functional input pins of the SRAMs have no production test. MBIST
+       uses the BIST pins, and scan cannot observe the functional inputs.
+     - medium
+     - In test mode ``A_BIST_EN`` is held low, and ``A_MEN`` low while
+       ``scan_en`` is high, so capture cycles can write and read each macro
+       through its functional port. The patterns are the tester's, and no
+       ATPG is run in this project (section 7.2).
+     - test-mode gating in the SRAM wrappers. planned: scan-mode check with
+       the stitched netlist
+   * - S3
+     - A reset during decode can damage stored baseline words, which later
+       frames would then subtract.
+     - medium
+     - ``rst_n`` and BIST clear ``BASELINE_VALID``, and the frame engine
+       subtracts zero until a new capture completes (section 3.3).
+     - planned: testbench capture run, with ``BASELINE_VALID`` cleared by
+       ``rst_n`` and by BIST
+   * - S4
+     - A BIST start and an acquisition enable in the same cycle were both
+       accepted.
+     - medium
+     - One rule. The enable wins and the start is refused (Hualpen-TSC
+       interface specification, section 6.3, and section 7.4).
+     - planned: testbench JTAG run sweeping the start across the enable
+       write
