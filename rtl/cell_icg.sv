@@ -1,0 +1,19 @@
+// ==========================================================================
+// cell_icg.sv    Latch-based clock gate
+// ==========================================================================
+
+module cell_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
