@@ -1,0 +1,114 @@
+# ==========================================================================
+# tools.mk    Command lines of synthesis, layout, simulation, equivalence
+# ==========================================================================
+#
+# Variables for the Makefile
+#
+#   SYNTH_DIR          synthesis folder                     build/synth
+#   SYNTH_NETLIST      synthesized chip netlist             $(SYNTH_DIR)/hualpen_tsc.v
+#   SYNTH_INPUTS       files the netlist depends on
+#   SYNTHESIZE         recipe line that writes SYNTH_NETLIST and reports
+#   ACC_PER_PASS       accumulators per pass for a trial     128
+#   ROUTER             runs one layout Tcl script            $(ROUTER) -log LOG SCRIPT
+#   ROUTER_THREADS     threads of a layout run               8
+#   SIMULATE           compiles and runs a testbench         $(SIMULATE) -f LIST --top TB +ARGS
+#   VERILATE           Verilator build through the simulator
+#   EQUIV_DIR          equivalence folder                   build/eq
+#   EQUIV_NETLIST      netlist that equiv proves             the CI flow's last netlist
+#   equivalence        $(call equivalence,NETLIST,FOLDER) proves NETLIST against the RTL
+#
+# Targets: synth, reference, equiv, equiv-synth, equiv-fail
+
+# --------------------------------------------------------------------------
+# Paths
+# --------------------------------------------------------------------------
+
+KIT_REF        ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PAD_LIB_SLOW   := $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_LIB_SLOW  := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL_SOURCES    := rtl/tsc_pkg.sv $(filter-out rtl/tsc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_SOURCES    := $(wildcard constraints/*.sdc)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+SYNTH_DIR      ?= build/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/hualpen_tsc.v
+SYNTH_INPUTS   := $(RTL_SOURCES) $(SDC_SOURCES) tools/synth.tcl
+SYNTH_THREADS  ?= 8
+ACC_PER_PASS   ?= 128
+
+SYNTHESIZE      = SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+                  ACC_PER_PASS=$(ACC_PER_PASS) SYNTH_SDC=constraints/func.sdc \
+                  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+                  > $(SYNTH_DIR)/synth.log 2>&1 \
+                  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+ROUTER_THREADS ?= 8
+ROUTER          = laypnr -no_init -no_splash -exit -threads $(ROUTER_THREADS)
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+
+SIMULATE        = poppy sim
+VERILATE        = poppy verilate
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+EQUIV_DIR      ?= build/eq
+EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+EQUIV_THREADS  ?= 2
+EQUIV_WALL_S   ?= 1800
+
+# The reference is the RTL in word-level cells, with the macros as boxes.
+$(EQUIV_DIR)/reference/hualpen_tsc.v: $(RTL_SOURCES)
+	@mkdir -p $(@D)
+	gatesyn ref --top hualpen_tsc --lib $(CELL_LIB_SLOW) --lib $(PAD_LIB_SLOW) \
+	    $(addprefix --lib ,$(SRAM_LIB_SLOW)) --three-state \
+	    --findings $(@D)/findings.txt -o $@ $(RTL_SOURCES) > $(@D)/reference.log 2>&1 \
+	    || { tail -20 $(@D)/reference.log; exit 1; }
+
+.PHONY: reference
+reference: $(EQUIV_DIR)/reference/hualpen_tsc.v
+
+equivalence     = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+                  EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" EQUIV_PADS=tools/equiv_pads.v \
+                  tools/equiv.sh $(EQUIV_DIR)/reference $(1) $(SYNTH_DIR)/stages $(2)
+
+# Proof of the CI flow's last netlist, or of the synthesized one
+.PHONY: equiv equiv-synth equiv-fail
+equiv: $(EQUIV_DIR)/reference/hualpen_tsc.v $(EQUIV_NETLIST) tools/equiv_pads.v
+	$(call equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR)/last)
+
+equiv-synth: $(EQUIV_DIR)/reference/hualpen_tsc.v $(SYNTH_NETLIST) tools/equiv_pads.v
+	$(call equivalence,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth)
+
+# The proof must fail on a netlist with one gate changed.
+equiv-fail: $(EQUIV_DIR)/reference/hualpen_tsc.v $(SYNTH_NETLIST) tools/equiv_pads.v
+	@mkdir -p $(EQUIV_DIR)/altered
+	python3 tests/cases/alter_gate.py $(SYNTH_NETLIST) $(EQUIV_DIR)/altered/hualpen_tsc.v
+	@if $(call equivalence,$(EQUIV_DIR)/altered/hualpen_tsc.v,$(EQUIV_DIR)/altered/run); then \
+	    echo "equivalence passed on an altered netlist"; exit 1; \
+	else \
+	    test $$? -eq 1 || { echo "equivalence gave no answer on the altered netlist"; exit 1; }; \
+	    echo "equivalence failed on the altered netlist, as it must"; \
+	fi
