@@ -1,0 +1,185 @@
+# ==========================================================================
+# Makefile    Synthesis, layout stages and checks of hualpen_tsc
+# ==========================================================================
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PNR_DIR     ?= build/pnr
+SDC_DIR     ?= constraints
+NETLIST     ?= $(SYNTH_NETLIST)
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+TOP         := hualpen_tsc
+
+export PNR_DIR SDC_DIR NETLIST
+
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+SDC_FILES     := $(wildcard $(SDC_DIR)/*.sdc)
+TIMING_MODES  := func mbist
+CHECK_MODES   := func mbist scan_shift scan_capture
+
+# ==========================================================================
+# Stage inputs by content
+# ==========================================================================
+
+# A stage reruns only when the content of its inputs changes. Each stamp
+# holds the checksums of its inputs and is rewritten only when they differ.
+STAMPS := $(PNR_DIR)/stamps
+
+define stamp_rule
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp_rule,grid,$(PNR_DIR)/floorplan/$(TOP).odb flow/grid.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp_rule,scan,$(PNR_DIR)/grid/$(TOP).odb flow/scan.tcl $(SDC_FILES) $(LAYOUT_COMMON)))
+$(eval $(call stamp_rule,place,$(PNR_DIR)/scan/$(TOP).odb flow/place.tcl $(SDC_FILES) $(LAYOUT_COMMON)))
+
+.PHONY: FORCE
+FORCE:
+
+# ==========================================================================
+# Layout stages
+# ==========================================================================
+
+# $(call layout,STAGE,SCRIPT) runs one stage script with its log
+define layout
+	@mkdir -p $(PNR_DIR)/$(1)
+	$(ROUTER) -log $(PNR_DIR)/$(1)/$(1).log $(2) > /dev/null \
+	    || { tail -20 $(PNR_DIR)/$(1)/$(1).log; exit 1; }
+endef
+
+$(PNR_DIR)/floorplan/$(TOP).odb: $(STAMPS)/floorplan.sum
+	$(call layout,floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/grid/$(TOP).odb: $(STAMPS)/grid.sum
+	$(call layout,grid,flow/grid.tcl)
+
+$(PNR_DIR)/scan/$(TOP).odb: $(STAMPS)/scan.sum
+	$(call layout,scan,flow/scan.tcl)
+
+$(PNR_DIR)/place/$(TOP).odb: $(STAMPS)/place.sum
+	$(call layout,place,flow/place.tcl)
+
+.PHONY: floorplan grid scan place
+floorplan: $(PNR_DIR)/floorplan/$(TOP).odb
+grid:      $(PNR_DIR)/grid/$(TOP).odb
+scan:      $(PNR_DIR)/scan/$(TOP).odb
+place:     $(PNR_DIR)/place/$(TOP).odb
+
+# ==========================================================================
+# Reports, maps and picture
+# ==========================================================================
+
+$(PNR_DIR)/place/timing_%.txt: $(PNR_DIR)/place/$(TOP).odb flow/report_timing.tcl
+	REPORT_STAGE=place REPORT_MODE=$* $(ROUTER) -log $@ flow/report_timing.tcl > /dev/null \
+	    || { tail -20 $@; exit 1; }
+	@grep -E '^(MODE|worst|tns|Design area)' $@
+
+.PHONY: layout-reports
+layout-reports: $(foreach mode,$(TIMING_MODES),$(PNR_DIR)/place/timing_$(mode).txt)
+
+# The maps are committed, so the hand-off holds them without a build
+doc/scan_map.csv doc/pad_map.csv &: $(PNR_DIR)/place/$(TOP).odb flow/write_maps.tcl
+	MAP_STAGE=place SCAN_MAP=doc/scan_map.csv PAD_MAP=doc/pad_map.csv \
+	    $(ROUTER) -log $(PNR_DIR)/place/maps.log flow/write_maps.tcl > /dev/null \
+	    || { tail -20 $(PNR_DIR)/place/maps.log; exit 1; }
+
+.PHONY: maps
+maps: doc/scan_map.csv doc/pad_map.csv
+
+runs/placed.png: $(PNR_DIR)/place/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/place/$(TOP).def PICTURE_FILE=$@ \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/place/picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/place/picture.log; exit 1; }
+
+.PHONY: picture
+picture: runs/placed.png
+
+# ==========================================================================
+# Layout checks
+# ==========================================================================
+
+# $(call check,NAME,SCRIPT,VARIABLES) runs a check script, which fails the
+# target on any fault
+define check
+	( $(3) $(ROUTER) -log $(PNR_DIR)/checks/$(1).log $(2) > /dev/null; status=$$?; \
+	    grep -E '^(FAULT|CHECK)' $(PNR_DIR)/checks/$(1).log; exit $$status )
+endef
+
+.PHONY: check-constraints check-layout check-floorplan
+check-constraints: $(PNR_DIR)/place/$(TOP).odb
+	@mkdir -p $(PNR_DIR)/checks
+	@status=0; for mode in $(CHECK_MODES); do \
+	    $(call check,constraints_$$mode,flow/check_constraints.tcl,CHECK_STAGE=place CHECK_MODE=$$mode) \
+	    || status=1; done; exit $$status
+
+check-layout: $(PNR_DIR)/place/$(TOP).odb
+	@mkdir -p $(PNR_DIR)/checks
+	@$(call check,layout,flow/check_layout.tcl,CHECK_STAGE=place)
+
+check-floorplan: $(PNR_DIR)/place/$(TOP).odb
+	@mkdir -p $(PNR_DIR)/checks
+	@$(call check,floorplan,flow/check_floorplan.tcl,CHECK_STAGE=place)
+
+# Each check must fail on its own bad input
+.PHONY: check-faults
+check-faults: $(PNR_DIR)/place/$(TOP).odb
+	@mkdir -p $(PNR_DIR)/checks
+	$(ROUTER) -log $(PNR_DIR)/checks/floorplan_faults.log tests/cases/floorplan_faults.tcl > /dev/null
+	$(ROUTER) -log $(PNR_DIR)/checks/layout_faults.log tests/cases/layout_faults.tcl > /dev/null
+	@if $(call check,floorplan_bad,flow/check_floorplan.tcl,CHECK_STAGE=place_faulty); then \
+	    echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+	@for fault in 'not MX R0' 'on the east side' 'no lockup latch' 'the target is Metal1 to Metal5'; do \
+	    grep -q "$$fault" $(PNR_DIR)/checks/floorplan_bad.log \
+	    || { echo "check_floorplan missed: $$fault"; exit 1; }; done
+	@if $(call check,layout_bad,flow/check_layout.tcl,CHECK_STAGE=place_loose); then \
+	    echo "check_layout passed overlapping macros"; exit 1; fi
+	@for fault in 'overlap' 'is on no GROUND net'; do \
+	    grep -q "$$fault" $(PNR_DIR)/checks/layout_bad.log \
+	    || { echo "check_layout missed: $$fault"; exit 1; }; done
+	@if $(call check,constraints_bad,flow/check_constraints.tcl,CHECK_STAGE=place CHECK_MODE=func SDC_DIR=tests/cases/sdc_faulty); then \
+	    echo "check_constraints passed faulty constraints"; exit 1; fi
+	@for fault in 'matches nothing: get_ports afe_data_in' 'unconstrained endpoint afe_conv'; do \
+	    grep -q "$$fault" $(PNR_DIR)/checks/constraints_bad.log \
+	    || { echo "check_constraints missed: $$fault"; exit 1; }; done
+	@echo "every layout check failed on its bad input"
+
+# ==========================================================================
+# CI
+# ==========================================================================
+
+# The flow through placement, held to its constraints, layout and
+# floorplan targets, with each check seen to fail on its bad input
+.PHONY: layout-ci
+layout-ci: place
+	@status=0; \
+	$(MAKE) --no-print-directory check-constraints || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
+	exit $$status
+
+.PHONY: early
+early: $(PNR_DIR)/place/$(TOP).odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR_DIR)/place/$(TOP).def
+
+.PHONY: ci
+ci:
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench || status=1; \
+	$(MAKE) --no-print-directory layout-ci || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory early || status=1; \
+	exit $$status
+
+.PHONY: clean-layout
+clean-layout:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,5 @@
+run,netlist,stage_reached,wns_func_ns,wns_mbist_ns,tns_func_ns,hold_ns,overflow,drc,utilization_pct,cell_area_um2,record
+grid_memory_straps,working-tree synthesis,grid (failed),,,,,not routed,not run,,,grid_memory_straps.rst
+scan_chain_heads_1,working-tree synthesis,placement,-32.19,-32.19,-64.77,-0.16,not routed,not run,50.9,867441,scan_chain_heads.rst
+scan_chain_heads_2,working-tree synthesis,placement,-41.92,-41.92,-41.92,-0.16,not routed,not run,50.9,866918,scan_chain_heads.rst
+place_first,build/synth netlist,placement,-41.67,-41.67,-41.67,-0.16,not routed,not run,50.9,868250,place_first.rst
