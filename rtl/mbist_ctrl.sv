@@ -37,7 +37,12 @@ module mbist_ctrl (
   logic start_last;
   logic tap_reset_sync;
 
-  cell_sync u_sync_start (
+  // trst_n clears the toggle and raises tap_reset at once. The toggle takes
+  // two more stages than tap_reset, so that edge always arrives while
+  // tap_reset is seen high and is dropped as a start.
+  cell_sync #(
+    .STAGES (4)
+  ) u_sync_start (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (start_tgl),
@@ -53,21 +58,21 @@ module mbist_ctrl (
 
   // The toggle keeps its level through a core reset, so edges are ignored
   // until the synchronizer has settled after reset.
-  logic [1:0] settle_count;
+  logic [2:0] settle_count;
   logic       armed;
   logic       start_event;
 
-  assign armed       = (settle_count == 2'd3);
-  assign start_event = armed & (start_sync ^ start_last);
+  assign armed       = (settle_count == 3'd7);
+  assign start_event = armed & ~tap_reset_sync & (start_sync ^ start_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count <= 2'd0;
+      settle_count <= 3'd0;
       start_last   <= 1'b0;
     end else begin
       start_last <= start_sync;
       if (!armed) begin
-        settle_count <= settle_count + 2'd1;
+        settle_count <= settle_count + 3'd1;
       end
     end
   end
