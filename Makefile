@@ -153,6 +153,57 @@ check-faults: $(PNR_DIR)/place/$(TOP).odb
 	@echo "every layout check failed on its bad input"
 
 # ==========================================================================
+# Verification
+# ==========================================================================
+
+MODEL_DIR := build/model
+
+# Reference model self-test, and the cross-check seen to fail on an altered log
+.PHONY: model-test
+model-test:
+	@mkdir -p $(MODEL_DIR)
+	python3 model/tsc_model.py selftest
+	python3 model/crosscheck.py tests/cases/workload_digest.log --capture 0
+	@if python3 model/crosscheck.py tests/cases/workload_digest_altered.log --capture 0 \
+	    > $(MODEL_DIR)/altered.log 2>&1; then \
+	    echo "crosscheck passed an altered log"; exit 1; fi
+	@grep -q 'FAIL  line 12' $(MODEL_DIR)/altered.log \
+	    || { echo "crosscheck missed the altered digest"; exit 1; }
+	@echo "crosscheck failed on the altered log, as it must"
+
+# Correlator unit bench at both widths, checked against the model
+.PHONY: corr-bank-test
+corr-bank-test:
+	@mkdir -p $(MODEL_DIR)
+	@for width in 128 64; do \
+	    verilator --binary --timing -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	        --top-module corr_bank_tb -GACC_PER_PASS=$$width -f tests/corr_bank_tb.f \
+	        --Mdir $(MODEL_DIR)/corr_bank_$$width > $(MODEL_DIR)/corr_bank_$$width.build.log 2>&1 \
+	        || { tail -20 $(MODEL_DIR)/corr_bank_$$width.build.log; exit 1; }; \
+	    $(MODEL_DIR)/corr_bank_$$width/Vcorr_bank_tb > $(MODEL_DIR)/corr_bank_$$width.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(MODEL_DIR)/corr_bank_$$width.log && ! grep -q 'BENCH FAIL' $(MODEL_DIR)/corr_bank_$$width.log \
+	        || { tail -20 $(MODEL_DIR)/corr_bank_$$width.log; exit 1; }; \
+	    python3 model/crosscheck.py $(MODEL_DIR)/corr_bank_$$width.log || exit 1; \
+	    echo "corr_bank at $$width accumulators per pass: BENCH PASS"; \
+	done
+
+# Top-level bench on the RTL, in the simulator, cross-checked with the model
+.PHONY: crosscheck
+crosscheck:
+	@mkdir -p $(MODEL_DIR)
+	$(SIMULATE) -f tb/files.f --top hualpen_tsc_tb --threads 1 --build-threads 1 +test=workload \
+	    > $(MODEL_DIR)/workload.log 2>&1 || { tail -20 $(MODEL_DIR)/workload.log; exit 1; }
+	python3 model/crosscheck.py $(MODEL_DIR)/workload.log --capture 0
+
+# Sign-off's function checks that need only the sources
+SIGNOFF_CI_OUT := build/signoff-ci
+SIGNOFF_CI     := lock,design,bench
+
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI) --out $(SIGNOFF_CI_OUT) -j 4
+
+# ==========================================================================
 # CI
 # ==========================================================================
 
@@ -169,12 +220,14 @@ layout-ci: place
 
 .PHONY: early
 early: $(PNR_DIR)/place/$(TOP).odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR_DIR)/place/$(TOP).def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR_DIR)/place/$(TOP).def --out build/signoff-early
 
 .PHONY: ci
 ci:
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory model-test || status=1; \
+	$(MAKE) --no-print-directory corr-bank-test || status=1; \
 	$(MAKE) --no-print-directory layout-ci || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
