@@ -13,6 +13,8 @@
 #   ROUTER_THREADS     threads of a layout run               8
 #   SIMULATE           compiles and runs a testbench         $(SIMULATE) -f LIST --top TB +ARGS
 #   VERILATE           Verilator build through the simulator
+#   SIM_THREADS        threads of a simulation run          2
+#   WRITE_CELL_MODELS  writes cell and pad models from Liberty: $(WRITE_CELL_MODELS) FILE
 #   EQUIV_DIR          equivalence folder                   build/eq
 #   EQUIV_NETLIST      netlist that equiv proves             the CI flow's last netlist
 #   equivalence        $(call equivalence,NETLIST,FOLDER) proves NETLIST against the RTL
@@ -67,8 +69,12 @@ ROUTER          = laypnr -no_init -no_splash -exit -threads $(ROUTER_THREADS)
 # Simulation
 # --------------------------------------------------------------------------
 
-SIMULATE        = poppy sim
+SIM_THREADS    ?= 2
+SIMULATE        = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 VERILATE        = poppy verilate
+
+# Cell and pad models for netlist simulation, written from Liberty
+WRITE_CELL_MODELS = gatesyn models --lib $(CELL_LIB_SLOW) --lib $(PAD_LIB_SLOW) -o
 
 # --------------------------------------------------------------------------
 # Equivalence
