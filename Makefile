@@ -4,6 +4,7 @@
 
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
+include tests/tests.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -191,7 +192,7 @@ corr-bank-test:
 .PHONY: crosscheck
 crosscheck:
 	@mkdir -p $(MODEL_DIR)
-	$(SIMULATE) -f tb/files.f --top hualpen_tsc_tb --threads 1 --build-threads 1 +test=workload \
+	$(SIMULATE) -f tb/files.f --top hualpen_tsc_tb +test=workload \
 	    > $(MODEL_DIR)/workload.log 2>&1 || { tail -20 $(MODEL_DIR)/workload.log; exit 1; }
 	python3 model/crosscheck.py $(MODEL_DIR)/workload.log --capture 0
 

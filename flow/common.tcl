@@ -211,7 +211,8 @@ proc chain_loads {net mux} {
                 || $master eq $::lockup_cell && $pin eq "D"
                 || $inst eq $mux && $pin eq $::scan_out_mux_pin} {
                 lappend found $iterm
-            } elseif {[is_repeater $inst] && ![string match "scan_en_buf_*" [$inst getName]]} {
+            } elseif {[is_repeater $inst] && ![string match "scan_en_buf_*" [$inst getName]]
+                      || [string match "scan_in_gate_*" [$inst getName]] && $pin eq "A"} {
                 set output [$inst findITerm [expr {[string match "*inv*" $master] ? "Y" : "X"}]]
                 if {[$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]

@@ -57,11 +57,25 @@ Worst slack without the ``tdi`` path       -8.33 ns    +0.74 ns
 Lockup latches                             3           5
 =========================================  ==========  ==========
 
-4 Open
-======
+4 Scan-in gate for tdi
+======================
 
-The remaining failure is ``tdi`` to the head of chain 7, timed from the
-40 ns TAP input budget into a ``clk_core`` register. The path exists only
-while ``scan_en`` is high, so the functional and BIST constraints need an
-exception for it, with its reason. Until the constraints have one, the
-functional and BIST modes show this endpoint at about -42 ns.
+The remaining failure was ``tdi`` to the head of chain 7, timed from the
+40 ns TAP input budget into a ``clk_core`` register. The SCD check of the
+scan flop has no condition on SCE, so case analysis of ``scan_en`` cannot
+remove it, and an exception would hide a real crossing. The stitching now
+takes ``tdi`` into chain 7 through an AND gate with ``test_mode``. The
+functional and BIST modes hold ``test_mode`` low by case analysis, so the
+path is constant there, and the scan modes time it against ``clk_scan``.
+
+The figures of the run after this change are listed in the following table.
+
+=========================================  ==========  ==========
+Figure (slow corner, ideal clocks)         Before      After
+=========================================  ==========  ==========
+Worst setup slack, func                    -41.92 ns   +0.91 ns
+Worst setup slack, mbist                   -41.92 ns   +0.91 ns
+Total negative slack, func                 -41.92 ns   0.00 ns
+Worst hold slack, before the clock tree    -0.16 ns    -0.15 ns
+Scan-in gates                              0           1
+=========================================  ==========  ==========

@@ -3,3 +3,4 @@ grid_memory_straps,working-tree synthesis,grid (failed),,,,,not routed,not run,,
 scan_chain_heads_1,working-tree synthesis,placement,-32.19,-32.19,-64.77,-0.16,not routed,not run,50.9,867441,scan_chain_heads.rst
 scan_chain_heads_2,working-tree synthesis,placement,-41.92,-41.92,-41.92,-0.16,not routed,not run,50.9,866918,scan_chain_heads.rst
 place_first,build/synth netlist,placement,-41.67,-41.67,-41.67,-0.16,not routed,not run,50.9,868250,place_first.rst
+place_scan_in_gate,build/synth netlist,placement,0.91,0.91,0.00,-0.15,not routed,not run,51.0,,scan_chain_heads.rst

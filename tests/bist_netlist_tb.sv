@@ -1,0 +1,227 @@
+// ==========================================================================
+// bist_netlist_tb.sv    Memory BIST run through the TAP
+// ==========================================================================
+
+`timescale 1ns / 1ps
+
+module bist_netlist_tb;
+
+  localparam real         CLK_PERIOD   = 9.708;
+  localparam real         TCK_PERIOD   = 100.0;
+  localparam int          RST_CYCLES   = 8;
+  localparam real         TRST_NS      = 100.0;
+  localparam int          MACROS       = 9;
+  localparam int          STAT_BITS    = 103;
+  localparam real         POLL_NS      = 2000.0;
+  localparam real         LIMIT_NS     = 400000.0;
+  localparam logic [31:0] IDCODE_VALUE = 32'h175C0001;
+  localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
+  localparam logic [3:0]  IR_CTRL      = 4'b1000;
+  localparam logic [3:0]  IR_STAT      = 4'b1001;
+
+  // MBIST_STAT fields
+  localparam int DONE      = 0;
+  localparam int BUSY      = 1;
+  localparam int REFUSED   = 2;
+  localparam int ABORTED   = 3;
+  localparam int FAIL      = 4;
+  localparam int FAIL_ADDR = 13;
+
+  localparam string MACRO_NAME [MACROS] = '{"u_samp0", "u_samp1", "u_samp2", "u_samp3", "u_base0",
+                                            "u_base1", "u_img0", "u_img1", "u_perm"};
+
+  // ========================================================================
+  // Pins and design
+  // ========================================================================
+
+  logic       clk = 1'b0;
+  logic       rst_n;
+  logic       test_mode;
+  logic       scan_en;
+  logic       tck = 1'b0;
+  logic       tms;
+  logic       tdi;
+  wire        tdo;
+  logic       trst_n;
+  wire        afe_sclk;
+  wire        afe_conv;
+  logic [3:0] afe_sdata;
+  wire        rd_sclk;
+  wire        rd_latch;
+  wire  [3:0] rd_sdata;
+  wire        host_clk;
+  wire        host_valid;
+  wire  [7:0] host_data;
+  logic       spi_sclk;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  wire        spi_miso;
+
+  hualpen_tsc dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .trst_n     (trst_n),
+    .afe_sclk   (afe_sclk),
+    .afe_conv   (afe_conv),
+    .afe_sdata  (afe_sdata),
+    .rd_sclk    (rd_sclk),
+    .rd_latch   (rd_latch),
+    .rd_sdata   (rd_sdata),
+    .host_clk   (host_clk),
+    .host_valid (host_valid),
+    .host_data  (host_data),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso)
+  );
+
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  always #(TCK_PERIOD / 2.0) tck = ~tck;
+
+  `include "jtag_tasks.svh"
+
+  int faults;
+
+  function automatic void fault(input string message);
+    faults++;
+    $error("[%.3f ns] %s", $realtime, message);
+  endfunction
+
+  // ========================================================================
+  // Status register
+  // ========================================================================
+
+  logic [STAT_BITS-1:0] status;
+
+  task automatic read_status();
+    logic [3:0]   captured;
+    logic [127:0] shifted;
+    tap_shift_ir(IR_STAT, captured);
+    tap_shift_dr(STAT_BITS, '0, shifted);
+    status = shifted[STAT_BITS-1:0];
+  endtask
+
+  function automatic logic [9:0] fail_address(input int macro);
+    return status[FAIL_ADDR + 10 * macro +: 10];
+  endfunction
+
+  // ========================================================================
+  // Sequence
+  // ========================================================================
+
+  initial begin
+    logic [3:0]   captured;
+    logic [127:0] shifted;
+    logic         unused;
+    real          start_time;
+    real          busy_time;
+    bit           seen_busy;
+
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    tms       = 1'b0;
+    tdi       = 1'b0;
+    afe_sdata = '0;
+    spi_sclk  = 1'b0;
+    spi_cs_n  = 1'b1;
+    spi_mosi  = 1'b0;
+
+    // Both resets at their minimum lengths
+    fork
+      begin
+        rst_n = 1'b0;
+        #(RST_CYCLES * CLK_PERIOD);
+        rst_n = 1'b1;
+      end
+      begin
+        trst_n = 1'b0;
+        #(TRST_NS);
+        trst_n = 1'b1;
+      end
+    join
+    repeat (8) @(posedge clk);
+
+    // TAP sanity check
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift_dr(32, '0, shifted);
+    if (shifted[31:0] !== IDCODE_VALUE) begin
+      fault($sformatf("IDCODE read %h, expected %h", shifted[31:0], IDCODE_VALUE));
+    end
+
+    // Status holds its reset value until a run starts
+    read_status();
+    if (status !== '0) begin
+      fault($sformatf("MBIST_STAT after reset is %h, expected 0", status));
+    end
+
+    // Start through MBIST_CTRL with a 1 at Update-DR
+    tap_shift_ir(IR_CTRL, captured);
+    if (captured !== IR_CAPTURE) begin
+      fault($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
+    end
+    tap_shift_dr(1, 128'd1, shifted);
+    start_time = $realtime;
+    $display("[%.3f ns] BIST start requested", $realtime);
+
+    // Poll MBIST_STAT until DONE
+    seen_busy = 1'b0;
+    busy_time = 0.0;
+    status    = '0;
+    while (status[DONE] !== 1'b1 && $realtime - start_time < LIMIT_NS) begin
+      #(POLL_NS);
+      read_status();
+      if ($isunknown(status)) begin
+        fault($sformatf("MBIST_STAT has unknown bits: %b", status));
+        break;
+      end
+      if (status[BUSY] === 1'b1) begin
+        seen_busy = 1'b1;
+        busy_time = $realtime - start_time;
+      end
+      if (status[REFUSED] || status[ABORTED]) begin
+        break;
+      end
+    end
+    $display("[%.3f ns] MBIST_STAT %h", $realtime, status);
+    $display("done %b busy %b refused %b aborted %b fail %b", status[DONE], status[BUSY], status[REFUSED],
+             status[ABORTED], status[FAIL +: MACROS]);
+    $display("run ended between %0d and %0d clk cycles after the start", int'(busy_time / CLK_PERIOD),
+             int'(($realtime - start_time) / CLK_PERIOD));
+
+    // Run flags
+    if (status[DONE] !== 1'b1) begin
+      fault("BIST not done");
+    end
+    if (!seen_busy) begin
+      fault("BUSY never seen, so the start was not taken");
+    end
+    if (status[BUSY] !== 1'b0 || status[REFUSED] !== 1'b0 || status[ABORTED] !== 1'b0) begin
+      fault($sformatf("busy %b refused %b aborted %b after the run", status[BUSY], status[REFUSED],
+                      status[ABORTED]));
+    end
+
+    // Per-macro result, one line for each failing macro
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (status[FAIL + macro] !== 1'b0) begin
+        fault($sformatf("MACRO %s FAIL address %0d", MACRO_NAME[macro], fail_address(macro)));
+      end else if (fail_address(macro) != 0) begin
+        fault($sformatf("MACRO %s passed but holds failing address %0d", MACRO_NAME[macro], fail_address(macro)));
+      end
+    end
+
+    if (faults == 0) begin
+      $display("BIST PASS");
+    end else begin
+      $display("BIST FAIL (%0d faults)", faults);
+    end
+    $finish;
+  end
+
+endmodule

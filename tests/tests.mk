@@ -1,0 +1,154 @@
+# ==========================================================================
+# tests.mk    Netlist simulations of scan, reset and BIST
+# ==========================================================================
+
+GATESIM_DIR      ?= build/gatesim
+GATESIM_NETLIST  ?= $(firstword $(wildcard build/pnr/final/hualpen_tsc.v) build/pnr/place/hualpen_tsc.v)
+GATESIM_TIMEOUT  ?= 900
+SCAN_MAP         ?= doc/scan_map.csv
+RESET_ORDERS     ?= together core_first tap_first
+RESET_SEEDS      ?= 1 2 3
+BIST_FAULTS      ?= u_samp2:679:13:1 u_perm:179:30:0
+
+CELL_MODELS      := $(GATESIM_DIR)/cell_models.v
+FAULT_DIR        := $(GATESIM_DIR)/faults
+INJECT           := python3 tests/cases/inject_fault.py
+
+# ==========================================================================
+# Cell models
+# ==========================================================================
+
+# Models of the cells and pads are written from Liberty for each build and
+# never committed. The clock gate has none and takes tests/cell_models.v.
+$(CELL_MODELS): $(TOOLS_MK)
+	@mkdir -p $(@D)
+	@test -n "$(WRITE_CELL_MODELS)" \
+	    || { echo "no WRITE_CELL_MODELS in $(TOOLS_MK), the netlist tests cannot run"; exit 1; }
+	$(WRITE_CELL_MODELS) $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# ==========================================================================
+# Runs
+# ==========================================================================
+
+# $(call simulate,NAME,TOP,SOURCES,PLUSARGS) runs one testbench into
+# $(GATESIM_DIR)/NAME.log. A run that hangs ends at GATESIM_TIMEOUT seconds
+# and fails like any other.
+define simulate
+	timeout $(GATESIM_TIMEOUT) $(SIMULATE) -f tests/gatesim.f $(CELL_MODELS) $(3) --top $(2) $(4) \
+	    > $(GATESIM_DIR)/$(1).log 2>&1
+endef
+
+# $(call passes,NAME,LINE) requires the run's exit status (in $$status) to
+# be 0 and its log to end with LINE
+define passes
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(GATESIM_DIR)/$(1).log)" != "$(2)" ]; then \
+	    grep -E '^(ERROR|FATAL|Error|error)' $(GATESIM_DIR)/$(1).log | head -20; \
+	    tail -1 $(GATESIM_DIR)/$(1).log; \
+	    echo "$(1): FAIL (exit $$status), log $(GATESIM_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+# $(call fails,NAME,PATTERN) requires a non-zero exit status and PATTERN
+# in the log, so a bad input is rejected for the right reason
+define fails
+	if [ $$status -eq 0 ] || ! grep -qE "$(2)" $(GATESIM_DIR)/$(1).log; then \
+	    tail -5 $(GATESIM_DIR)/$(1).log; \
+	    echo "$(1): the bad input was not rejected as expected, log $(GATESIM_DIR)/$(1).log"; exit 1; \
+	fi; \
+	grep -E "$(2)" $(GATESIM_DIR)/$(1).log | head -3
+endef
+
+# ==========================================================================
+# Scan shift
+# ==========================================================================
+
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@echo "scan shift on $(GATESIM_NETLIST)"
+	@$(call simulate,scan_shift,scan_shift_tb,$(GATESIM_NETLIST) tests/scan_shift_tb.sv,+scan_map=$(SCAN_MAP)); \
+	status=$$?; \
+	grep -E '^chain [0-7]  length' $(GATESIM_DIR)/scan_shift.log; \
+	$(call passes,scan_shift,SCAN PASS)
+	@echo "scan_shift: PASS"
+
+# Chain 3 cut in the middle, so its output loses the pattern
+scan-shift-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@$(INJECT) scan-cut $(GATESIM_NETLIST) $(SCAN_MAP) $(FAULT_DIR)/scan_cut.v --chain 3
+	@$(call simulate,scan_shift_fault,scan_shift_tb,$(FAULT_DIR)/scan_cut.v tests/scan_shift_tb.sv,+scan_map=$(SCAN_MAP)); \
+	status=$$?; \
+	$(call fails,scan_shift_fault,chain 3 broken); \
+	if grep -E 'chain [0-24-7] broken' $(GATESIM_DIR)/scan_shift_fault.log; then \
+	    echo "scan_shift_fault: chains other than 3 broke"; exit 1; \
+	fi
+	@echo "scan_shift_fault: the cut chain was found, as it must be"
+
+# ==========================================================================
+# Reset from X
+# ==========================================================================
+
+.PHONY: reset-x reset-x-fault
+reset-x: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@echo "reset from X on the RTL and on $(GATESIM_NETLIST)"
+	@for order in $(RESET_ORDERS); do for seed in $(RESET_SEEDS); do \
+	    for design in rtl netlist; do \
+	        name=reset_x_$${design}_$${order}_$${seed}; \
+	        if [ $$design = rtl ]; then sources="$(RTL_SOURCES)"; else sources="$(GATESIM_NETLIST)"; fi; \
+	        $(call simulate,$$name,reset_x_tb,$$sources tests/reset_x_tb.sv,+order=$$order +seed=$$seed); \
+	        status=$$?; \
+	        $(call passes,$$name,RESET X PASS); \
+	        echo "$$name: PASS"; \
+	    done; done; done
+
+# The host_valid register without its reset, in the netlist and in the RTL
+reset-x-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@$(INJECT) reset-drop $(GATESIM_NETLIST) $(FAULT_DIR)/reset_drop.v
+	@$(call simulate,reset_x_fault_netlist,reset_x_tb,$(FAULT_DIR)/reset_drop.v tests/reset_x_tb.sv,); \
+	status=$$?; \
+	$(call fails,reset_x_fault_netlist,unknown output: .* host_valid x)
+	@$(INJECT) rtl-reset rtl/host_port.sv $(FAULT_DIR)/host_port.sv
+	@$(call simulate,reset_x_fault_rtl,reset_x_tb,$(filter-out rtl/host_port.sv,$(RTL_SOURCES)) $(FAULT_DIR)/host_port.sv tests/reset_x_tb.sv,); \
+	status=$$?; \
+	$(call fails,reset_x_fault_rtl,unknown output: .* host_valid x)
+	@echo "reset_x_fault: the missing reset was found in both, as it must be"
+
+# ==========================================================================
+# Memory BIST
+# ==========================================================================
+
+.PHONY: bist-netlist bist-netlist-fault
+bist-netlist: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@echo "memory BIST on $(GATESIM_NETLIST)"
+	@$(call simulate,bist_netlist,bist_netlist_tb,$(GATESIM_NETLIST) tests/bist_netlist_tb.sv,); \
+	status=$$?; \
+	grep -E '^(done|run ended)' $(GATESIM_DIR)/bist_netlist.log; \
+	$(call passes,bist_netlist,BIST PASS)
+	@echo "bist_netlist: PASS"
+
+# Each fault (macro:address:bit:value) is one stuck-at bit, here in a sample
+# macro and in the permutation macro. Each run must fail on exactly that
+# macro, at the faulty address.
+bist-netlist-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@for fault in $(BIST_FAULTS); do \
+	    IFS=: read macro address bit value <<< "$$fault"; \
+	    name=bist_netlist_fault_$$macro; \
+	    $(INJECT) sram-stuck $(GATESIM_NETLIST) $(FAULT_DIR)/$$name.v \
+	        --macro $$macro --address $$address --bit $$bit --value $$value || exit 1; \
+	    $(call simulate,$$name,bist_netlist_tb,tests/cases/sram_stuck_at.v $(FAULT_DIR)/$$name.v tests/bist_netlist_tb.sv,); \
+	    status=$$?; \
+	    $(call fails,$$name,MACRO $$macro FAIL address $$address$$); \
+	    if [ "$$(grep -c 'MACRO ' $(GATESIM_DIR)/$$name.log)" -ne 1 ]; then \
+	        grep 'MACRO ' $(GATESIM_DIR)/$$name.log; \
+	        echo "$$name: macros other than $$macro failed"; exit 1; \
+	    fi; \
+	done
+	@echo "bist_netlist_fault: each stuck-at bit was found at its macro and address, as it must be"
+
+# ==========================================================================
+# All
+# ==========================================================================
+
+.PHONY: netlist-tests
+netlist-tests: scan-shift scan-shift-fault reset-x reset-x-fault bist-netlist bist-netlist-fault
