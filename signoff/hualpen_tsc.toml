@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# hualpen_tsc.toml    Sign-off configuration of the chip
+# ----------------------------------------------------------------------------
+
+include = "signoff/hualpen_tsc.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/hualpen_tsc.v"
+def   = "build/pnr/final/hualpen_tsc.def"
+gds   = "build/pnr/final/hualpen_tsc.gds"
+
+# Pad views for the locked corners
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Macros
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/scan_capture.sdc"]
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flops, chain stitching and lockup latches are added in the layout"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+modes  = ["func", "mbist"]
+reason = "SPI pins are asynchronous to clk_core and enter through two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "the IEEE 1149.1 TAP reset clears the TAP directly and reaches no other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_jtag_tap/start_tgl*", "u_core/u_jtag_tap/tap_reset*"]
+reason = "the BIST start toggle and the TAP reset level enter the core through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_mbist_ctrl/stat_done*", "u_core/u_mbist_ctrl/stat_busy*", "u_core/u_mbist_ctrl/stat_refused*", "u_core/u_mbist_ctrl/stat_aborted*"]
+reason = "the BIST status flags enter the tck domain through two-stage synchronizers"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core/u_mbist_ctrl/stat_fail*"]
+reason = "fail flags and first failing addresses change only while BUSY is set, and the TAP reads them after DONE"
+
+[[crossing]]
+scheme = "other"
+from   = ["tdi"]
+modes  = ["scan_shift", "scan_capture"]
+reason = "in test mode tdi is also scan_in[7], driven by the tester against clk_scan; the tester runs tck from the same time base"
+
+# Structure
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk_core and clk_if trees"
+
+# Output pads
+
+[[timing.macro_pin]]
+name   = ["u_pad_afe_sclk/pad", "u_pad_afe_conv/pad", "u_pad_rd_sclk/pad", "u_pad_rd_latch/pad", "u_pad_rd_sdata0/pad", "u_pad_rd_sdata1/pad", "u_pad_rd_sdata2/pad", "u_pad_rd_sdata3/pad", "u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data0/pad", "u_pad_host_data1/pad", "u_pad_host_data2/pad", "u_pad_host_data3/pad", "u_pad_host_data4/pad", "u_pad_host_data5/pad", "u_pad_host_data6/pad", "u_pad_host_data7/pad", "u_pad_tdo/pad", "u_pad_spi_miso/pad"]
+reason = "the 10 pF board load exceeds the output pads' Liberty max_capacitance (2.1 pF) but lies inside their delay tables (to 15 pF)"
