@@ -205,6 +205,93 @@ bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI) --out $(SIGNOFF_CI_OUT) -j 4
 
 # ==========================================================================
+# Clock tree and routing
+# ==========================================================================
+
+LATE_COMMON  := flow/session.tcl $(LAYOUT_COMMON)
+ROUTED_MODES := func mbist scan_shift scan_capture
+CORNERS      := slow fast
+CLOCK_MODES  := func scan_shift
+FINAL        := $(PNR_DIR)/final
+
+$(eval $(call stamp_rule,cts,$(PNR_DIR)/place/$(TOP).odb flow/cts.tcl $(SDC_FILES) $(LATE_COMMON)))
+$(eval $(call stamp_rule,route,$(PNR_DIR)/cts/$(TOP).odb flow/route.tcl $(SDC_FILES) $(LATE_COMMON)))
+$(eval $(call stamp_rule,eco,$(PNR_DIR)/route/$(TOP).odb $(PNR_DIR)/route/$(TOP).slow.spef \
+    $(PNR_DIR)/route/$(TOP).fast.spef flow/eco.tcl $(SDC_FILES) $(LATE_COMMON)))
+$(eval $(call stamp_rule,final,$(PNR_DIR)/eco/$(TOP).odb flow/finish.tcl $(LAYOUT_COMMON)))
+
+$(PNR_DIR)/cts/$(TOP).odb: $(STAMPS)/cts.sum
+	$(call layout,cts,flow/cts.tcl)
+
+$(PNR_DIR)/route/$(TOP).odb: $(STAMPS)/route.sum
+	$(call layout,route,flow/route.tcl)
+
+$(PNR_DIR)/eco/$(TOP).odb: $(STAMPS)/eco.sum
+	$(call layout,eco,flow/eco.tcl)
+
+# The final stage writes the DEF, database and netlist that sign-off reads
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v &: $(STAMPS)/final.sum
+	$(call layout,final,flow/finish.tcl)
+
+# Parasitics of a routed stage come from the open extractor, because the
+# router's own extraction puts about 1.5 pF of pad metal on every pad pin
+$(PNR_DIR)/%/$(TOP).slow.spef $(PNR_DIR)/%/$(TOP).fast.spef: $(PNR_DIR)/%/$(TOP).odb flow/extract.tcl
+	EXTRACT_STAGE=$* $(OPENROAD) -no_init -exit -threads $(ROUTER_THREADS) flow/extract.tcl \
+	    > $(PNR_DIR)/$*/extract.log 2>&1 || { tail -20 $(PNR_DIR)/$*/extract.log; exit 1; }
+
+.PHONY: cts route eco finish
+cts:    $(PNR_DIR)/cts/$(TOP).odb
+route:  $(PNR_DIR)/route/$(TOP).odb
+eco:    $(PNR_DIR)/eco/$(TOP).odb
+finish: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).slow.spef
+
+# $(call timing_of,STAGE,MODE,CORNER) times one mode at one corner
+define timing_of
+	TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) $(ROUTER) -log $(PNR_DIR)/$(1)/timing_$(2)_$(3).txt \
+	    flow/stage_timing.tcl > /dev/null || { tail -20 $(PNR_DIR)/$(1)/timing_$(2)_$(3).txt; exit 1; }
+	@grep -E '^(MODE|worst|tns)' $(PNR_DIR)/$(1)/timing_$(2)_$(3).txt | paste -sd ' '
+	@grep -E '^WORST' $(PNR_DIR)/$(1)/timing_$(2)_$(3).txt
+endef
+
+$(FINAL)/timing_%.txt: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).slow.spef flow/stage_timing.tcl flow/session.tcl $(SDC_FILES)
+	$(call timing_of,final,$(patsubst %_$(lastword $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)))
+
+$(PNR_DIR)/cts/timing_%.txt: $(PNR_DIR)/cts/$(TOP).odb flow/stage_timing.tcl flow/session.tcl $(SDC_FILES)
+	$(call timing_of,cts,$(patsubst %_$(lastword $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)))
+
+.PHONY: cts-reports final-reports
+cts-reports: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CORNERS),$(PNR_DIR)/cts/timing_$(mode)_$(corner).txt))
+final-reports: $(foreach mode,$(ROUTED_MODES),$(foreach corner,$(CORNERS),$(FINAL)/timing_$(mode)_$(corner).txt))
+
+runs/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_FILE=$@ \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL)/picture.log; exit 1; }
+
+.PHONY: routed-picture
+routed-picture: runs/routed.png
+
+# Insertion delay and skew of every tree, from the extracted final layout
+.PHONY: check-clocks check-clock-faults
+check-clocks: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).slow.spef
+	@mkdir -p $(PNR_DIR)/checks
+	@status=0; for mode in $(CLOCK_MODES); do \
+	    $(call check,clocks_$$mode,flow/clock_report.tcl,CLOCK_STAGE=final CLOCK_MODE=$$mode CLOCK_SPEF=$(FINAL)/$(TOP).slow.spef) \
+	    || status=1; grep -hE '^(CLOCK|OFFSET)' $(PNR_DIR)/checks/clocks_$$mode.log; done; exit $$status
+
+# The clock check must fail on trees with a late register and a late
+# interface tree
+check-clock-faults: $(PNR_DIR)/cts/$(TOP).odb
+	@mkdir -p $(PNR_DIR)/checks
+	$(ROUTER) -log $(PNR_DIR)/checks/clock_faults.log tests/cases/clock_faults.tcl > /dev/null
+	@if $(call check,clocks_bad,flow/clock_report.tcl,CLOCK_STAGE=cts_faulty CLOCK_MODE=func); then \
+	    echo "clock_report passed faulty clock trees"; exit 1; fi
+	@for fault in 'clk_core insertion' 'clk_core skew' 'clk_if tree is'; do \
+	    grep -q "$$fault" $(PNR_DIR)/checks/clocks_bad.log \
+	    || { echo "clock_report missed: $$fault"; exit 1; }; done
+	@echo "the clock check failed on its bad input"
+
+# ==========================================================================
 # CI
 # ==========================================================================
 
@@ -232,6 +319,7 @@ ci:
 	$(MAKE) --no-print-directory layout-ci || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x GATESIM_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
 	exit $$status
 
 .PHONY: clean-layout

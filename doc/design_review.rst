@@ -50,8 +50,9 @@ The findings are listed in the following table.
      - high
      - ``ACC_PER_PASS`` is 128 or 64. At 64 the pass bit is broadcast and the
        code bit is ``parity(i & k) ^ (p & k[6])`` (section 3.2).
-     - planned: unit testbench of the bank at 128 and 64 against the
-       reference model
+     - unit testbench of the bank at 128 and 64 against the reference
+       model (``make corr-bank-test``), which passes and fails with the
+       pass bit dropped
    * - R3
      - ``spi_miso`` is launched by ``clk_core`` but had neither an output
        delay nor a bound, an unconstrained endpoint in ``func`` and
@@ -62,8 +63,8 @@ The findings are listed in the following table.
        a hold check, with its reason in the SDC. ``tms`` and ``tdo`` keep
        40 ns in every mode. ``tdi`` keeps 40 ns in ``func`` and ``mbist`` and
        is timed as ``scan_in[7]`` in the scan modes (sections 6.3 and 6.4).
-     - planned: early sign-off run (sdc and constrained checks) in every
-       mode, in CI
+     - early sign-off run (sdc and constrained checks) in every mode, in
+       CI (``make early``), which passes
    * - R4
      - At enable, the table set of frame 0 and the row bits of chip 0 were
        never written. After BIST ``u_perm`` holds zeros, so every row would
@@ -75,7 +76,7 @@ The findings are listed in the following table.
        whose readout is discarded. On disable, a readout-only chip follows,
        then decode and report finish, then the idle flag is set
        (section 3.5).
-     - planned: testbench start and stop run (enable after reset and after
+     - testbench run ``test=startstop``, which passes (enable after reset and after
        BIST with an assertion that code 0 is never driven, stop after the
        last chip, enable, disable and enable again)
    * - R5
@@ -87,8 +88,8 @@ The findings are listed in the following table.
      - Core about 2,430 um, die about 3,000 um, bank region at least
        0.85 mm2. Trial synthesis replaces the estimates and the outline is
        fixed at RTL freeze (sections 8.1 and 8.4).
-     - planned: trial synthesis area, and the floorplan check script on the
-       placed and routed designs
+     - trial synthesis record (35,266 cells), and the floorplan check in CI
+       (51% utilization after placement)
    * - R6
      - In a capture frame the frame engine would read ``base(c, inv[i])``
        for the subtraction and write the scaled values of column ``c`` to the
@@ -96,8 +97,8 @@ The findings are listed in the following table.
      - high
      - A capture frame writes the baseline and the image without reading the
        baseline, and its report is flagged (section 3.3).
-     - planned: testbench capture run, a capture frame followed by normal
-       frames, checked against the model
+     - testbench run ``test=capture``, which passes (a capture frame followed by normal
+       frames, checked against the model)
    * - R7
      - After a stop the last decode runs up to 8,340 cycles and its report
        16,388 interface cycles. A BIST start then flips ``A_BIST_EN`` while
@@ -109,7 +110,7 @@ The findings are listed in the following table.
        low one cycle around each ``A_BIST_EN`` change, acquisition enable is
        blocked during BIST, and a TAP reset aborts through the same exit
        (section 7.4).
-     - planned: testbench JTAG run (refused start during acquisition, TAP
+     - testbench run ``test=jtag``, which passes (refused start during acquisition, TAP
        reset in mid-BIST, acquisition after BIST)
    * - R8
      - With offset-binary samples, code 0 at mid-scale sums
@@ -119,8 +120,8 @@ The findings are listed in the following table.
      - medium
      - Two's complement samples, an offset-binary conversion bit in
        ``afe_rx``, and rounding in 22 bits (section 3.3).
-     - planned: testbench frames at -8,192 and 8,191 on every chip, in both
-       sample formats, checked against the model
+     - testbench run ``test=fullscale``, which passes (frames at -8,192 and
+       8,191 on every chip, in both sample formats)
    * - R9
      - With the divider reset asynchronously, ``rst_n`` falling 3 ns after a
        ``clk_if`` rise gives a 3 ns pulse on all three forwarded clocks,
@@ -128,9 +129,9 @@ The findings are listed in the following table.
      - medium
      - The divider is reset synchronously, and each forwarded clock passes
        through a latch-based clock gate that stops it low (section 2.3).
-     - planned: testbench assertion on the minimum high and low time of
+     - testbench run ``test=resets``, which passes (assertion on the minimum high and low time of
        each forwarded clock, with ``rst_n`` asserted in each core phase and
-       in mid-traffic
+       in mid-traffic)
    * - R10
      - ``CHIP_LEN`` below 240 cuts the AFE readout and shortens the frame
        below the report time, so a decode overwrites the image being sent. A
@@ -139,8 +140,8 @@ The findings are listed in the following table.
      - ``CHIP_LEN`` is clamped to 240 to 4095, a zero seed is replaced by
        0xACE1, both read back as applied, and a new ``CHIP_LEN`` is taken at
        a frame boundary (section 3.5).
-     - planned: testbench register run writing 0, 239, 4096 and a zero
-       seed, checking read-back and behaviour
+     - testbench run ``test=registers``, which passes (writes of 0, 239,
+       4096 and a zero seed, read-back and behaviour)
    * - R11
      - On ``sg13g2_IOPadOut16mA``, ``tdo`` drives in every TAP state,
        against IEEE 1149.1.
@@ -148,8 +149,8 @@ The findings are listed in the following table.
      - ``sg13g2_IOPadTriOut16mA`` for ``tdo``, enabled in Shift-IR and
        Shift-DR, and for ``spi_miso``, enabled while ``spi_cs_n`` is low
        (section 8.2).
-     - planned: four-state testbench check that both are high-impedance
-       outside those states
+     - testbench run ``test=jtag`` and the four-state reset simulation
+       (``make reset-x``) on RTL and netlist, which both pass
    * - R12
      - The macro input hold at the slow corner is up to 1.05 ns on data and
        mask pins and 0.85 ns on address pins, against about 0.4 ns of
@@ -175,8 +176,8 @@ The findings are listed in the following table.
      - high
      - The enable is held pending until idle (Hualpen-TSC interface
        specification, section 6.3, and section 3.5).
-     - planned: testbench start and stop run with enable writes throughout
-       the stop sequence
+     - testbench run ``test=startstop``, which passes (enable writes
+       throughout the stop sequence)
    * - S2
      - The functional input pins of the SRAMs have no production test. MBIST
        uses the BIST pins, and scan cannot observe the functional inputs.
@@ -193,13 +194,13 @@ The findings are listed in the following table.
      - medium
      - ``rst_n`` and BIST clear ``BASELINE_VALID``, and the frame engine
        subtracts zero until a new capture completes (section 3.3).
-     - planned: testbench capture run, with ``BASELINE_VALID`` cleared by
-       ``rst_n`` and by BIST
+     - testbench run ``test=capture``, which passes (``BASELINE_VALID``
+       cleared by ``rst_n`` and by BIST)
    * - S4
      - A BIST start and an acquisition enable in the same cycle were both
        accepted.
      - medium
      - One rule. The enable wins and the start is refused (Hualpen-TSC
        interface specification, section 6.3, and section 7.4).
-     - planned: testbench JTAG run sweeping the start across the enable
-       write
+     - testbench run ``test=jtag``, which passes (the start swept across the
+       enable write)

@@ -167,7 +167,7 @@ proc macro_of_wrapper {prefix} {
 # ==========================================================================
 
 proc is_repeater {inst} {
-    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+    return [regexp {^sg13g2_(buf|inv)_[0-9]+$|^sg13g2_dlygate4sd[0-9]_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 # The cell that selects the chain output ahead of a scan-out pad

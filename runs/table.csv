@@ -4,3 +4,8 @@ scan_chain_heads_1,working-tree synthesis,placement,-32.19,-32.19,-64.77,-0.16,n
 scan_chain_heads_2,working-tree synthesis,placement,-41.92,-41.92,-41.92,-0.16,not routed,not run,50.9,866918,scan_chain_heads.rst
 place_first,build/synth netlist,placement,-41.67,-41.67,-41.67,-0.16,not routed,not run,50.9,868250,place_first.rst
 place_scan_in_gate,build/synth netlist,placement,0.91,0.91,0.00,-0.15,not routed,not run,51.0,,scan_chain_heads.rst
+clock_trees_first,build/synth netlist,route (router extraction),-0.56,-0.56,-0.56,-0.03,2267,0,52.3,,clock_trees.rst
+reset_tree_chain,build/synth netlist,clock tree (estimated),-1.37,-1.37,-17.79,0.10,not routed,not run,52.3,,reset_tree.rst
+route_layers_final,build/synth netlist,route (global),1.05,1.05,0.00,-0.23,0,0,52.3,,route_layers.rst
+routed_router_extraction,build/synth netlist,final (router extraction),-0.46,-0.46,-0.46,0.09,0,0,52.3,953478,routed_extraction.rst
+routed_final,build/synth netlist,final after ECO,1.10,1.10,0.00,0.08,0,0,52.3,953478,routed_final.rst

@@ -33,6 +33,68 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Pad ring cells, with the views the layout was made with
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_IOPadTriOut16mA"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+
 # Modes
 
 [[mode]]
@@ -111,3 +173,9 @@ reason = "lockup latches where a scan chain passes between the clk_core and clk_
 [[timing.macro_pin]]
 name   = ["u_pad_afe_sclk/pad", "u_pad_afe_conv/pad", "u_pad_rd_sclk/pad", "u_pad_rd_latch/pad", "u_pad_rd_sdata0/pad", "u_pad_rd_sdata1/pad", "u_pad_rd_sdata2/pad", "u_pad_rd_sdata3/pad", "u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data0/pad", "u_pad_host_data1/pad", "u_pad_host_data2/pad", "u_pad_host_data3/pad", "u_pad_host_data4/pad", "u_pad_host_data5/pad", "u_pad_host_data6/pad", "u_pad_host_data7/pad", "u_pad_tdo/pad", "u_pad_spi_miso/pad"]
 reason = "the 10 pF board load exceeds the output pads' Liberty max_capacitance (2.1 pF) but lies inside their delay tables (to 15 pF)"
+
+# Clock generation
+
+[[timing.offset]]
+name   = ["u_core/u_clk_rst/u_divider0", "u_core/u_clk_rst/u_divider1"]
+reason = "the clock divider is clocked from the root buffer beside the clock pad, ahead of the core tree, as the clocking plan places it; it is left out of balancing and reaches a port only through the test-mode reset path"
