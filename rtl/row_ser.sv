@@ -26,19 +26,30 @@ module row_ser
   // Serializers
   // ------------------------------------------------------------------------
 
-  // Bit n of driver d is row slot 32 d + n, sent in cycle n + 1
-  logic [31:0] row_bits [DRIVERS];
+  // Bit n of driver d is row slot 32 d + n, sent in cycle n + 1. Each
+  // nibble is selected by a constant slice, because synthesis front ends
+  // differ on a variable slice of an array word.
+  logic [DRIVERS-1:0][31:0] row_bits;
 
   for (genvar driver = 0; driver < DRIVERS; driver++) begin : g_driver
+    logic [31:0] word;
+    logic [31:0] loaded;
+
+    for (genvar nibble = 0; nibble < 8; nibble++) begin : g_nibble
+      assign loaded[4*nibble +: 4] = (nibble_index == 3'(nibble)) ? nibble_bits : word[4*nibble +: 4];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        row_bits[driver] <= '0;
+        word <= '0;
       end else if (if_step && shift_window) begin
-        row_bits[driver] <= {1'b0, row_bits[driver][31:1]};
+        word <= {1'b0, word[31:1]};
       end else if (nibble_write && nibble_driver == 2'(driver)) begin
-        row_bits[driver][4*nibble_index +: 4] <= nibble_bits;
+        word <= loaded;
       end
     end
+
+    assign row_bits[driver] = word;
   end
 
   // ------------------------------------------------------------------------
