@@ -25,10 +25,12 @@ set least_hold_slack   -0.05
 set route_time_limit   3600
 
 # The mouths of the memory channels at the bank's west edge are the only
-# crowded places, and larger cuts overflow there
+# crowded places, and larger cuts overflow there. Cuts of 0.3 and 0.25 on
+# Metal2 left one vertical edge among the accumulators of bank group 0 a
+# track over its adjusted capacity, with free physical tracks.
 set layer_adjustments {
     Metal1 0.0
-    Metal2 0.3
+    Metal2 0.2
     Metal3 0.2
     Metal4 0.05
     Metal5 0.1
