@@ -1,0 +1,187 @@
+# ==========================================================================
+# handoff.mk    GDS, hand-off views and the sign-off run
+# ==========================================================================
+
+PNR_DIR        ?= build/pnr
+SDC_DIR        ?= constraints
+TOP            ?= hualpen_tsc
+SIGNOFF        ?= signoff
+PYTHON         ?= python3
+
+GDS_DIR        ?= build/gds
+VIEW_DIR       ?= build/views
+SIGNOFF_DIR    ?= build/signoff
+HANDOFF_THREADS ?= 4
+
+FINAL_DIR      := $(PNR_DIR)/final
+FINAL_DEF      := $(FINAL_DIR)/$(TOP).def
+FINAL_ODB      := $(FINAL_DIR)/$(TOP).odb
+FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
+FINAL_GDS      := $(FINAL_DIR)/$(TOP).gds
+
+KIT_DRC        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+GDS_SCRIPTS    := flow/gds/settings.py flow/gds/stream.py flow/gds/fill.py
+DRC_SUMMARY    := $(PYTHON) flow/gds/drc_summary.py
+
+VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES     := func mbist scan_shift scan_capture
+VIEW_SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
+
+# ==========================================================================
+# GDS
+# ==========================================================================
+
+# The stream reads the LEFs that flow/settings.tcl names, by absolute path,
+# so it can run from any folder
+$(GDS_DIR)/$(TOP)_stream.gds: $(FINAL_DEF) $(GDS_SCRIPTS) flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds/stream.py --def $(FINAL_DEF) --settings flow/settings.tcl --out $@ \
+	    > $(GDS_DIR)/stream.log 2>&1 || { tail -20 $(GDS_DIR)/stream.log; exit 1; }
+	@grep '^stream:' $(GDS_DIR)/stream.log
+
+$(FINAL_GDS): $(GDS_DIR)/$(TOP)_stream.gds $(GDS_SCRIPTS)
+	$(PYTHON) flow/gds/fill.py --gds $< --out $@ --work $(GDS_DIR) --workers $(HANDOFF_THREADS) \
+	    > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
+	@grep '^fill:' $(GDS_DIR)/fill.log
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# ==========================================================================
+# Kit DRC on the GDS
+# ==========================================================================
+
+# $(call kit_drc,FOLDER,SWITCHES) runs the kit's deck on the final GDS into
+# FOLDER, and the summary fails on any marker or on a run that did not end.
+# The recommended exit length at a bond pad (Pad.fR) is printed and not
+# counted, because the kit's bond pad and I/O cell break it where they abut
+# and the sign-off command holds every other exit to it.
+DRC_NOTED := Pad\.fR_.*
+
+define kit_drc
+	rm -rf $(1) && mkdir -p $(1)
+	-$(PYTHON) $(KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(1)) \
+	    $(2) > $(1)/run.log 2>&1
+	$(DRC_SUMMARY) --log $(1)/run.log --reports $(1) --noted '$(DRC_NOTED)'
+endef
+
+# Main rules without the extra set, which a sign-off of over 10,000 cells
+# leaves out at release. DRC_EXTRA=1 adds them.
+.PHONY: gds-drc gds-density
+gds-drc: $(FINAL_GDS)
+	$(call kit_drc,$(GDS_DIR)/drc,--mp $(HANDOFF_THREADS) --no_density $(if $(DRC_EXTRA),,--disable_extra_rules))
+
+gds-density: $(FINAL_GDS)
+	$(call kit_drc,$(GDS_DIR)/density,--density_only --density_thr=$(HANDOFF_THREADS))
+
+# The summary must fail on a layout with a Metal1 spacing fault, and the
+# stream on a DEF whose master has no layout
+.PHONY: gds-check-faults
+gds-check-faults:
+	@mkdir -p $(GDS_DIR)/faults
+	$(PYTHON) tests/cases/gds_spacing_fault.py $(GDS_DIR)/faults/spacing.gds
+	-$(PYTHON) $(KIT_DRC) --path=$(abspath $(GDS_DIR)/faults/spacing.gds) --topcell=spacing_fault \
+	    --run_dir=$(abspath $(GDS_DIR)/faults/drc) --table=metal1 --mp 1 --no_density --disable_extra_rules \
+	    > $(GDS_DIR)/faults/run.log 2>&1
+	@if $(DRC_SUMMARY) --log $(GDS_DIR)/faults/run.log --reports $(GDS_DIR)/faults/drc \
+	    > $(GDS_DIR)/faults/summary.log 2>&1; then \
+	    echo "the DRC summary passed a layout with a spacing fault"; exit 1; fi
+	@grep -q 'M1.b' $(GDS_DIR)/faults/summary.log || { echo "the DRC summary missed M1.b"; exit 1; }
+	@if $(PYTHON) flow/gds/stream.py --def tests/cases/gds_unknown_master.def --settings flow/settings.tcl \
+	    --out $(GDS_DIR)/faults/unknown.gds > $(GDS_DIR)/faults/stream.log 2>&1; then \
+	    echo "the stream passed a DEF with a master that has no layout"; exit 1; fi
+	@grep -q 'without a layout' $(GDS_DIR)/faults/stream.log || { tail -3 $(GDS_DIR)/faults/stream.log; exit 1; }
+	@echo "the DRC summary and the stream failed on their bad inputs"
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+# $(call view,LOG,VARIABLES) runs views.tcl on the final database
+define view
+	@mkdir -p $(VIEW_DIR)
+	$(2) VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FINAL_ODB) SDC_DIR=$(SDC_DIR) \
+	    $(ROUTER) -log $(VIEW_DIR)/$(1).log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
+endef
+
+$(VIEW_DIR)/%: ROUTER_THREADS = $(HANDOFF_THREADS)
+
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) flow/views.tcl
+	$(call view,lef,VIEW=lef)
+
+$(VIEW_DIR)/$(TOP).v: $(FINAL_ODB) flow/views.tcl
+	$(call view,netlist,VIEW=netlist)
+
+$(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_ODB) flow/views.tcl
+	$(call view,spef_$*,VIEW=spef VIEW_CORNER=$*)
+
+# The timing models read a copy of the constraints without set_driving_cell
+# (continued lines included), since the driver would be counted into every
+# arc of the model
+$(VIEW_DIR)/model_sdc/func.sdc: $(VIEW_SDC_FILES)
+	@mkdir -p $(@D)
+	@for file in $(VIEW_SDC_FILES); do \
+	    awk '/^[ \t]*set_driving_cell/ { skip = 1 } skip { skip = /\\$$/; next } { print }' \
+	        $$file > $(@D)/$$(basename $$file); done
+	@! grep -l set_driving_cell $(@D)/*.sdc || { echo "set_driving_cell left in the model constraints"; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model_sdc/func.sdc flow/views.tcl
+	$(call view,lib_$*,VIEW=lib VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model_sdc/func.sdc)
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) flow/views.tcl
+	$(call view,sdc_$*,VIEW=sdc VIEW_MODE=$*)
+
+VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+.PHONY: views handoff
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+handoff: gds views
+
+# ==========================================================================
+# Sign-off run
+# ==========================================================================
+
+# Every stage from synthesis to the ECO and the final database, in order,
+# then the hand-off, the sign-off command and the project's own scripts on
+# the netlist that made the GDS. A target that the Makefile lacks counts as
+# failed and is named.
+SIGNOFF_STAGES  ?= synth floorplan grid scan place cts route eco finish
+SIGNOFF_SCRIPTS ?= check-clocks scan-shift reset-x bist-netlist check-floorplan
+SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
+SIGNOFF_LOG     := $(SIGNOFF_DIR)/make_signoff.log
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@: > $(SIGNOFF_LOG)
+	@status=0; built=1; \
+	run() { \
+	    target=$$1; shift; \
+	    if ! $(MAKE) --no-print-directory -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe.txt \
+	        && grep -q "No rule to make target '$$target'" $(SIGNOFF_DIR)/probe.txt; then \
+	        echo "$$target: missing" | tee -a $(SIGNOFF_LOG); return 1; fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target "$$@"; then result=pass; else result=FAIL; fi; \
+	    echo "$$target: $$result, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
+	    test $$result = pass; \
+	}; \
+	for stage in $(SIGNOFF_STAGES) handoff; do \
+	    run $$stage || { status=1; built=0; break; }; \
+	done; \
+	if [ $$built = 1 ]; then \
+	    start=$$(date +%s); \
+	    $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) > $(SIGNOFF_DIR)/signoff.log 2>&1; \
+	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
+	    echo "signoff run: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
+	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	    for script in $(SIGNOFF_SCRIPTS); do \
+	        run $$script GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
+	    done; \
+	fi; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL ), summary in $(SIGNOFF_LOG)"; \
+	exit $$status

@@ -1,0 +1,162 @@
+# ==========================================================================
+# views.tcl    Hand-off views of the final layout
+# ==========================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set view     $::env(VIEW)
+set view_dir $::env(VIEW_DIR)
+set database $::env(VIEW_DB)
+file mkdir $view_dir
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+proc require_text {file pattern what} {
+    if {![file exists $file] || [file size $file] == 0} {
+        fail "$file was not written"
+    }
+    set channel [open $file]
+    set text [read $channel 4000000]
+    close $channel
+    if {![regexp -- $pattern $text]} {
+        fail "$file holds no $what"
+    }
+}
+
+# ==========================================================================
+# Corners
+# ==========================================================================
+
+# Standard cells, pads and the memories' Liberty suffix, and the kit's
+# extraction rules of the same RC corner. The kit ships the memories' fast
+# view at -55 C only.
+set corner_table {
+    slow_1p08V_125C  sg13g2_io_slow_1p08V_3p0V_125C  slow_1p08V_125C  max
+    typ_1p20V_25C    sg13g2_io_typ_1p2V_3p3V_25C     typ_1p20V_25C    nom
+    fast_1p32V_m40C  sg13g2_io_fast_1p32V_3p6V_m40C  fast_1p32V_m55C  min
+}
+set rcx_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+
+proc corner_entry {corner} {
+    foreach {name pads memories rc} $::corner_table {
+        if {$name eq $corner} {
+            return [list $pads $memories $rc]
+        }
+    }
+    fail "corner $corner is not in the corner table"
+}
+
+# Liberty of one corner, with the memories found in the database
+proc corner_libs {corner} {
+    lassign [corner_entry $corner] pads memories rc
+    set libs [list $::platform_dir/lib/sg13g2_stdcell_$corner.lib $::kit_dir/sg13g2_io/lib/$pads.lib]
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [[$inst getMaster] getName]
+        }
+    }
+    foreach master [lsort -unique $macros] {
+        lappend libs $::kit_dir/sg13g2_sram/lib/${master}_$memories.lib
+    }
+    foreach lib $libs {
+        if {![file exists $lib]} {
+            fail "Liberty $lib is missing"
+        }
+    }
+    return $libs
+}
+
+read_db $database
+if {[[ord::get_db_block] getName] ne $design_top} {
+    fail "$database holds [[ord::get_db_block] getName], not $design_top"
+}
+
+# ==========================================================================
+# Abstract and netlist
+# ==========================================================================
+
+if {$view eq "lef"} {
+    set file [file join $view_dir $design_top.lef]
+    write_abstract_lef -bloat_occupied_layers $file
+    require_text $file "MACRO $design_top" "macro $design_top"
+}
+
+# Bond pads, pad corners and fillers, and row fillers (cells without a
+# signal pin) carry no function and stay out of the netlist
+if {$view eq "netlist"} {
+    set physical [concat $bond_pad $pad_corner $pad_fillers]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signals
+            }
+        }
+        if {$signals == 0} {
+            lappend physical [$master getName]
+        }
+    }
+    set file [file join $view_dir $design_top.v]
+    write_verilog -remove_cells [lsort -unique $physical] $file
+    require_text $file "module $design_top" "module $design_top"
+}
+
+# ==========================================================================
+# Parasitics of one corner
+# ==========================================================================
+
+if {$view eq "spef"} {
+    set corner $::env(VIEW_CORNER)
+    lassign [corner_entry $corner] pads memories rc
+    set rules [file join $rcx_dir ihp-sg13g2.$rc.magic.rules]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules
+    set file [file join $view_dir ${design_top}_$corner.spef]
+    write_spef $file
+    require_text $file {\*D_NET} "routed net"
+}
+
+# ==========================================================================
+# Timing model of one corner
+# ==========================================================================
+
+# The model is written from a copy of the functional constraints without
+# set_driving_cell, which would otherwise add the input driver to every arc
+if {$view eq "lib"} {
+    set corner $::env(VIEW_CORNER)
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
+    set spef [file join $view_dir ${design_top}_$corner.spef]
+    if {![file exists $spef]} {
+        fail "$spef is missing: the model needs the parasitics of its corner"
+    }
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    set file [file join $view_dir ${design_top}_$corner.lib]
+    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $file
+    require_text $file "cell \\(\"?$design_top\"?\\)" "cell $design_top"
+}
+
+# ==========================================================================
+# Constraints of one mode
+# ==========================================================================
+
+if {$view eq "sdc"} {
+    set mode $::env(VIEW_MODE)
+    foreach lib [corner_libs slow_1p08V_125C] {
+        read_liberty $lib
+    }
+    set ::clock_tree_built 1
+    read_sdc [file join $::env(SDC_DIR) $mode.sdc]
+    set file [file join $view_dir ${design_top}_$mode.sdc]
+    write_sdc -no_timestamp $file
+    require_text $file "create_clock" "clock"
+}
