@@ -5,6 +5,7 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 include tests/tests.mk
+include flow/handoff.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -198,11 +199,11 @@ crosscheck:
 
 # Sign-off's function checks that need only the sources
 SIGNOFF_CI_OUT := build/signoff-ci
-SIGNOFF_CI     := lock,design,bench
+SIGNOFF_CI     := lock,design,bench,mutants
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI) --out $(SIGNOFF_CI_OUT) -j 4
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI) --out $(SIGNOFF_CI_OUT) -j 6
 
 # ==========================================================================
 # Clock tree and routing

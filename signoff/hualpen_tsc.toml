@@ -6,6 +6,10 @@ include = "signoff/hualpen_tsc.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The kit's main rules and density, as at a release of a block this size
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/synth/hualpen_tsc.v"
 def   = "build/pnr/final/hualpen_tsc.def"
