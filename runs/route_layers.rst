@@ -67,7 +67,40 @@ With the last cuts, detailed routing of the final clock stage closed with no
 violation in 36 s, and its antenna pass added 5 diodes. The check of the
 antenna rules then found no violation.
 
-4 Not checked
+4 Rebuild after the row serializer change
+=========================================
+
+The row serializer was rewritten with constant slices, and the chip was
+rebuilt from synthesis. Global route then left one vertical Metal2 edge a
+track over its adjusted capacity, among the accumulators of bank group 0
+at about (1,166, 1,202) um, with free physical tracks (GRT-9010). The
+cells there are bank group 0's accumulators, with a few scan-enable
+buffers and SRAM-wrapper delay cells passing through.
+
+The overflow of the rebuild for each Metal2 cut is listed in the following
+table. The other cuts stayed at 0, 0.2, 0.05 and 0.1.
+
+=================  ==========  ========================================
+Metal2 cut         Overflow    Result
+=================  ==========  ========================================
+0.3                1 track     stopped before detailed routing
+0.25               1 track     stopped before detailed routing
+0.2                0           routed with no violation, 0 antenna faults
+=================  ==========  ========================================
+
+The timing of the rebuilt and extracted chip (run ``routed_rebuild``) is
+listed in the following table.
+
+==============  ============  ============  ============  ============
+Mode            Setup slow    Hold slow     Setup fast    Hold fast
+==============  ============  ============  ============  ============
+func            +1.123 ns     +0.234 ns     +3.895 ns     +0.073 ns
+mbist           +1.123 ns     +0.234 ns     +3.895 ns     +0.073 ns
+scan_shift      +1.371 ns     +0.324 ns     +2.768 ns     +0.073 ns
+scan_capture    +1.371 ns     +0.234 ns     +2.768 ns     +0.073 ns
+==============  ============  ============  ============  ============
+
+5 Not checked
 =============
 
 The runs with the larger cuts were not routed in detail except the first.

@@ -9,3 +9,4 @@ reset_tree_chain,build/synth netlist,clock tree (estimated),-1.37,-1.37,-17.79,0
 route_layers_final,build/synth netlist,route (global),1.05,1.05,0.00,-0.23,0,0,52.3,,route_layers.rst
 routed_router_extraction,build/synth netlist,final (router extraction),-0.46,-0.46,-0.46,0.09,0,0,52.3,953478,routed_extraction.rst
 routed_final,build/synth netlist,final after ECO,1.10,1.10,0.00,0.08,0,0,52.3,953478,routed_final.rst
+routed_rebuild,build/synth netlist (row serializer with constant slices),final after ECO,1.12,1.12,0.00,0.07,0,0,,,route_layers.rst
