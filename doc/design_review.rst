@@ -186,8 +186,12 @@ The findings are listed in the following table.
        ``scan_en`` is high, so capture cycles can write and read each macro
        through its functional port. The patterns are the tester's, and no
        ATPG is run in this project (section 7.2).
-     - test-mode gating in the SRAM wrappers. planned: scan-mode check with
-       the stitched netlist
+     - test-mode gating in the SRAM wrappers, checked by the netlist scan
+       shift simulation, which holds every macro's A_MEN, A_BIST_MEN and
+       A_BIST_EN low in each shift cycle (``make scan-shift``) and fails with
+       one A_MEN tied high (``make scan-enable-fault``). Capture patterns
+       that write and read the macros are not generated, since the project
+       runs no ATPG
    * - S3
      - A reset during decode can damage stored baseline words, which later
        frames would then subtract.

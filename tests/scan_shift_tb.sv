@@ -82,6 +82,46 @@ module scan_shift_tb;
   always #(HALF_PERIOD) clk = ~clk;
 
   // ========================================================================
+  // Macro enables while shifting
+  // ========================================================================
+
+  // Shifting leaves random values in the wrappers' input registers, so every
+  // macro must see A_MEN, A_BIST_MEN and A_BIST_EN low while scan_en is high.
+  // Otherwise capture cycles could not write and read the macros through
+  // their functional pins.
+  wire [8:0] macro_men;
+  wire [8:0] macro_bist_men;
+  wire [8:0] macro_bist_en;
+
+  assign macro_men = {dut.\u_core/u_perm/u_macro .A_MEN,
+                      dut.\u_core/u_img1/u_macro .A_MEN,  dut.\u_core/u_img0/u_macro .A_MEN,
+                      dut.\u_core/u_base1/u_macro .A_MEN, dut.\u_core/u_base0/u_macro .A_MEN,
+                      dut.\u_core/u_samp3/u_macro .A_MEN, dut.\u_core/u_samp2/u_macro .A_MEN,
+                      dut.\u_core/u_samp1/u_macro .A_MEN, dut.\u_core/u_samp0/u_macro .A_MEN};
+  assign macro_bist_men = {dut.\u_core/u_perm/u_macro .A_BIST_MEN,
+                           dut.\u_core/u_img1/u_macro .A_BIST_MEN,  dut.\u_core/u_img0/u_macro .A_BIST_MEN,
+                           dut.\u_core/u_base1/u_macro .A_BIST_MEN, dut.\u_core/u_base0/u_macro .A_BIST_MEN,
+                           dut.\u_core/u_samp3/u_macro .A_BIST_MEN, dut.\u_core/u_samp2/u_macro .A_BIST_MEN,
+                           dut.\u_core/u_samp1/u_macro .A_BIST_MEN, dut.\u_core/u_samp0/u_macro .A_BIST_MEN};
+  assign macro_bist_en = {dut.\u_core/u_perm/u_macro .A_BIST_EN,
+                          dut.\u_core/u_img1/u_macro .A_BIST_EN,  dut.\u_core/u_img0/u_macro .A_BIST_EN,
+                          dut.\u_core/u_base1/u_macro .A_BIST_EN, dut.\u_core/u_base0/u_macro .A_BIST_EN,
+                          dut.\u_core/u_samp3/u_macro .A_BIST_EN, dut.\u_core/u_samp2/u_macro .A_BIST_EN,
+                          dut.\u_core/u_samp1/u_macro .A_BIST_EN, dut.\u_core/u_samp0/u_macro .A_BIST_EN};
+
+  int enable_faults;
+
+  task automatic check_macro_enables(input int cycle);
+    if ({macro_men, macro_bist_men, macro_bist_en} !== 27'd0) begin
+      if (enable_faults < 5) begin
+        $error("macro enable not low in shift cycle %0d: A_MEN %b A_BIST_MEN %b A_BIST_EN %b (u_perm first)",
+               cycle, macro_men, macro_bist_men, macro_bist_en);
+      end
+      enable_faults++;
+    end
+  endtask
+
+  // ========================================================================
   // Scan map
   // ========================================================================
 
@@ -206,6 +246,7 @@ module scan_shift_tb;
     seen    = new[total];
     for (int cycle = 0; cycle < total; cycle++) begin
       @(negedge clk);
+      check_macro_enables(cycle);
       seen[cycle]    = scan_out;
       applied[cycle] = CHAINS'($urandom);
       scan_in        = applied[cycle];
@@ -251,6 +292,13 @@ module scan_shift_tb;
         $error("chain %0d length %0d%s, map length %0d", chain, measured, inverted ? " inverted" : "",
                expected[chain]);
       end
+    end
+
+    if (enable_faults > 0) begin
+      $error("macro enables high in %0d shift cycles", enable_faults);
+      faults++;
+    end else begin
+      $display("macro enables low in every shift cycle");
     end
 
     if (faults == 0) begin

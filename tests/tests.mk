@@ -150,5 +150,15 @@ bist-netlist-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
 # All
 # ==========================================================================
 
+# A_MEN of u_base0 tied high, so the macro is enabled while shifting
+.PHONY: scan-enable-fault
+scan-enable-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	@$(INJECT) macro-enable $(GATESIM_NETLIST) $(FAULT_DIR)/macro_enable.v
+	@$(call simulate,scan_enable_fault,scan_shift_tb,$(FAULT_DIR)/macro_enable.v tests/scan_shift_tb.sv,+scan_map=$(SCAN_MAP)); \
+	status=$$?; \
+	$(call fails,scan_enable_fault,macro enables high in)
+	@echo "scan_enable_fault: the enabled macro was found, as it must be"
+
 .PHONY: netlist-tests
-netlist-tests: scan-shift scan-shift-fault reset-x reset-x-fault bist-netlist bist-netlist-fault
+netlist-tests: scan-shift scan-shift-fault scan-enable-fault reset-x reset-x-fault bist-netlist bist-netlist-fault

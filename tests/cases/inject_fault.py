@@ -115,6 +115,12 @@ def sram_stuck(args):
 # Command line
 # ==========================================================================
 
+def macro_enable(args):
+    lines = read_lines(args.netlist)
+    reconnect(lines, f"{args.macro}/u_macro", "A_MEN", "1'b1")
+    write_lines(args.output, lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -146,6 +152,12 @@ def main():
     command.add_argument("--bit", type=int, default=13)
     command.add_argument("--value", type=int, choices=(0, 1), default=1)
     command.set_defaults(run=sram_stuck)
+
+    command = commands.add_parser("macro-enable", help="tie the functional enable of one SRAM macro high")
+    command.add_argument("netlist")
+    command.add_argument("output")
+    command.add_argument("--macro", default="u_core/u_base0")
+    command.set_defaults(run=macro_enable)
 
     args = parser.parse_args()
     args.run(args)
