@@ -227,6 +227,21 @@ foreach group $groups chain $chain_of_group {
         if {[distance $start_xy [centre [lindex $part end]]] < [distance $start_xy [centre [lindex $part 0]]]} {
             set part [lreverse $part]
         }
+
+        # A lockup latch follows the last flop of a part, so that flop is
+        # never a synchronizer's first stage, which must feed its second
+        # stage alone
+        set last [expr {[llength $part] - 1}]
+        if {$last > 0 && [regexp $sync_first_stage [plain_name [lindex $part $last]]]} {
+            for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+                set other [lindex $part $index]
+                if {![regexp $sync_first_stage [plain_name $other]]} {
+                    set part [lreplace $part $index $index [lindex $part $last]]
+                    set part [lreplace $part $last $last $other]
+                    break
+                }
+            }
+        }
         lappend order {*}$part
     }
 

@@ -10,10 +10,13 @@ patience = 3
 [decks]
 extra_rules = false
 
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/hualpen_tsc.v"
-def   = "build/pnr/final/hualpen_tsc.def"
-gds   = "build/pnr/final/hualpen_tsc.gds"
+def   = "$pnr/final/hualpen_tsc.def"
+gds   = "$pnr/final/hualpen_tsc.gds"
 
 # Macros
 
