@@ -70,7 +70,9 @@
       "+test=capture",
       "+test=fullscale",
       "+test=registers",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=resets +seed=2",
+      "+test=jtag +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

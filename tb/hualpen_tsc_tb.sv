@@ -126,7 +126,6 @@ module hualpen_tsc_tb;
   bit      bench_ready = 1'b0;
   bit      checks_on   = 1'b0;
   int      errors;
-  int      error_limit;
   logic [31:0] rng_state;
 
   // Clock and edge bookkeeping
@@ -197,6 +196,11 @@ module hualpen_tsc_tb;
   logic [127:0] rx_rows [128];
   int      rows_checked;
 
+  // Loop bounds held in variables keep a compiled build from unrolling the
+  // frame and transfer loops, which would make its C++ too large
+  int      columns      = 64;
+  int      transfer_bits = 32;
+
   // Expected images, oldest first
   logic [15:0] exp_words [EXP_SLOTS][REPORT_WORDS];
   int      exp_frame [EXP_SLOTS];
@@ -224,8 +228,24 @@ module hualpen_tsc_tb;
   realtime burst_start_ns;
   realtime burst_end_ns;
 
-  // SPI and TAP
-  bit      spi_busy;
+  // SPI and TAP requests
+  event         spi_kick;
+  event         spi_done;
+  event         tap_kick;
+  event         tap_done;
+  int           spi_requests;
+  int           spi_served;
+  bit           spi_cmd_read;
+  logic [14:0]  spi_cmd_addr;
+  logic [15:0]  spi_cmd_data;
+  bit           spi_cmd_in_reset;
+  logic [15:0]  spi_result;
+  int           tap_requests;
+  int           tap_served;
+  int           tap_cmd_length;
+  logic [159:0] tap_cmd_tms;
+  logic [159:0] tap_cmd_tdi;
+  logic [159:0] tap_result;
   typedef enum logic [3:0] {
     TLR, RTI, SEL_DR, CAP_DR, SH_DR, EX1_DR, PA_DR, EX2_DR, UPD_DR,
     SEL_IR, CAP_IR, SH_IR, EX1_IR, PA_IR, EX2_IR, UPD_IR
@@ -368,7 +388,7 @@ module hualpen_tsc_tb;
     fwd = tables[frame];
     exp_words[slot][0] = {8'hA5, 7'd0, capture};
     exp_words[slot][1] = 16'(frame);
-    for (int c = 0; c < 64; c++) begin
+    for (int c = 0; c < columns; c++) begin
       for (int k = 0; k < 128; k++) hw[k] = xs[c][k];
       fwht();
       for (int i = 0; i < 128; i++) scaled[i] = (hw[i] + 64) >>> 7;
@@ -863,54 +883,77 @@ module hualpen_tsc_tb;
     endcase
   endfunction
 
+  // Each master is a single process that serves requests, and the tasks that
+  // the tests call only post them. A compiled build expands a task at every
+  // call, which made the C++ of the test sequences too large to compile.
+  task automatic spi_xfer(input bit read, input logic [14:0] addr, input logic [15:0] wdata,
+                          input bit in_reset_expected, output logic [15:0] rdata);
+    int ticket;
+    while (spi_requests != spi_served) @(negedge clk);
+    spi_cmd_read     = read;
+    spi_cmd_addr     = addr;
+    spi_cmd_data     = wdata;
+    spi_cmd_in_reset = in_reset_expected;
+    spi_requests++;
+    ticket = spi_requests;
+    -> spi_kick;
+    while (spi_served != ticket) @(spi_done);
+    rdata = spi_result;
+  endtask
+
   // Edges are placed at clk falling edges, 8 clk cycles per half period. The
   // 32nd rising edge comes 504 cycles after chip select, and a write is
   // applied to the model four cycles later.
-  task automatic spi_xfer(input bit read, input logic [14:0] addr, input logic [15:0] wdata,
-                          input bit in_reset_expected, output logic [15:0] rdata);
+  initial begin : spi_master
     logic [31:0] frame;
+    logic [15:0] rdata;
     bit          released;
     logic        bit_in;
-    while (spi_busy) @(negedge clk);
-    spi_busy = 1'b1;
-    frame    = {read, addr, read ? 16'd0 : wdata};
-    rdata    = 16'd0;
+    spi_requests = 0;
+    spi_served   = 0;
+    forever begin
+      if (spi_requests == spi_served) @(spi_kick);
+      frame = {spi_cmd_read, spi_cmd_addr, spi_cmd_read ? 16'd0 : spi_cmd_data};
+      rdata = 16'd0;
 
-    @(negedge clk);
-    probe_miso(released);
-    if (checks_on && !released) fail("spi_miso driven before spi_cs_n falls");
-    spi_cs_n = 1'b0;
-    spi_mosi = frame[31];
-    repeat (4) @(negedge clk);
-    probe_miso(released);
-    if (checks_on && released != in_reset_expected)
-      fail(in_reset_expected ? "spi_miso driven while rst_n is low" : "spi_miso not driven three cycles after spi_cs_n falls");
-    repeat (4) @(negedge clk);
+      @(negedge clk);
+      probe_miso(released);
+      if (checks_on && !released) fail("spi_miso driven before spi_cs_n falls");
+      spi_cs_n = 1'b0;
+      spi_mosi = frame[31];
+      repeat (4) @(negedge clk);
+      probe_miso(released);
+      if (checks_on && released != spi_cmd_in_reset)
+        fail(spi_cmd_in_reset ? "spi_miso driven while rst_n is low" : "spi_miso not driven three cycles after spi_cs_n falls");
+      repeat (4) @(negedge clk);
 
-    for (int i = 31; i >= 0; i--) begin
-      bit_in = spi_miso;
-      if (!in_reset_expected) begin
-        if (bit_in !== 1'b0 && bit_in !== 1'b1) fail($sformatf("spi_miso is %b in bit %0d", bit_in, i));
-        if ((!read || i >= 16) && bit_in !== 1'b0) fail($sformatf("spi_miso high outside read data, bit %0d", i));
-        if (read && i < 16) rdata[i] = bit_in;
+      for (int i = transfer_bits - 1; i >= 0; i--) begin
+        bit_in = spi_miso;
+        if (!spi_cmd_in_reset) begin
+          if (bit_in !== 1'b0 && bit_in !== 1'b1) fail($sformatf("spi_miso is %b in bit %0d", bit_in, i));
+          if ((!spi_cmd_read || i >= 16) && bit_in !== 1'b0) fail($sformatf("spi_miso high outside read data, bit %0d", i));
+          if (spi_cmd_read && i < 16) rdata[i] = bit_in;
+        end
+        spi_sclk = 1'b1;
+        repeat (4) @(negedge clk);
+        if (i == 0 && !spi_cmd_read && !spi_cmd_in_reset) reg_write_effect(spi_cmd_addr, spi_cmd_data);
+        repeat (4) @(negedge clk);
+        spi_sclk = 1'b0;
+        if (i > 0) spi_mosi = frame[i - 1];
+        repeat (8) @(negedge clk);
       end
-      spi_sclk = 1'b1;
-      repeat (4) @(negedge clk);
-      if (i == 0 && !read && !in_reset_expected) reg_write_effect(addr, wdata);
-      repeat (4) @(negedge clk);
-      spi_sclk = 1'b0;
-      if (i > 0) spi_mosi = frame[i - 1];
-      repeat (8) @(negedge clk);
-    end
 
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
-    repeat (4) @(negedge clk);
-    probe_miso(released);
-    if (checks_on && !released) fail("spi_miso still driven four cycles after spi_cs_n rises");
-    repeat (4) @(negedge clk);
-    spi_busy = 1'b0;
-  endtask
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      repeat (4) @(negedge clk);
+      probe_miso(released);
+      if (checks_on && !released) fail("spi_miso still driven four cycles after spi_cs_n rises");
+      repeat (4) @(negedge clk);
+      spi_result = rdata;
+      spi_served++;
+      -> spi_done;
+    end
+  end
 
   task automatic spi_write(input logic [14:0] addr, input logic [15:0] data);
     logic [15:0] unused;
@@ -965,87 +1008,97 @@ module hualpen_tsc_tb;
     endcase
   endfunction
 
-  // One tck cycle. tms and tdi change after the falling edge, and tdo is
-  // read just before the rising edge, where it must be driven exactly in
-  // Shift-IR and Shift-DR.
-  task automatic tap_cycle(input logic mode, input logic data, output logic out);
-    bit released;
-    tms = mode;
-    tdi = data;
-    #(TCK_HALF - 1.0);
-    probe_tdo(released);
-    out = 1'b0;
-    if (tap_state == SH_DR || tap_state == SH_IR) begin
-      if (released) fail($sformatf("tdo released in %s", tap_state.name()));
-      else if (tdo !== 1'b0 && tdo !== 1'b1) fail($sformatf("tdo is %b in %s", tdo, tap_state.name()));
-      out = tdo;
-    end else if (!released) begin
-      fail($sformatf("tdo driven in %s", tap_state.name()));
-    end
-    #0.9;
-    tck = 1'b1;
-    tap_state = (trst_n === 1'b0) ? TLR : tap_next(tap_state, mode);
-    #(TCK_HALF);
-    tck = 1'b0;
+  task automatic tap_run(input int length, input logic [159:0] tms_bits, input logic [159:0] tdi_bits,
+                         output logic [159:0] tdo_bits);
+    int ticket;
+    while (tap_requests != tap_served) @(negedge clk);
+    tap_cmd_length = length;
+    tap_cmd_tms    = tms_bits;
+    tap_cmd_tdi    = tdi_bits;
+    tap_requests++;
+    ticket = tap_requests;
+    -> tap_kick;
+    while (tap_served != ticket) @(tap_done);
+    tdo_bits = tap_result;
   endtask
 
+  // One tck cycle per bit. tms and tdi change after the falling edge, and
+  // tdo is read just before the rising edge, where it must be driven exactly
+  // in Shift-IR and Shift-DR.
+  initial begin : jtag_master
+    bit released;
+    tap_requests = 0;
+    tap_served   = 0;
+    forever begin
+      if (tap_requests == tap_served) @(tap_kick);
+      tap_result = '0;
+      for (int i = 0; i < tap_cmd_length; i++) begin
+        tms = tap_cmd_tms[i];
+        tdi = tap_cmd_tdi[i];
+        #(TCK_HALF - 1.0);
+        probe_tdo(released);
+        if (tap_state == SH_DR || tap_state == SH_IR) begin
+          if (released) fail($sformatf("tdo released in %s", tap_state.name()));
+          else if (tdo !== 1'b0 && tdo !== 1'b1) fail($sformatf("tdo is %b in %s", tdo, tap_state.name()));
+          tap_result[i] = tdo;
+        end else if (!released) begin
+          fail($sformatf("tdo driven in %s", tap_state.name()));
+        end
+        #0.9;
+        tck = 1'b1;
+        tap_state = (trst_n === 1'b0) ? TLR : tap_next(tap_state, tap_cmd_tms[i]);
+        #(TCK_HALF);
+        tck = 1'b0;
+      end
+      tap_served++;
+      -> tap_done;
+    end
+  end
+
   task automatic tap_idle(input int count);
-    logic out;
-    repeat (count) tap_cycle(1'b0, 1'b0, out);
+    logic [159:0] tdo_bits;
+    tap_run(count, '0, '0, tdo_bits);
   endtask
 
   task automatic tap_reset_tms();
-    logic out;
-    repeat (5) tap_cycle(1'b1, 1'b0, out);
+    logic [159:0] tdo_bits;
+    tap_run(5, 160'h1F, '0, tdo_bits);
     if (tap_state != TLR) fail("bench: TAP model not in Test-Logic-Reset");
-    tap_cycle(1'b0, 1'b0, out);
+    tap_run(1, '0, '0, tdo_bits);
     tap_ir_now = IR_IDCODE;
   endtask
 
   task automatic tap_reset_trst();
-    logic out;
+    logic [159:0] tdo_bits;
     trst_n    = 1'b0;
     tap_state = TLR;
-    tap_cycle(1'b1, 1'b0, out);
+    tap_run(1, 160'h1, '0, tdo_bits);
     trst_n = 1'b1;
-    tap_cycle(1'b0, 1'b0, out);
+    tap_run(1, '0, '0, tdo_bits);
     tap_ir_now = IR_IDCODE;
   endtask
 
+  // Select-DR, Select-IR, Capture-IR, Shift-IR, four bits, Update-IR, Run-Test/Idle
   task automatic tap_ir(input logic [3:0] code);
-    logic       out;
-    logic [3:0] captured;
+    logic [159:0] tdo_bits;
     if (tap_state != RTI) fail("bench: IR scan not started in Run-Test/Idle");
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    for (int i = 0; i < 4; i++) begin
-      tap_cycle(i == 3, code[i], out);
-      captured[i] = out;
-    end
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    if (captured !== 4'b0101) fail($sformatf("IR captured %b, expected 0101", captured));
+    tap_run(10, 160'b01_1000_0011, {150'd0, 2'b00, code, 4'b0000}, tdo_bits);
+    if (tdo_bits[7:4] !== 4'b0101) fail($sformatf("IR captured %b, expected 0101", tdo_bits[7:4]));
     tap_ir_now = code;
   endtask
 
-  // A few Run-Test/Idle cycles first, so that status crossing into the tck
-  // domain has settled before Capture-DR.
+  // Three Run-Test/Idle cycles first, so that status crossing into the tck
+  // domain has settled before Capture-DR
   task automatic tap_dr(input int length, input logic [127:0] din, output logic [127:0] dout);
-    logic out;
+    logic [159:0] tms_bits;
+    logic [159:0] tdo_bits;
     if (tap_state != RTI) fail("bench: DR scan not started in Run-Test/Idle");
+    tms_bits = 160'b1000;
+    tms_bits[6 + length - 1] = 1'b1;
+    tms_bits[6 + length]     = 1'b1;
+    tap_run(length + 8, tms_bits, {26'd0, din, 6'd0}, tdo_bits);
     dout = '0;
-    tap_idle(3);
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    for (int i = 0; i < length; i++) begin
-      tap_cycle(i == length - 1, din[i], out);
-      dout[i] = out;
-    end
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < length; i++) dout[i] = tdo_bits[6 + i];
   endtask
 
   task automatic tap_read_stat(output logic [STAT_BITS-1:0] stat);
@@ -1064,22 +1117,15 @@ module hualpen_tsc_tb;
 
   // Holds a start request in Pause-DR, so that Update-DR can be timed
   task automatic tap_start_to_pause();
-    logic out;
+    logic [159:0] tdo_bits;
     if (tap_ir_now != IR_MBIST_CTRL) tap_ir(IR_MBIST_CTRL);
-    tap_idle(3);
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b1, 1'b1, out);
-    tap_cycle(1'b0, 1'b0, out);
+    tap_run(8, 160'b0100_1000, 160'b0100_0000, tdo_bits);
     if (tap_state != PA_DR) fail("bench: TAP model not in Pause-DR");
   endtask
 
   task automatic tap_pause_to_update();
-    logic out;
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
+    logic [159:0] tdo_bits;
+    tap_run(3, 160'b011, '0, tdo_bits);
   endtask
 
   function automatic string stat_text(logic [STAT_BITS-1:0] stat);
@@ -1101,7 +1147,7 @@ module hualpen_tsc_tb;
   endtask
 
   // ========================================================================
-  // Sequences shared by the tests
+  // Common sequences
   // ========================================================================
 
   task automatic assert_rst(input real width_ns);
@@ -1114,8 +1160,8 @@ module hualpen_tsc_tb;
     rst_release_time = $realtime;
   endtask
 
-  // Minimum rst_n from now, then the first SPI access that the specification
-  // allows: chip select falls in the cycle after the core domain leaves reset.
+  // Minimum rst_n from now, then the earliest SPI access: chip select falls
+  // in the cycle after the core domain leaves reset.
   task automatic rst_then_access();
     assert_rst(8.0 * period_ns);
     repeat (2) @(posedge clk);
@@ -1216,26 +1262,33 @@ module hualpen_tsc_tb;
                       chip_end_edge(frame, chip - 1) + longint'(cycle_in_chip));
   endtask
 
+  // March C- on 1024 words takes at least 10,240 clk cycles. The status is
+  // captured about 70 cycles into each read, and one read lasts about 1,150.
   task automatic run_bist_pass(input string what);
-    logic [15:0] status;
-    longint      start;
+    longint               start;
+    longint               captured;
     logic [STAT_BITS-1:0] stat;
-    start = cycle;
     tap_bist_start();
+    start         = cycle;
     m_bist_busy   = 1'b1;
     m_base_usable = 1'b0;
     check_reg(ADDR_STATUS, 16'(ST_BIST_BUSY), 16'(ST_BIST_BUSY), {what, ", STATUS during BIST"});
+    while (cycle - start < 9500) @(negedge clk);
+    tap_read_stat(stat);
+    if (stat[1:0] !== 2'b10)
+      fail($sformatf("%s: MBIST_STAT %s 9,500 clk cycles into a run", what, stat_text(stat)));
     do begin
+      captured = cycle + 70 - start;
       tap_read_stat(stat);
-      if (cycle - start > 40000) begin
-        fail($sformatf("%s: BIST not done after %0d clk cycles", what, cycle - start));
+      if (stat[0] !== 1'b1 && captured > 14000) begin
+        fail($sformatf("%s: BIST not done %0d clk cycles after its start", what, captured));
         break;
       end
     end while (stat[0] !== 1'b1);
     m_bist_busy = 1'b0;
     if (stat[3:0] !== 4'b0001 || stat[12:4] !== 9'd0)
       fail($sformatf("%s: MBIST_STAT %s after a run", what, stat_text(stat)));
-    note($sformatf("%s: BIST done within %0d clk cycles, %s", what, cycle - start, stat_text(stat)));
+    note($sformatf("%s: BIST done by %0d clk cycles after its start, %s", what, captured, stat_text(stat)));
     check_reg(ADDR_STATUS, 16'd0, 16'(ST_BIST_BUSY | ST_BASELINE_VALID), {what, ", STATUS after BIST"});
   endtask
 
@@ -1246,7 +1299,7 @@ module hualpen_tsc_tb;
   task automatic test_workload();
     int frames;
     frames      = (frames_wanted > 0) ? frames_wanted : 4;
-    burst_frame = 1;
+    burst_frame = (frames > 1) ? 1 : 0;
     burst_acq   = 1;
 
     // Seed 1 keeps the reset SEED, others draw their own permutations
@@ -1300,19 +1353,25 @@ module hualpen_tsc_tb;
       rst_then_access();
     end
 
-    // A write wholly inside a long reset is ignored
+    // An SPI write and a BIST start wholly inside a long reset are ignored
     @(negedge clk);
     rst_n = 1'b0;
     model_reset();
     in_reset        = 1'b1;
     rst_assert_time = $realtime;
-    spi_xfer(1'b0, ADDR_CHIP_LEN, 16'd500, 1'b1, data);
+    fork
+      spi_xfer(1'b0, ADDR_CHIP_LEN, 16'd500, 1'b1, data);
+      tap_bist_start();
+    join
     #(period_ns * 8.0);
     rst_n            = 1'b1;
     rst_release_time = $realtime;
     repeat (2) @(posedge clk);
     check_reg(ADDR_CHIP_LEN, 16'(CHIP_LEN_RST), 16'hFFFF, "write during rst_n");
     wait_if_running();
+    repeat (2000) @(negedge clk);
+    check_reg(ADDR_STATUS, 16'(ST_IDLE), 16'h000F, "STATUS after a BIST start in rst_n");
+    check_stat_reset("BIST start in rst_n");
 
     // TAP resets alone, after a completed BIST run whose status they keep
     run_bist_pass("before TAP resets");
@@ -1380,6 +1439,17 @@ module hualpen_tsc_tb;
     check_stat(4'b1000, "TMS reset in BIST");
     check_reg(ADDR_STATUS, 16'(ST_IDLE), 16'h000F, "STATUS after TMS reset in BIST");
 
+    // rst_n in mid-BIST stops it, and the acquisition below needs every
+    // macro back on its functional port
+    tap_bist_start();
+    repeat (rng_range(1000, 9000)) @(negedge clk);
+    check_reg(ADDR_STATUS, 16'(ST_BIST_BUSY), 16'(ST_BIST_BUSY), "STATUS before rst_n in BIST");
+    assert_rst(8.0 * period_ns);
+    repeat (2) @(posedge clk);
+    check_reg(ADDR_STATUS, 16'(ST_IDLE), 16'h000F, "STATUS after rst_n in BIST");
+    wait_if_running();
+    check_stat_reset("MBIST_STAT after rst_n in BIST");
+
     // TAP resets in mid-traffic, frame checked word by word
     start_acq(240, 1'b1, 1'b0);
     wait_chip_end(acq_count, 0, 10);
@@ -1414,18 +1484,22 @@ module hualpen_tsc_tb;
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b0, 1'b0, 1'b0), chip_end_edge(0, 40) + 100);
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), chip_end_edge(0, 70) + 100);
 
-    // Stop in chip 126 of frame 1
+    // Stop in chip 126 of frame 1, then set again in chip 127 after ENABLE
+    // was sampled, which holds the next acquisition pending until idle
     stop_at(1, 126, 150);
+    spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), chip_end_edge(1, 126) + 100);
+    check_reg(ADDR_STATUS, 16'(ST_RUNNING), 16'(ST_RUNNING | ST_IDLE), "STATUS in the last chip");
     wait_chip_end(acq, 1, 127);
     if (acq_running) fail("acquisition goes on after the stop in chip 126");
 
-    // Enable writes in the readout-only chip, the decode and the report
+    // More enable writes in the readout-only chip, the decode and the report
     tail = last_conv_edge;
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), tail + 150);
-    check_reg(ADDR_STATUS, 16'd0, 16'(ST_IDLE), "STATUS in the readout-only chip");
+    check_reg(ADDR_STATUS, 16'(ST_RUNNING), 16'(ST_RUNNING | ST_IDLE), "STATUS in the readout-only chip");
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), tail + 1000);
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), tail + 4000);
     check_reg(ADDR_CTRL, 16'(CTRL_ENABLE), 16'h0007, "enable held pending");
+    check_reg(ADDR_STATUS, 16'd0, 16'(ST_RUNNING | ST_IDLE), "STATUS in the report of the last frame");
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), tail + 12000);
     wait_reports(2);
     if (acq_count != acq) fail("pending enable started before the old report finished");
@@ -1470,7 +1544,6 @@ module hualpen_tsc_tb;
     // BIST clears it, and the next frame subtracts nothing
     run_bist_pass("BIST after capture");
     start_acq(240, 1'b0, 1'b0);
-    acq = acq_count;
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b1), chip_end_edge(0, 30));
     wait_reports(4);
 
@@ -1495,13 +1568,11 @@ module hualpen_tsc_tb;
   // ========================================================================
 
   task automatic test_fullscale();
-    int acq;
     pattern = PAT_FULL;
 
     // Frame 0 captured in two's complement, frame 1 in offset binary
     spi_write(ADDR_CTRL, ctrl_word(1'b0, 1'b0, 1'b1));
     start_acq(240, 1'b0, 1'b0);
-    acq = acq_count;
     check_reg(ADDR_CTRL, 16'(CTRL_ENABLE), 16'h0007, "CTRL in frame 0");
 
     // The format changes between the last sample of frame 0 and the first of frame 1
@@ -1623,6 +1694,15 @@ module hualpen_tsc_tb;
       if (dout[8:0] !== 9'h16A) fail($sformatf("instruction %b is not a one-bit bypass: %03h", unlisted[i], dout[8:0]));
     end
 
+    // MBIST_STAT is 103 bits long, and MBIST_CTRL one bit that starts
+    // nothing when it is updated with 0
+    tap_ir(IR_MBIST_STAT);
+    tap_dr(STAT_BITS + 8, 128'h5A, dout);
+    if (dout[STAT_BITS +: 8] !== 8'h5A) fail($sformatf("MBIST_STAT is not %0d bits long", STAT_BITS));
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(9, 128'h0B5, dout);
+    if (dout[8:0] !== 9'h16A) fail($sformatf("MBIST_CTRL is not a one-bit register: %03h", dout[8:0]));
+
     // A passing run, enable ignored while it runs
     check_stat_reset("MBIST_STAT after reset");
     tap_bist_start();
@@ -1694,7 +1774,7 @@ module hualpen_tsc_tb;
     begin
       string text;
       text = "";
-      foreach (outcome[i]) text = {text, outcome[i] ? "E" : "B"};
+      foreach (outcome[i]) text = {text, (outcome[i] != 0) ? "E" : "B"};
       note($sformatf("start against enable, offsets -24 to 8: %s", text));
     end
   endtask
@@ -1799,7 +1879,6 @@ module hualpen_tsc_tb;
     burst_acq        = -1;
     burst_start_ns   = 0.0;
     burst_end_ns     = 0.0;
-    spi_busy         = 1'b0;
     tap_state        = TLR;
     tap_ir_now       = IR_IDCODE;
     foreach (xs[c, k]) xs[c][k] = 0;
