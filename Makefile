@@ -273,6 +273,16 @@ runs/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 routed-picture: runs/routed.png
 
 # Insertion delay and skew of every tree, from the extracted final layout
+# Routed signal wires on Metal1 to Metal5, where sign-off's layer check
+# also counts the bond pads' metal; the check must fail on its bad input
+.PHONY: check-wire-layers
+check-wire-layers: $(FINAL)/$(TOP).def
+	python3 flow/check_wire_layers.py $(FINAL)/$(TOP).def
+	@if python3 flow/check_wire_layers.py tests/cases/wire_above_metal5.def > $(PNR_DIR)/wire_layers_bad.log; then \
+	    echo "check_wire_layers passed a wire on TopMetal1"; exit 1; fi
+	@grep -q 'wire on TopMetal1' $(PNR_DIR)/wire_layers_bad.log || { echo "check_wire_layers missed the TopMetal1 wire"; exit 1; }
+	@echo "check_wire_layers failed on its bad input, as it must"
+
 .PHONY: check-clocks check-clock-faults
 check-clocks: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).slow.spef
 	@mkdir -p $(PNR_DIR)/checks

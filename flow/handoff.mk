@@ -132,6 +132,16 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model_sdc/func.s
 $(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) flow/views.tcl
 	$(call view,sdc_$*,VIEW=sdc VIEW_MODE=$*)
 
+# The parasitics view must fail on a database that is placed and not routed
+.PHONY: views-check-faults
+views-check-faults: ROUTER_THREADS = $(HANDOFF_THREADS)
+views-check-faults: $(PNR_DIR)/place/$(TOP).odb
+	@mkdir -p $(VIEW_DIR)/faults
+	@if VIEW=spef VIEW_CORNER=slow_1p08V_125C VIEW_DIR=$(VIEW_DIR)/faults VIEW_DB=$(PNR_DIR)/place/$(TOP).odb \
+	    $(ROUTER) -log $(VIEW_DIR)/faults/spef.log flow/views.tcl > /dev/null; then \
+	    echo "the parasitics view passed an unrouted database"; exit 1; fi
+	@echo "the parasitics view failed on an unrouted database"
+
 VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
@@ -151,7 +161,7 @@ handoff: gds views
 # the netlist that made the GDS. A target that the Makefile lacks counts as
 # failed and is named.
 SIGNOFF_STAGES  ?= synth floorplan grid scan place cts route eco finish
-SIGNOFF_SCRIPTS ?= check-clocks scan-shift reset-x bist-netlist check-floorplan
+SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-netlist check-floorplan
 SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
 SIGNOFF_LOG     := $(SIGNOFF_DIR)/make_signoff.log
 

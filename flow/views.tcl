@@ -18,10 +18,7 @@ proc require_text {file pattern what} {
     if {![file exists $file] || [file size $file] == 0} {
         fail "$file was not written"
     }
-    set channel [open $file]
-    set text [read $channel 4000000]
-    close $channel
-    if {![regexp -- $pattern $text]} {
+    if {[catch {exec grep -m1 -E -- $pattern $file}]} {
         fail "$file holds no $what"
     }
 }
@@ -118,7 +115,7 @@ if {$view eq "spef"} {
     extract_parasitics -ext_model_file $rules
     set file [file join $view_dir ${design_top}_$corner.spef]
     write_spef $file
-    require_text $file {\*D_NET} "routed net"
+    require_text $file {^\*D_NET} "routed net"
 }
 
 # ==========================================================================
@@ -142,7 +139,7 @@ if {$view eq "lib"} {
     set_propagated_clock [all_clocks]
     set file [file join $view_dir ${design_top}_$corner.lib]
     write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $file
-    require_text $file "cell \\(\"?$design_top\"?\\)" "cell $design_top"
+    require_text $file "cell ?\\(\"?$design_top\"?\\)" "cell $design_top"
 }
 
 # ==========================================================================
