@@ -10,3 +10,7 @@ route_layers_final,build/synth netlist,route (global),1.05,1.05,0.00,-0.23,0,0,5
 routed_router_extraction,build/synth netlist,final (router extraction),-0.46,-0.46,-0.46,0.09,0,0,52.3,953478,routed_extraction.rst
 routed_final,build/synth netlist,final after ECO,1.10,1.10,0.00,0.08,0,0,52.3,953478,routed_final.rst
 routed_rebuild,build/synth netlist (row serializer with constant slices),final after ECO,1.12,1.12,0.00,0.07,0,0,,,route_layers.rst
+gds_fill_placed,build/synth netlist,GDS of the placed database with row fillers (density failed),,,,,not routed,density M5.k,,,gds_fill.rst
+gds_fill_routed,build/synth netlist,GDS of clock_trees_first with seal ring and fill,-0.56,-0.56,-0.56,-0.03,2267,0 (Pad.fR and memory pin grid noted),52.3,,gds_fill.rst
+signoff_1,build/synth netlist,whole sign-off run (SIGNOFF FAIL in crossings routing electrical and record),1.11,1.11,0.00,0.06,0,0,52.3,951669,signoff_1.rst
+routed_scan_fix,build/synth netlist (lockup stitching fix),final after ECO,0.99,0.99,0.00,0.07,0,0,,,signoff_1.rst
