@@ -199,7 +199,7 @@ crosscheck:
 
 # Sign-off's function checks that need only the sources
 SIGNOFF_CI_OUT := build/signoff-ci
-SIGNOFF_CI     := lock,design,bench,mutants
+SIGNOFF_CI     := lock,design,bench,coverage,mutants
 
 .PHONY: bench
 bench:
