@@ -52,16 +52,18 @@ gds: $(FINAL_GDS)
 # ==========================================================================
 
 # $(call kit_drc,FOLDER,SWITCHES) runs the kit's deck on the final GDS into
-# FOLDER, and the summary fails on any marker or on a run that did not end.
-# The recommended exit length at a bond pad (Pad.fR) is printed and not
-# counted, because the kit's bond pad and I/O cell break it where they abut
-# and the sign-off command holds every other exit to it.
-DRC_NOTED := Pad\.fR_.*
+# FOLDER. The deck's own exit status is left to the summary, which fails on
+# any marker and on a run that did not end.
+# Two rules are printed and not counted, because the kit's own cells break
+# them and the sign-off command reads those cells as black boxes: the
+# recommended exit length where the kit's bond pad meets its I/O cell
+# (Pad.fR), and the memories' Metal1 pin shapes off the 5 nm grid.
+DRC_NOTED := Pad\.fR_.*|metal1_pin_Offgrid
 
 define kit_drc
 	rm -rf $(1) && mkdir -p $(1)
-	-$(PYTHON) $(KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(1)) \
-	    $(2) > $(1)/run.log 2>&1
+	$(PYTHON) $(KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(1)) \
+	    $(2) > $(1)/run.log 2>&1 || true
 	$(DRC_SUMMARY) --log $(1)/run.log --reports $(1) --noted '$(DRC_NOTED)'
 endef
 
@@ -74,15 +76,16 @@ gds-drc: $(FINAL_GDS)
 gds-density: $(FINAL_GDS)
 	$(call kit_drc,$(GDS_DIR)/density,--density_only --density_thr=$(HANDOFF_THREADS))
 
-# The summary must fail on a layout with a Metal1 spacing fault, and the
-# stream on a DEF whose master has no layout
+# The summary must fail on a layout with a Metal1 spacing fault, the stream
+# on a DEF whose master has no layout, and the fill on a die too small to
+# take fill inside its seal ring
 .PHONY: gds-check-faults
 gds-check-faults:
 	@mkdir -p $(GDS_DIR)/faults
 	$(PYTHON) tests/cases/gds_spacing_fault.py $(GDS_DIR)/faults/spacing.gds
-	-$(PYTHON) $(KIT_DRC) --path=$(abspath $(GDS_DIR)/faults/spacing.gds) --topcell=spacing_fault \
+	$(PYTHON) $(KIT_DRC) --path=$(abspath $(GDS_DIR)/faults/spacing.gds) --topcell=spacing_fault \
 	    --run_dir=$(abspath $(GDS_DIR)/faults/drc) --table=metal1 --mp 1 --no_density --disable_extra_rules \
-	    > $(GDS_DIR)/faults/run.log 2>&1
+	    > $(GDS_DIR)/faults/run.log 2>&1 || true
 	@if $(DRC_SUMMARY) --log $(GDS_DIR)/faults/run.log --reports $(GDS_DIR)/faults/drc \
 	    > $(GDS_DIR)/faults/summary.log 2>&1; then \
 	    echo "the DRC summary passed a layout with a spacing fault"; exit 1; fi
@@ -91,7 +94,11 @@ gds-check-faults:
 	    --out $(GDS_DIR)/faults/unknown.gds > $(GDS_DIR)/faults/stream.log 2>&1; then \
 	    echo "the stream passed a DEF with a master that has no layout"; exit 1; fi
 	@grep -q 'without a layout' $(GDS_DIR)/faults/stream.log || { tail -3 $(GDS_DIR)/faults/stream.log; exit 1; }
-	@echo "the DRC summary and the stream failed on their bad inputs"
+	@if $(PYTHON) flow/gds/fill.py --gds $(GDS_DIR)/faults/spacing.gds --out $(GDS_DIR)/faults/filled.gds \
+	    --work $(GDS_DIR)/faults --workers 1 > $(GDS_DIR)/faults/fill.log 2>&1; then \
+	    echo "the fill passed a die with no room for fill"; exit 1; fi
+	@grep -q 'no fill placed' $(GDS_DIR)/faults/fill.log || { tail -3 $(GDS_DIR)/faults/fill.log; exit 1; }
+	@echo "the DRC summary, the stream and the fill failed on their bad inputs"
 
 # ==========================================================================
 # Views

@@ -41,13 +41,16 @@ def outlines(top, pattern, grow=0.0):
 # Fill tiles
 # --------------------------------------------------------------------------
 
-def metal_tiles(layout, name, tiles):
+# Each metal tile must fit the fill region with half the gap around it, so
+# that tiles of different passes, polygons or work tiles keep the whole gap
+def metal_tiles(layout, name, tiles, gap):
     made = []
     for at, (width, height, space) in enumerate(tiles):
         cell = layout.create_cell(f"fill_{name}_{at}")
         box = db.Box(0, 0, um(width), um(height))
         cell.shapes(layer_index(layout, settings.LAYERS[name]["fill"])).insert(box)
-        made.append((cell.cell_index(), box, db.Vector(um(width + space), 0), db.Vector(0, um(height + space))))
+        fit = box.enlarged(um(gap / 2), um(gap / 2))
+        made.append((cell.cell_index(), fit, db.Vector(um(width + space), 0), db.Vector(0, um(height + space))))
     return made
 
 
@@ -73,15 +76,15 @@ def shapes_near(layers, box):
 
 
 def allowed_region(job, box):
-    """Where fill of one family may go inside one tile."""
-    half_gap = um(settings.FILL_GAP / 2)
-    area = INSIDE & db.Region(box.enlarged(-half_gap, -half_gap))
+    """Where the tiles of one family may go inside one work tile."""
+    area = INSIDE & db.Region(box)
     if job["family"] == "front_end":
         return area - FRONT_END_KEEP_OUT
-    reach = box.enlarged(um(job["space"] + 1.0), um(job["space"] + 1.0))
-    drawn = shapes_near(job["drawn"], reach)
-    area -= drawn.sized(um(job["space"]))
-    area -= shapes_near([TRANS_LAYER], reach).sized(um(job["trans_space"]))
+    margin = um(max(job["space"], job["trans_space"]))
+    reach = box.enlarged(margin, margin)
+    half_gap = job["gap"] / 2
+    area -= shapes_near(job["drawn"], reach).sized(um(job["space"] - half_gap))
+    area -= shapes_near([TRANS_LAYER], reach).sized(um(job["trans_space"] - half_gap))
     area -= shapes_near(job["blocks"], reach)
     area -= job["outlines"]
     return area
@@ -92,14 +95,13 @@ def fill_tile(args):
     job = JOBS[job_at]
     scratch = CHIP.create_cell(f"scratch_{job_at}_{box.left}_{box.bottom}")
     region = allowed_region(job, box)
-    gap = db.Vector(um(settings.FILL_GAP), um(settings.FILL_GAP))
-    for cell_index, shape, row_step, column_step in job["tiles"]:
+    for cell_index, fit, row_step, column_step in job["tiles"]:
         if region.is_empty():
             break
         # Polygons that take no tile at all come back apart from the rest
         left = db.Region()
         untouched = db.Region()
-        scratch.fill_region(region, cell_index, shape, row_step, column_step, None, left, gap, untouched)
+        scratch.fill_region(region, cell_index, fit, row_step, column_step, None, left, db.Vector(), untouched)
         region = left + untouched
     placed = []
     for instance in scratch.each_inst():
@@ -124,7 +126,7 @@ start = time.time()
 CHIP = db.Layout()
 CHIP.read(args.gds)
 TOP = CHIP.top_cell()
-die_shapes = db.Region(TOP.shapes(CHIP.layer(189, 4)))
+die_shapes = db.Region(TOP.shapes(layer_index(CHIP, settings.DIE_AREA)))
 die = die_shapes.bbox() if not die_shapes.is_empty() else TOP.bbox()
 print(f"fill: die {die.width() * settings.DBU:.1f} x {die.height() * settings.DBU:.1f} um")
 
@@ -167,25 +169,26 @@ TRANS_LAYER = layer_index(CHIP, settings.TRANS)
 
 # One job for each fill family
 JOBS = []
-fill_layers = {}
 for name, spec in settings.LAYERS.items():
     if name in ("Activ", "GatPoly"):
         continue
     top_metal = name.startswith("TopMetal")
     drawn = [index for index, info in zip(CHIP.layer_indexes(), CHIP.layer_infos())
-             if info.layer == spec["drawn"][0] and info.datatype not in (spec["fill"][1],)]
+             if info.layer == spec["drawn"][0] and info.datatype != spec["fill"][1]]
     blocks = [layer_index(CHIP, spec["nofill"]), layer_index(CHIP, spec["slit"]),
               layer_index(CHIP, settings.NO_METAL_FILL)]
     keep_out = pads + macros if name in settings.MACRO_METALS else pads
     tiles = settings.DENSE_METAL_TILES if name in settings.DENSE_METALS else settings.METAL_TILES
+    gap = settings.TOP_METAL_SPACE if top_metal else settings.FILL_GAP
     JOBS.append({
         "family": name,
         "drawn": drawn,
         "blocks": blocks,
         "outlines": keep_out.merged(),
         "space": settings.TOP_METAL_SPACE if top_metal else settings.METAL_SPACE,
+        "gap": gap,
         "trans_space": settings.TOP_METAL_TRANS_SPACE if top_metal else settings.METAL_TRANS_SPACE,
-        "tiles": metal_tiles(CHIP, name, settings.TOP_METAL_TILES if top_metal else tiles),
+        "tiles": metal_tiles(CHIP, name, settings.TOP_METAL_TILES if top_metal else tiles, gap),
     })
 JOBS.append({"family": "front_end", "tiles": front_end_tile(CHIP)})
 

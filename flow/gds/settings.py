@@ -25,6 +25,9 @@ CELL_GDS = [
 LAYER_MAP = os.path.join(KIT_KLAYOUT, "tech", "sg13g2.map")
 DBU = 0.001
 
+# The layer map puts the DEF's die area on prBoundary.boundary
+DIE_AREA = (189, 4)
+
 # ==========================================================================
 # Seal ring
 # ==========================================================================
@@ -63,7 +66,6 @@ LAYERS = {
     "TopMetal1": {"drawn": (126, 0), "fill": (126, 22), "nofill": (126, 23), "slit": (126, 24)},
     "TopMetal2": {"drawn": (134, 0), "fill": (134, 22), "nofill": (134, 23), "slit": (134, 24)},
 }
-PIN_DATATYPE = 2
 TRANS = (26, 0)
 NO_METAL_FILL = (160, 0)
 EDGE_SEAL = (39, 0)
@@ -73,7 +75,8 @@ EDGE_SEAL = (39, 0)
 # take the first tile at about 48% cover, which keeps a filled and routed
 # layer under the global limit of 60%. The gaps between routed wires take
 # the smaller ones, down to a 1 um square at 0.45 um, the densest that the
-# fill rules allow. The same space separates the passes and the work tiles.
+# fill rules allow. The same gap separates tiles of different passes and
+# work tiles, and the TopMetal space does so on TopMetal.
 METAL_SPACE = 0.42
 METAL_TRANS_SPACE = 1.0
 FILL_GAP = 0.45
@@ -82,6 +85,7 @@ METAL_TILES = [
     (1.6, 1.6, 0.7),
     (1.0, 1.0, 0.45),
 ]
+
 # Metal2 carries the fewest routes of the signal layers, so its open areas
 # take denser tiles to reach the global minimum of 35%
 DENSE_METALS = ["Metal2"]
@@ -90,6 +94,9 @@ DENSE_METAL_TILES = [
     (1.6, 1.6, 0.45),
     (1.0, 1.0, 0.45),
 ]
+
+# TopMetal tiles keep 3.05 um to metal and to each other, a little over the
+# 3.0 um of TM1Fil.b and TM2Fil.b, as the kit's own TopMetal fill does
 TOP_METAL_SPACE = 3.05
 TOP_METAL_TRANS_SPACE = 4.9
 TOP_METAL_TILES = [
