@@ -45,7 +45,7 @@ set divider_pattern    {^u_core/u_clk_rst/u_divider[0-9]+$}
 set clock_mux_name     u_core/u_clk_rst/u_clk_mux/u_mux
 
 # ==========================================================================
-# Helpers
+# Procedures
 # ==========================================================================
 
 # Puts a cell's centre on a point, which the legalizer then settles
