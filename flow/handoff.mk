@@ -172,6 +172,10 @@ SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-netlis
 SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
 SIGNOFF_LOG     := $(SIGNOFF_DIR)/make_signoff.log
 
+# The recipe calls make through a copy of its name, so that 'make -n signoff'
+# only prints it and never starts the sign-off command
+SUBMAKE         := $(MAKE) --no-print-directory
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -179,11 +183,11 @@ signoff:
 	@status=0; built=1; \
 	run() { \
 	    target=$$1; shift; \
-	    if ! $(MAKE) --no-print-directory -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe.txt \
+	    if ! $(SUBMAKE) -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe.txt \
 	        && grep -q "No rule to make target '$$target'" $(SIGNOFF_DIR)/probe.txt; then \
 	        echo "$$target: missing" | tee -a $(SIGNOFF_LOG); return 1; fi; \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$target "$$@"; then result=pass; else result=FAIL; fi; \
+	    if $(SUBMAKE) $$target "$$@"; then result=pass; else result=FAIL; fi; \
 	    echo "$$target: $$result, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
 	    test $$result = pass; \
 	}; \

@@ -2,9 +2,9 @@
 .. gds_fill.rst    Metal and Activ fill against the density rules
 .. ==========================================================================
 
-==========================================
+============================================
 Run record: fill and the kit's density rules
-==========================================
+============================================
 
 1 Runs
 ======
@@ -12,13 +12,15 @@ Run record: fill and the kit's density rules
 The GDS was built by ``make gds`` (``flow/gds/stream.py`` and
 ``flow/gds/fill.py``) and checked with the kit's deck through its
 ``run_drc.py``, first on the density rules (``--density_only``) and then on
-the main rules (``--mp 4 --no_density --disable_extra_rules``). Three
+the main rules (``--mp 4 --no_density --disable_extra_rules``). Four
 layouts were filled in turn:
 
-1. the placed database with row fillers added in a scratch session, before
+1. the placed database with row fillers added by a scratch script, before
    routing existed,
 2. the first routed database (run ``clock_trees_first`` of the run table),
-3. the same routed database after the fix below.
+3. the same routed database after the fix of section 3,
+4. the routed database after the ECO (run ``routed_rebuild``), before and
+   after the fix of section 5.
 
 The seal ring comes from the kit's ``sealring.py`` at the die size, 3,182 um
 square. Its metal lies from 25.0 to 36.4 um inside the die edge, and fill
@@ -60,24 +62,27 @@ cover.
 
 The global densities that the deck printed before and after are listed in
 the following table. The first column is the placed database with 61%
-tiles, the second the routed database after the fix.
+tiles, the second the first routed database after the fix, and the third
+the routed database after the ECO (run ``routed_rebuild``) with the fill of
+section 5.
 
-==========  ===========  ===========  ==============
-Layer       Placed       Routed       Limits
-==========  ===========  ===========  ==============
-Activ       37.66%       38.16%       35% to 55%
-GatPoly     16.72%       16.77%       at least 15%
-Metal1      44.19%       42.38%       35% to 60%
-Metal2      41.38%       38.80%       35% to 60%
-Metal3      56.11%       48.69%       35% to 60%
-Metal4      57.36%       50.91%       35% to 60%
-Metal5      60.51%       52.43%       35% to 60%
-TopMetal1   52.92%       54.20%       25% to 70%
-TopMetal2   45.98%       46.12%       25% to 70%
-==========  ===========  ===========  ==============
+==========  ===========  ===========  ===========  ==============
+Layer       Placed       Routed       After ECO    Limits
+==========  ===========  ===========  ===========  ==============
+Activ       37.66%       38.16%       38.25%       35% to 55%
+GatPoly     16.72%       16.77%       16.85%       at least 15%
+Metal1      44.19%       42.38%       42.51%       35% to 60%
+Metal2      41.38%       38.80%       38.85%       35% to 60%
+Metal3      56.11%       48.69%       48.59%       35% to 60%
+Metal4      57.36%       50.91%       51.44%       35% to 60%
+Metal5      60.51%       52.43%       53.41%       35% to 60%
+TopMetal1   52.92%       54.20%       54.15%       25% to 70%
+TopMetal2   45.98%       46.12%       46.07%       25% to 70%
+==========  ===========  ===========  ===========  ==============
 
-After the fix the density deck reported no window and no global rule. Its
-run took 27 minutes on two threads.
+After the fix the density deck reported no window and no global rule on
+both routed databases. A run took 14 minutes on four threads and 19 to 27
+minutes on two.
 
 4 Main rules
 ============
@@ -107,7 +112,7 @@ two rules and does not count them.
 
 The fill space rules (M1Fil.b to TM2Fil.b, AFil.b, GFil.c) belong to the
 deck's extra set, which ``make gds-drc`` leaves out. A check of the same
-rules with KLayout's region operations in a scratch session, not the deck,
+rules with KLayout's region operations in a scratch script, not the deck,
 on the GDS of the routed database after the ECO found fill tiles
 closer than the fill space, although every tile kept the space to its own
 neighbours:
@@ -130,10 +135,26 @@ then keep the whole gap, and a 1 um square still fits a gap of 1.84 um. The
 same region check found no fault after the change, on every fill rule of
 the extra set that names a width, a space or a distance to drawn shapes.
 
-6 Not checked
+6 Sign-off command
+==================
+
+A whole run of the sign-off command on the GDS of the routed database after
+the ECO, with the fill before section 5, passed ``drc`` and ``lvs``:
+
+.. code-block:: text
+
+   drc   gds/wires pass, gds/cells pass, ran 591 KLayout rules, density
+         not counted: 750 markers inside black boxes, where a bond pad meets its I/O cell
+   lvs   compared 237081 instances, 43940 nets and 39 ports; opens, shorts, ports, devices pass
+
+Its configuration leaves out the extra rules (``decks.extra_rules = false``),
+so the fill spacing faults of section 5 went unseen there.
+
+7 Not checked
 =============
 
 The extra rule set of the deck itself, the kit's LVS and the antenna deck
-were not run on these GDS files. The density of the Activ and GatPoly layers depends on the
-row fillers, which carry about 28% of each, so a change to decap cells or
-to the fill cell list must be followed by a new density run.
+were not run on these GDS files. The density of the Activ and GatPoly
+layers depends on the row fillers, which carry about 28% of each, so a
+change to decap cells or to the fill cell list must be followed by a new
+density run.

@@ -10,8 +10,8 @@ Run record: hand-off views
 =====
 
 ``make views`` was run on the final database after the ECO (run
-``routed_final`` of the run table). Every view comes from
-``flow/views.tcl`` in a session of its own: the abstract, the netlist, the
+``routed_rebuild`` of the run table). Every view comes from
+``flow/views.tcl`` in a run of its own: the abstract, the netlist, the
 parasitics and the timing model of each corner, and the constraints of each
 mode. The parasitics use the kit's OpenRCX rules of the corner's RC
 (``ihp-sg13g2.max``, ``.nom`` and ``.min.magic.rules``). Each timing model
