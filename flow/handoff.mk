@@ -51,9 +51,11 @@ gds: $(FINAL_GDS)
 # Kit DRC on the GDS
 # ==========================================================================
 
-# $(call kit_drc,FOLDER,SWITCHES) runs the kit's deck on the final GDS into
-# FOLDER. The deck's own exit status is left to the summary, which fails on
-# any marker and on a run that did not end.
+# $(call kit_drc,FOLDER,SWITCHES) runs the kit's deck into FOLDER on a copy
+# of the final GDS, since the deck reads its input again for every table and
+# a new GDS written meanwhile would mix two layouts in one report. The deck's
+# own exit status is left to the summary, which fails on any marker and on a
+# run that did not end.
 # Two rules are printed and not counted, because the kit's own cells break
 # them and the sign-off command reads those cells as black boxes: the
 # recommended exit length where the kit's bond pad meets its I/O cell
@@ -62,7 +64,8 @@ DRC_NOTED := Pad\.fR_.*|metal1_pin_Offgrid
 
 define kit_drc
 	rm -rf $(1) && mkdir -p $(1)
-	$(PYTHON) $(KIT_DRC) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(1)) \
+	cp $(FINAL_GDS) $(1)/$(TOP).gds
+	$(PYTHON) $(KIT_DRC) --path=$(abspath $(1)/$(TOP).gds) --topcell=$(TOP) --run_dir=$(abspath $(1)) \
 	    $(2) > $(1)/run.log 2>&1 || true
 	$(DRC_SUMMARY) --log $(1)/run.log --reports $(1) --noted '$(DRC_NOTED)'
 endef
@@ -170,6 +173,8 @@ handoff: gds views
 SIGNOFF_STAGES  ?= synth floorplan grid scan place cts route eco finish
 SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-netlist check-floorplan
 SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
+# A whole run from make signoff writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS   ?= --record
 SIGNOFF_LOG     := $(SIGNOFF_DIR)/make_signoff.log
 
 # The recipe calls make through a copy of its name, so that 'make -n signoff'
@@ -196,7 +201,7 @@ signoff:
 	done; \
 	if [ $$built = 1 ]; then \
 	    start=$$(date +%s); \
-	    $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) > $(SIGNOFF_DIR)/signoff.log 2>&1; \
+	    $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/signoff.log 2>&1; \
 	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
 	    echo "signoff run: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
 	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
