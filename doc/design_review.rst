@@ -111,7 +111,9 @@ The findings are listed in the following table.
        blocked during BIST, and a TAP reset aborts through the same exit
        (section 7.4).
      - testbench run ``test=jtag``, which passes (refused start during acquisition, TAP
-       reset in mid-BIST, acquisition after BIST)
+       reset in mid-BIST, acquisition after BIST), and the BIST bench, whose
+       monitor holds every macro's enables low around each ``A_BIST_EN``
+       change and checks the March C- order at the pins (passes)
    * - R8
      - With offset-binary samples, code 0 at mid-scale sums
        128 x 8,192 = 2^20, one above the 21-bit maximum, and wraps. With two's

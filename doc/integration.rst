@@ -211,21 +211,17 @@ the figure reached and its cause.
      - Figure
      - Cause
    * - Output load of ``tdo`` and ``spi_miso``
-     - 10.25 pF against 10 pF (run ``signoff_1``)
+     - 10.25 pF against 10 pF (run ``signoff_2``)
      - The kit's three-state pads are characterized to 10 pF, and the
        10 pF board load plus the bond pad's metal lies beyond that.
    * - Signal layers at the ports
-     - 35 ports on TopMetal2 (run ``signoff_1``)
+     - 35 ports on TopMetal2 (run ``signoff_2``)
      - The ports are the bond pads. Every routed signal wire is on Metal1
        to Metal5 (``make check-wire-layers``), and the sign-off item is
        listed as a fault of the command.
-   * - Mutation score
-     - 24 of 30 (bar 26)
-     - The six survivors change nothing that the pins show within a run.
-   * - Recorded sign-off figures
-     - no ``runs/signoff.csv``
-     - The next whole sign-off run records them.
-   * - RTL freeze
-     - not declared
-     - The outline (core 2,441 x 2,438 um, die 3,182 um square) is not yet
-       locked.
+   * - Mutation score at a release
+     - 24 of 30 by the top-level testbench alone (bar 26), 26 of 30 with
+       the BIST bench (run ``bist_bench``)
+     - A release counts the design's own bench only, and the BIST bench
+       reaches inside the design. The survivors change nothing that the
+       pins show within a run.

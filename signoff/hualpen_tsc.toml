@@ -124,6 +124,14 @@ sdc  = ["constraints/scan_capture.sdc"]
 
 # Scan
 
+# BIST bench: the top-level testbench with a monitor of the March C- order
+# at every macro's BIST pins and stuck cells written into the macro models.
+# It reaches inside the design, which the main bench may not.
+[[extra_bench]]
+top      = "hualpen_tsc_tb"
+files    = ["tb/hualpen_tsc_tb.sv", "tb/bist_monitor.sv"]
+plusargs = ["+test=bistfault +bist_bench", "+test=bistfault +seed=2 +bist_bench", "+test=resets +bist_bench"]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = []

@@ -4,7 +4,55 @@
 
 `timescale 1ns / 1ps
 
+// ==========================================================================
+// BIST monitor state, shared by the testbench and the macro monitors
+// ==========================================================================
+
+package hualpen_tsc_tb_pkg;
+
+  localparam int MACROS     = 9;
+  localparam int MAX_FAULTS = 4;
+
+  // Macro order of MBIST_STAT
+  localparam string MACRO_NAMES [MACROS] = '{
+    "u_samp0", "u_samp1", "u_samp2", "u_samp3",
+    "u_base0", "u_base1", "u_img0", "u_img1", "u_perm"
+  };
+
+  // Set by the testbench
+  bit monitor_armed = 1'b0;
+  bit chip_reset    = 1'b1;
+  bit faults_on     = 1'b0;
+  int fault_count [MACROS];
+  int fault_addr  [MACROS][MAX_FAULTS];
+  int fault_bit   [MACROS][MAX_FAULTS];
+  bit fault_value [MACROS][MAX_FAULTS];
+
+  // Set by the monitors
+  bit [MACROS-1:0] monitor_present   = '0;
+  bit [MACROS-1:0] sequence_complete = '0;
+  int              monitor_errors    = 0;
+
+  // The instance path names the wrapper in the RTL and in flat netlists alike
+  function automatic int macro_index(string path);
+    int length;
+    for (int m = 0; m < MACROS; m++) begin
+      length = MACRO_NAMES[m].len();
+      for (int i = 0; i + length <= path.len(); i++)
+        if (path.substr(i, i + length - 1) == MACRO_NAMES[m]) return m;
+    end
+    return -1;
+  endfunction
+
+endpackage
+
+// ==========================================================================
+// Top-level testbench
+// ==========================================================================
+
 module hualpen_tsc_tb;
+
+  import hualpen_tsc_tb_pkg::*;
 
   // ========================================================================
   // Constants
@@ -123,6 +171,7 @@ module hualpen_tsc_tb;
   int      frames_wanted;
   real     period_ns;
   bit      four_state;
+  bit      bist_bench;
   bit      bench_ready = 1'b0;
   bit      checks_on   = 1'b0;
   int      errors;
@@ -1106,6 +1155,9 @@ module hualpen_tsc_tb;
     if (tap_ir_now != IR_MBIST_STAT) tap_ir(IR_MBIST_STAT);
     tap_dr(STAT_BITS, '0, dout);
     stat = dout[STAT_BITS-1:0];
+    if (bist_bench && stat[0] === 1'b1 && stat[1] === 1'b0 && sequence_complete !== '1)
+      fail($sformatf("MBIST_STAT shows DONE, but the last run of macros %09b was not a whole March C-",
+                     ~sequence_complete));
   endtask
 
   task automatic tap_bist_start();
@@ -1135,7 +1187,7 @@ module hualpen_tsc_tb;
   task automatic check_stat(input logic [3:0] flags, input string what);
     logic [STAT_BITS-1:0] stat;
     tap_read_stat(stat);
-    if (stat[3:0] !== flags || stat[12:4] !== 9'd0)
+    if (stat[3:0] !== flags || stat[STAT_BITS-1:4] !== '0)
       fail($sformatf("%s: MBIST_STAT %s, expected DONE %b BUSY %b REFUSED %b ABORTED %b and no FAIL",
                      what, stat_text(stat), flags[0], flags[1], flags[2], flags[3]));
   endtask
@@ -1264,10 +1316,9 @@ module hualpen_tsc_tb;
 
   // March C- on 1024 words takes at least 10,240 clk cycles. The status is
   // captured about 70 cycles into each read, and one read lasts about 1,150.
-  task automatic run_bist_pass(input string what);
-    longint               start;
-    longint               captured;
-    logic [STAT_BITS-1:0] stat;
+  task automatic run_bist(input string what, output logic [STAT_BITS-1:0] stat);
+    longint start;
+    longint captured;
     tap_bist_start();
     start         = cycle;
     m_bist_busy   = 1'b1;
@@ -1286,10 +1337,15 @@ module hualpen_tsc_tb;
       end
     end while (stat[0] !== 1'b1);
     m_bist_busy = 1'b0;
-    if (stat[3:0] !== 4'b0001 || stat[12:4] !== 9'd0)
-      fail($sformatf("%s: MBIST_STAT %s after a run", what, stat_text(stat)));
     note($sformatf("%s: BIST done by %0d clk cycles after its start, %s", what, captured, stat_text(stat)));
     check_reg(ADDR_STATUS, 16'd0, 16'(ST_BIST_BUSY | ST_BASELINE_VALID), {what, ", STATUS after BIST"});
+  endtask
+
+  task automatic run_bist_pass(input string what);
+    logic [STAT_BITS-1:0] stat;
+    run_bist(what, stat);
+    if (stat[3:0] !== 4'b0001 || stat[STAT_BITS-1:4] !== '0)
+      fail($sformatf("%s: MBIST_STAT %s after a run, FAIL_ADDR %h", what, stat_text(stat), stat[STAT_BITS-1:13]));
   endtask
 
   // ========================================================================
@@ -1780,6 +1836,119 @@ module hualpen_tsc_tb;
   endtask
 
   // ========================================================================
+  // Test: BIST with stuck cells
+  // ========================================================================
+
+  function automatic void add_fault(int m, int address, int bit_index, bit value);
+    int f;
+    f = fault_count[m];
+    fault_addr[m][f]  = address;
+    fault_bit[m][f]   = bit_index;
+    fault_value[m][f] = value;
+    fault_count[m]    = f + 1;
+  endfunction
+
+  // Seed 1 takes a fixed set. u_base0 fails first at the higher of its two
+  // addresses, because a stuck-at-1 cell fails in element 1 and a stuck-at-0
+  // cell only in element 2.
+  task automatic plan_faults();
+    int cells;
+    int faulty;
+    if (seed == 1) begin
+      add_fault(1, 10'h2C7, 13, 1'b1);
+      add_fault(3, 10'h3FF, 63, 1'b0);
+      add_fault(4, 10'h012,  7, 1'b0);
+      add_fault(4, 10'h300, 50, 1'b1);
+      add_fault(5, 10'h155,  5, 1'b1);
+      add_fault(5, 10'h0AA, 40, 1'b1);
+      add_fault(6, 10'h000,  0, 1'b1);
+      add_fault(8, 10'h0FF, 31, 1'b0);
+    end else begin
+
+      // Random cells in at least one macro, and at least one macro clean
+      do begin
+        faulty = 0;
+        for (int m = 0; m < MACROS; m++) begin
+          fault_count[m] = 0;
+          cells = (rng_range(0, 2) == 0) ? 0 : rng_range(1, MAX_FAULTS);
+          if (cells > 0) faulty++;
+          for (int f = 0; f < cells; f++)
+            add_fault(m, (m == 8) ? rng_range(0, 255) : rng_range(0, 1023),
+                      (m == 8) ? rng_range(0, 31) : rng_range(0, 63), rng_range(0, 1) != 0);
+        end
+      end while (faulty == 0 || faulty == MACROS);
+    end
+
+    for (int m = 0; m < MACROS; m++)
+      for (int f = 0; f < fault_count[m]; f++)
+        note($sformatf("%s: bit %0d of word %03h stuck at %0d",
+                       MACRO_NAMES[m], fault_bit[m][f], fault_addr[m][f], fault_value[m][f]));
+  endtask
+
+  // First failing read in March C- order. Element 0 only writes, and each
+  // later element reads every word once before writing it.
+  function automatic int first_fail(int m);
+    int words;
+    int address;
+    bit expected;
+    words = (m == 8) ? 256 : 1024;
+    for (int element = 1; element < 6; element++)
+      for (int count = 0; count < words; count++) begin
+        address  = (element == 3 || element == 4) ? words - 1 - count : count;
+        expected = (element == 2 || element == 4);
+        for (int f = 0; f < fault_count[m]; f++)
+          if (fault_addr[m][f] == address && fault_value[m][f] != expected) return address;
+      end
+    return -1;
+  endfunction
+
+  task automatic test_bistfault();
+    logic [STAT_BITS-1:0] stat;
+    logic [8:0]           fail_expected;
+    logic [9:0]           addr_expected [MACROS];
+    logic [9:0]           addr_seen;
+    int                   first;
+
+    if (!bist_bench) begin
+      fail("the bistfault run needs the stuck cells of the BIST bench (+bist_bench)");
+      return;
+    end
+    plan_faults();
+    for (int m = 0; m < MACROS; m++) begin
+      first            = first_fail(m);
+      fail_expected[m] = (first >= 0);
+      addr_expected[m] = (first >= 0) ? 10'(first) : 10'd0;
+    end
+    faults_on = 1'b1;
+
+    // Each faulty macro fails, at its first failing address
+    run_bist("BIST with stuck cells", stat);
+    if (stat[3:0] !== 4'b0001)
+      fail($sformatf("BIST with stuck cells: MBIST_STAT %s, expected DONE alone", stat_text(stat)));
+    if (stat[12:4] !== fail_expected)
+      fail($sformatf("BIST with stuck cells: FAIL %09b, expected %09b", stat[12:4], fail_expected));
+    for (int m = 0; m < MACROS; m++) begin
+      addr_seen = stat[13 + 10 * m +: 10];
+      if (addr_seen !== addr_expected[m])
+        fail($sformatf("BIST with stuck cells: %s FAIL_ADDR %03h, expected %03h",
+                       MACRO_NAMES[m], addr_seen, addr_expected[m]));
+    end
+
+    // The next accepted start clears the failures, and an aborted run
+    // reports none although the cells are still stuck
+    tap_bist_start();
+    m_bist_busy = 1'b1;
+    repeat (6000) @(negedge clk);
+    tap_reset_trst();
+    m_bist_busy = 1'b0;
+    check_stat(4'b1000, "trst_n in BIST with stuck cells");
+
+    // Cells mended, a clean pass
+    faults_on = 1'b0;
+    run_bist_pass("BIST after the stuck cells are removed");
+  endtask
+
+  // ========================================================================
   // Start-up and end of run
   // ========================================================================
 
@@ -1800,7 +1969,8 @@ module hualpen_tsc_tb;
     rst_assert_time = 0.0;
     bench_ready     = 1'b1;
     repeat (2) @(negedge clk);
-    checks_on = 1'b1;
+    checks_on     = 1'b1;
+    monitor_armed = 1'b1;
     repeat (20) @(negedge clk);
     tap_state = TLR;
     #(TCK_HALF * 2.0);
@@ -1816,6 +1986,9 @@ module hualpen_tsc_tb;
     wait_edges(40);
     if (rep_active || exp_count != 0) fail($sformatf("%0d decoded frames never reported", exp_count + rep_active));
     if (ones_edge.size() != 0) fail("rd_sdata bits left without rd_latch");
+    if (bist_bench && monitor_present !== '1)
+      fail($sformatf("BIST monitor missing on macros %09b", ~monitor_present));
+    errors += monitor_errors;
     note($sformatf("%0d acquisitions, %0d frames decoded, %0d reports checked, %0d row latches checked",
                    acq_count, frames_decoded, reports_done, rows_checked));
     if (errors == 0) $display("BENCH PASS");
@@ -1828,6 +2001,8 @@ module hualpen_tsc_tb;
     probe = 1'bx;
     four_state = (probe === 1'bx);
   end
+
+  always @(rst_n) chip_reset = (rst_n !== 1'b1);
 
   initial begin
     // Bench state
@@ -1885,11 +2060,14 @@ module hualpen_tsc_tb;
     foreach (base_arr[c, k]) base_arr[c][k] = 0;
     foreach (rx_rows[k]) rx_rows[k] = '0;
     foreach (afe_words[c]) afe_words[c] = '0;
+    foreach (fault_count[m]) fault_count[m] = 0;
+    faults_on = 1'b0;
 
     // Run selection
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("frames=%d", frames_wanted)) frames_wanted = 0;
+    bist_bench = $test$plusargs("bist_bench");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.708;
     rng_state        = 32'h2545F491 ^ 32'(seed * 32'h9E3779B9);
     if (rng_state == 0) rng_state = 32'h1;
@@ -1906,6 +2084,7 @@ module hualpen_tsc_tb;
       "fullscale": test_fullscale();
       "registers": test_registers();
       "jtag":      test_jtag();
+      "bistfault": test_bistfault();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
