@@ -150,7 +150,23 @@ the ECO, with the fill before section 5, passed ``drc`` and ``lvs``:
 Its configuration leaves out the extra rules (``decks.extra_rules = false``),
 so the fill spacing faults of section 5 went unseen there.
 
-7 Not checked
+7 Kit DRC on the clean rebuild
+==============================
+
+``make gds-drc HANDOFF_THREADS=4`` ran the kit's deck, main rules without
+the extra set, on a copy of the GDS that ``signoff_2`` rebuilt from a clean
+checkout. It took 106 minutes and ended clean, with the two rules of
+section 4 printed and not counted.
+
+.. code-block:: text
+
+   drc: 1 reports, 591 rules with a category
+   drc: Pad.fR_M2                     445  noted, not counted
+   drc: metal1_pin_Offgrid           8704  noted, not counted
+   drc: total                           0
+   drc: clean
+
+8 Not checked
 =============
 
 The extra rule set of the deck itself, the kit's LVS and the antenna deck
