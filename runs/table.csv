@@ -15,3 +15,4 @@ gds_fill_routed,build/synth netlist,GDS of clock_trees_first with seal ring and 
 signoff_1,build/synth netlist,whole sign-off run (SIGNOFF FAIL in crossings routing electrical and record),1.11,1.11,0.00,0.06,0,0,52.3,951669,signoff_1.rst
 routed_scan_fix,build/synth netlist (lockup stitching fix),final after ECO,0.99,0.99,0.00,0.07,0,0,,,signoff_1.rst
 signoff_2,make signoff from a clean checkout (commit 940e546),whole make signoff: GDS and whole sign-off run (SIGNOFF FAIL in record; open mutants routing electrical),1.00,1.00,0.00,0.06,0,0,52.3,950644,signoff_2.rst
+release_check,make signoff layout of signoff_2 (commit eec56fd),sign-off run with the release bars (SIGNOFF FAIL in mutants routing electrical),1.00,1.00,0.00,0.06,0,0,52.3,950644,release_check.rst
