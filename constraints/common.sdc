@@ -30,9 +30,14 @@ set_false_path -hold -from $bist_status -to [get_clocks tck]
 # Board
 # --------------------------------------------------------------------------
 
-# Library units are ns and pF, so the 10 pF board load is 10.0.
+# Library units are ns and pF. Board loads follow the pad kind: the
+# two-state output pads (sg13g2_IOPadOut16mA, delay tables to 15 pF) carry
+# 10 pF, and the three-state pads of tdo and spi_miso
+# (sg13g2_IOPadTriOut16mA), whose tables end at 10 pF with the bond pad's
+# metal included, carry 8 pF.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+set_load 8.0 [get_ports {tdo spi_miso}]
 
 # --------------------------------------------------------------------------
 # Clock margins

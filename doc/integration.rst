@@ -72,10 +72,21 @@ East       ``host_clk``, ``host_valid``, ``host_data[7:0]``, ``spi_sclk``,      
 
 Pads within each side are ordered toward the southwest. Inputs use
 ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, and ``tdo`` and
-``spi_miso`` the three-state ``sg13g2_IOPadTriOut16mA``. Outputs are timed
-into 10 pF, and inputs are timed as driven by ``sg13g2_buf_4``. The board
-must keep within those loads for the port budgets of the design
+``spi_miso`` the three-state ``sg13g2_IOPadTriOut16mA``. Inputs are timed as
+driven by ``sg13g2_buf_4``, and outputs into the board loads of the following
+table. The board must keep within them for the port budgets of the design
 specification, section 6.3, to hold.
+
+==================================  ==========================  ==========
+Outputs                             Pad                         Board load
+==================================  ==========================  ==========
+``afe_sclk``, ``afe_conv``,         ``sg13g2_IOPadOut16mA``     10 pF
+``rd_*``, ``host_*``
+``tdo``, ``spi_miso``               ``sg13g2_IOPadTriOut16mA``  8 pF
+==================================  ==========================  ==========
+
+The kit characterizes the three-state pads only up to 10 pF, including the
+bond pad's metal, which is why their board load is lower.
 
 4 Supplies
 ==========

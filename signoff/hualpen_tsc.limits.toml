@@ -143,13 +143,27 @@ against   = "pin"
 
 # Board
 
+# The two-state output pads are characterized to 15 pF and carry the 10 pF
+# board load. The three-state pads (tdo, spi_miso) are characterized to
+# 10 pF including the bond pad, so their board load is 8 pF.
+[[timing.port]]
+name    = ["afe_sclk", "afe_conv", "rd_sclk", "rd_latch", "rd_sdata*", "host_clk", "host_valid", "host_data*"]
+load_ff = 10000
+
 [[timing.port]]
 name    = "*"
 driver  = "sg13g2_buf_4"
-load_ff = 10000
+load_ff = 8000
 
 # Throughput
 
 [[goal]]
 figure = "bench_decode_cycles"
 max    = 8340
+
+# Outline
+
+# Die of the routed design at 52% core utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 10125124

@@ -189,7 +189,7 @@ reason = "lockup latches where a scan chain passes between the clk_core and clk_
 
 [[timing.macro_pin]]
 name   = ["u_pad_afe_sclk/pad", "u_pad_afe_conv/pad", "u_pad_rd_sclk/pad", "u_pad_rd_latch/pad", "u_pad_rd_sdata0/pad", "u_pad_rd_sdata1/pad", "u_pad_rd_sdata2/pad", "u_pad_rd_sdata3/pad", "u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data0/pad", "u_pad_host_data1/pad", "u_pad_host_data2/pad", "u_pad_host_data3/pad", "u_pad_host_data4/pad", "u_pad_host_data5/pad", "u_pad_host_data6/pad", "u_pad_host_data7/pad", "u_pad_tdo/pad", "u_pad_spi_miso/pad"]
-reason = "the 10 pF board load exceeds the output pads' Liberty max_capacitance (2.1 pF) but lies inside their delay tables (to 15 pF)"
+reason = "the board loads exceed the output pads' Liberty max_capacitance (2.1 pF) but lie inside their delay tables: 10 pF on the two-state pads, whose tables reach 15 pF, and 8 pF on the three-state pads of tdo and spi_miso, whose tables end at 10 pF with the bond pad's metal included"
 
 # Clock generation
 
