@@ -76,6 +76,17 @@ endef
 gds-drc: $(FINAL_GDS)
 	$(call kit_drc,$(GDS_DIR)/drc,--mp $(HANDOFF_THREADS) --no_density $(if $(DRC_EXTRA),,--disable_extra_rules))
 
+# The extra rule set, split into parts that run side by side, since the kit
+# runs it as one single-threaded job of many hours on this die
+DRC_EXTRA_PARTS ?= 4
+DRC_EXTRA_HOURS ?= 5
+
+.PHONY: gds-drc-extra
+gds-drc-extra: $(FINAL_GDS)
+	@mkdir -p $(GDS_DIR)
+	$(PYTHON) flow/gds/drc_extra.py --gds $(FINAL_GDS) --topcell $(TOP) --work $(GDS_DIR)/drc_extra \
+	    --parts $(DRC_EXTRA_PARTS) --hours $(DRC_EXTRA_HOURS) 2>&1 | tee $(GDS_DIR)/drc_extra.log
+
 gds-density: $(FINAL_GDS)
 	$(call kit_drc,$(GDS_DIR)/density,--density_only --density_thr=$(HANDOFF_THREADS))
 
@@ -101,7 +112,12 @@ gds-check-faults:
 	    --work $(GDS_DIR)/faults --workers 1 > $(GDS_DIR)/faults/fill.log 2>&1; then \
 	    echo "the fill passed a die with no room for fill"; exit 1; fi
 	@grep -q 'no fill placed' $(GDS_DIR)/faults/fill.log || { tail -3 $(GDS_DIR)/faults/fill.log; exit 1; }
-	@echo "the DRC summary, the stream and the fill failed on their bad inputs"
+	$(PYTHON) tests/cases/gds_nwell_fault.py $(GDS_DIR)/faults/nwell.gds
+	@if $(PYTHON) flow/gds/drc_extra.py --gds $(GDS_DIR)/faults/nwell.gds --topcell nwell_fault \
+	    --work $(GDS_DIR)/faults/drc_extra --parts 2 --hours 0.5 > $(GDS_DIR)/faults/drc_extra.log 2>&1; then \
+	    echo "the extra rule set passed a layout with an NWell width fault"; exit 1; fi
+	@grep -q 'NW.a ' $(GDS_DIR)/faults/drc_extra.log || { tail -3 $(GDS_DIR)/faults/drc_extra.log; exit 1; }
+	@echo "the DRC summary, the extra rule set, the stream and the fill failed on their bad inputs"
 
 # ==========================================================================
 # Views
