@@ -50,7 +50,13 @@ SYNTHESIZE      = SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
                   > $(SYNTH_DIR)/synth.log 2>&1 \
                   || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+# Synthesis reruns when the content of its inputs changes, not their dates
+$(SYNTH_DIR)/inputs.sum: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE)
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
