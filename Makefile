@@ -105,6 +105,16 @@ runs/placed.png: $(PNR_DIR)/place/$(TOP).odb flow/picture.tcl
 .PHONY: picture
 picture: runs/placed.png
 
+# Cell density in 60 x 60 bins over the core, after placement
+runs/placement_density.png: $(PNR_DIR)/place/$(TOP).odb flow/density_map.tcl flow/density_map.py
+	DENSITY_DEF=$(PNR_DIR)/place/$(TOP).def DENSITY_BINS=60 DENSITY_CSV=$(PNR_DIR)/place/density.csv \
+	    $(OPENROAD) -no_init -exit flow/density_map.tcl > $(PNR_DIR)/place/density.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/place/density.log; exit 1; }
+	python3 flow/density_map.py --csv $(PNR_DIR)/place/density.csv --png $@
+
+.PHONY: density-map
+density-map: runs/placement_density.png
+
 # ==========================================================================
 # Layout checks
 # ==========================================================================
