@@ -11,7 +11,8 @@ Hualpen-TSC design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
-R13 come from that review, and S1 to S4 from a second reading of the plan.
+R13 come from that review, S1 to S4 from a second reading of the plan, and F1
+from the first full pass of the layout and sign-off.
 Section numbers refer to the Hualpen-TSC design specification. Severity is
 high for a fault that breaks the function or a target in normal use, medium
 for one that needs a corner case, a mode change or a rule of a macro or a
@@ -39,8 +40,10 @@ The findings are listed in the following table.
        separate placed ``clk_if`` trunk, budgets per clock (3.25 ns core,
        2.85 ns interface), and the interface tree padded to the core's
        within 0.3 ns (section 8.5).
-     - planned: insertion and skew script for both clocks on the clock-tree
-       and routed databases, slow corner
+     - the insertion and skew script (``make check-clocks``) on the routed
+       database, which passes in run ``signoff_2`` (insertion 2.39 ns
+       ``clk_core`` and 2.34 ns ``clk_if``, skew 0.30 and 0.19 ns, interface
+       tree +0.02 ns against the core's), and the sign-off clocks check
    * - R2
      - At 64 accumulators, pass 1 must correlate with codes 64 to 127, but
        ``parity(i & k)`` repeats codes 0 to 63. Accumulator 0 yields the
@@ -160,16 +163,19 @@ The findings are listed in the following table.
      - medium
      - One delay stage per distinct input net in each wrapper, and no
        deliberate clock advance of the macros (section 8.8).
-     - planned: hold slack at the slow and fast corners in the sign-off
-       timing, and the hold-cell count in the run record
+     - sign-off slack in every mode and corner, which passes in run
+       ``signoff_2`` (macro input pins at +0.202 ns hold at the slow corner
+       and +0.135 ns at the typical one, worst hold +0.059 ns at the fast
+       corner), and the hold-buffer count in the record ``routed_final``
    * - R13
      - The plan gave 1.6 ns of margin on the read path. With the 0.49 ns
        setup of a scan flop it is about 1.1 ns before skew.
      - low
      - Corrected, with the capture registers placed at the macro pins
        (section 8.7).
-     - planned: slow-corner setup of the ``A_DOUT`` paths in placed and
-       routed timing
+     - sign-off slack at the slow corner, which passes in run ``signoff_2``
+       (the worst setup path of ``func`` and ``mbist`` runs from
+       ``A_DOUT`` of ``u_samp0`` at +1.003 ns)
    * - S1
      - An enable written while the tail of a stopped acquisition still runs
        (readout-only chip, decode, report) would rebuild table set 0 and
@@ -210,3 +216,12 @@ The findings are listed in the following table.
        interface specification, section 6.3, and section 7.4).
      - testbench run ``test=jtag``, which passes (the start swept across the
        enable write)
+   * - F1
+     - The sign-off run ``signoff_2`` loaded ``tdo`` and ``spi_miso`` with
+       10.25 pF (the 10 pF board load and 0.25 pF of bond-pad metal), beyond
+       the 10 pF end of the kit's three-state pad tables
+       (``sg13g2_IOPadTriOut16mA``).
+     - medium
+     - The board load of the three-state outputs is 8 pF, and the two-state
+       outputs keep 10 pF (section 6.3, and the integration notes).
+     - the electrical check of the next whole sign-off run

@@ -428,7 +428,7 @@ foreach inst $clock_structure {
 # Placement leaves the synchronized core reset on chains of repair buffers
 # (46 deep on the first netlist, 8 ns of the 9.7 ns recovery budget).
 # Those buffers are taken out, and the loads get a tree of clusters of
-# eight, level by level up to the reset mux.
+# eight, level by level, under one root buffer beside the reset mux.
 set reset_net [[[find_inst $reset_mux_name] findITerm X] getNet]
 set reset_loads {}
 set reset_buffers {}
@@ -484,6 +484,24 @@ while {[llength $sinks] > $cluster_size} {
     set sinks $next
     incr level
 }
+
+# The top branches stand at the centres of their clusters, far from the
+# mux in the southwest corner, and their wires alone reached 342 fF on the
+# mux output against its 300 fF limit. A root buffer beside the mux takes
+# that wire.
+set reset_root_master [[ord::get_db] findMaster $reset_branch_cell]
+set reset_root [odb::dbInst_create $block $reset_root_master reset_buf_root]
+set reset_root_net [odb::dbNet_create $block reset_root]
+foreach sink $sinks {
+    set iterm [expr {[string match "*dbITerm*" $sink] ? $sink : [$sink findITerm A]}]
+    $iterm disconnect
+    $iterm connect $reset_root_net
+}
+[$reset_root findITerm A] connect $reset_net
+[$reset_root findITerm X] connect $reset_root_net
+move_to $reset_root [centre_um [find_inst $reset_mux_name]]
+incr level
+
 puts "RESET [llength $reset_buffers] buffers taken out, [llength $reset_loads] loads on a tree of $level levels"
 
 # Repair would again buffer every branch against switching neighbours,

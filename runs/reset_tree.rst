@@ -58,3 +58,32 @@ Worst setup slack, extracted        not run          +1.10 ns
 
 The interface reset (``rst_if_n``, 25 loads) keeps the tree that repair
 gave it.
+
+5 Root buffer
+=============
+
+The stages rebuilt for the 8 pF load of the three-state pads (run
+``closure_layout``) gave a netlist with 27 more cells, and the top branches
+of the reset tree came out in other places. ``signoff run --only
+electrical,slack,routing`` on that layout then failed on the reset mux:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+        u_core/u_clk_rst/u_rst_mux_core/u_mux/X 342.4 fF (at most 300)
+
+The mux stands beside the clock pad in the southwest corner and drove the
+three top branches at the centres of their clusters, so most of the load was
+the wire out to them. The clock stage now puts one ``sg13g2_buf_16`` beside
+the mux as the root of the tree, which gives five levels from the mux to a
+load. Run ``closure_root`` rebuilt the stages from the clock tree on and
+passed the same checks, as listed in the following table.
+
+=================================  ================  ================
+Figure                             closure_layout    closure_root
+=================================  ================  ================
+Reset mux output load, slow        342.4 fF          within 300 fF
+Electrical items passed            29 of 37          all
+Worst setup slack, slow            +1.006 ns         +0.975 ns
+Worst hold slack, fast             +0.086 ns         +0.083 ns
+=================================  ================  ================
