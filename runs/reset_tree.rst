@@ -84,6 +84,7 @@ Figure                             closure_layout    closure_root
 =================================  ================  ================
 Reset mux output load, slow        342.4 fF          within 300 fF
 Electrical items passed            29 of 37          all
-Worst setup slack, slow            +1.006 ns         +0.975 ns
+Worst setup slack, slow, func      +1.006 ns         +1.031 ns
+Worst setup slack, slow, scan      +1.112 ns         +0.975 ns
 Worst hold slack, fast             +0.086 ns         +0.083 ns
 =================================  ================  ================

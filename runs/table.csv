@@ -16,3 +16,5 @@ signoff_1,build/synth netlist,whole sign-off run (SIGNOFF FAIL in crossings rout
 routed_scan_fix,build/synth netlist (lockup stitching fix),final after ECO,0.99,0.99,0.00,0.07,0,0,,,signoff_1.rst
 signoff_2,make signoff from a clean checkout (commit 940e546),whole make signoff: GDS and whole sign-off run (SIGNOFF FAIL in record; open mutants routing electrical),1.00,1.00,0.00,0.06,0,0,52.3,950644,signoff_2.rst
 release_check,make signoff layout of signoff_2 (commit eec56fd),sign-off run with the release bars (SIGNOFF FAIL in mutants routing electrical),1.00,1.00,0.00,0.06,0,0,52.3,950644,release_check.rst
+closure_layout,build/synth netlist (8 pF three-state load; commit f930db9),final after ECO with signoff --only electrical slack routing (FAIL in electrical: reset mux 342.4 fF),1.01,1.01,0.00,0.09,0,0,not run,not run,reset_tree.rst
+closure_root,build/synth netlist (reset root buffer; commit 8bbda5f),final after ECO with signoff --only electrical slack antenna (pass; scan_shift setup +0.97),1.03,1.03,0.00,0.08,0,0,not run,not run,reset_tree.rst
