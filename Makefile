@@ -88,14 +88,19 @@ $(PNR_DIR)/place/timing_%.txt: $(PNR_DIR)/place/$(TOP).odb flow/report_timing.tc
 .PHONY: layout-reports
 layout-reports: $(foreach mode,$(TIMING_MODES),$(PNR_DIR)/place/timing_$(mode).txt)
 
-# The maps are committed, so the hand-off holds them without a build
-doc/scan_map.csv doc/pad_map.csv &: $(PNR_DIR)/place/$(TOP).odb flow/write_maps.tcl
-	MAP_STAGE=place SCAN_MAP=doc/scan_map.csv PAD_MAP=doc/pad_map.csv \
-	    $(ROUTER) -log $(PNR_DIR)/place/maps.log flow/write_maps.tcl > /dev/null \
-	    || { tail -20 $(PNR_DIR)/place/maps.log; exit 1; }
+# The maps are written from the final database and committed in doc/, which
+# make maps updates. The hand-off fails while the two differ.
+MAP_FILES := $(VIEW_DIR)/scan_map.csv $(VIEW_DIR)/pad_map.csv
+
+$(MAP_FILES) &: $(FINAL_ODB) flow/write_maps.tcl $(LAYOUT_COMMON) $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)
+	MAP_STAGE=final SCAN_MAP=$(VIEW_DIR)/scan_map.csv PAD_MAP=$(VIEW_DIR)/pad_map.csv \
+	    $(ROUTER) -log $(VIEW_DIR)/maps.log flow/write_maps.tcl > /dev/null \
+	    || { tail -20 $(VIEW_DIR)/maps.log; exit 1; }
 
 .PHONY: maps
-maps: doc/scan_map.csv doc/pad_map.csv
+maps: $(MAP_FILES)
+	cp $(MAP_FILES) doc/
 
 runs/placed.png: $(PNR_DIR)/place/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/place/$(TOP).def PICTURE_FILE=$@ \

@@ -1,8 +1,12 @@
 # ==========================================================================
-# write_maps.tcl    Pad and scan maps from the placed design
+# write_maps.tcl    Pad and scan maps from the final database
 # ==========================================================================
 
+# common.tcl sets the layout stages' thread count, which the command line
+# of a map run must keep
+set threads [thread_count]
 source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
 
 open_stage $::env(MAP_STAGE)
 read_sdc [file join $::env(SDC_DIR) func.sdc]
@@ -13,35 +17,76 @@ set block [ord::get_db_block]
 # Pad map
 # ==========================================================================
 
-set die [$block getDieArea]
-set channel [open $::env(PAD_MAP) w]
-puts $channel "side,position_um,pad,cell,port_or_supply"
+# Bond pad centres by side, to be matched with the I/O cell behind each
+set bond_pads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bond_pad} {
+        lassign [centre_um $inst] x y
+        lappend bond_pads [list [side_of $x $y] $x $y]
+    }
+}
+
+proc bond_pad_of {inst} {
+    set box [$inst getBBox]
+    lassign [centre_um $inst] x y
+    set side [side_of $x $y]
+    if {$side in {south north}} {
+        set low [um [$box xMin]]
+        set high [um [$box xMax]]
+        set axis 1
+    } else {
+        set low [um [$box yMin]]
+        set high [um [$box yMax]]
+        set axis 2
+    }
+    set found {}
+    foreach pad $::bond_pads {
+        set along [lindex $pad $axis]
+        if {[lindex $pad 0] eq $side && $along > $low && $along < $high} {
+            lappend found $pad
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[$inst getName] faces [llength $found] bond pads, not one"
+    }
+    return [lindex $found 0]
+}
+
+set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
 set rows {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match "sg13g2_IOPad*" $master]} {
         continue
     }
-    lassign [centre_um $inst] x y
-    set side [side_of $x $y]
-    set position [expr {$side in {south north} ? $x : $y}]
+    lassign [bond_pad_of $inst] side x y
     set port ""
-    set pin [$inst findITerm pad]
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-        set bterms [[$pin getNet] getBTerms]
-        if {[llength $bterms] > 0} {
-            set port [[lindex $bterms 0] getName]
-        }
-    }
-    set supply_pins {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
     if {[dict exists $supply_pins $master]} {
         set port [[[$inst findITerm [dict get $supply_pins $master]] getNet] getName]
+    } else {
+        set pin [$inst findITerm pad]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            set bterms [[$pin getNet] getBTerms]
+            if {[llength $bterms] > 0} {
+                set port [[lindex $bterms 0] getName]
+            }
+        }
     }
-    lappend rows [list $side [format %.1f $position] [$inst getName] $master $port]
+    if {$port eq ""} {
+        fail "pad [$inst getName] reaches no port or supply"
+    }
+    set along [expr {$side in {south north} ? $x : $y}]
+    lappend rows [list $side $along [$inst getName] $master $port [format %.1f $x] [format %.1f $y]]
 }
+
+# Each side is counted from its southwest end
+set channel [open $::env(PAD_MAP) w]
+puts $channel "side,order,pad,cell,port_or_supply,x_um,y_um"
 foreach side {south west north east} {
+    set order 1
     foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $side]] {
-        puts $channel [join $row ,]
+        puts $channel [join [concat $side $order [lrange $row 2 end]] ,]
+        incr order
     }
 }
 close $channel
