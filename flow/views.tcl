@@ -2,17 +2,16 @@
 # views.tcl    Hand-off views of the final layout
 # ==========================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+# common.tcl sets the layout stages' thread count, which the command line
+# of a view run must keep
+set threads [thread_count]
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
 
 set view     $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
 set database $::env(VIEW_DB)
 file mkdir $view_dir
-
-proc fail {message} {
-    puts "FAIL: $message"
-    exit 1
-}
 
 proc require_text {file pattern what} {
     if {![file exists $file] || [file size $file] == 0} {
@@ -76,10 +75,69 @@ if {[[ord::get_db_block] getName] ne $design_top} {
 # Abstract and netlist
 # ==========================================================================
 
+# -bloat_occupied_layers blocks the pins' own layer over the bond pads too,
+# and a reader then takes every pin for covered. The blockage on a pin layer
+# is cut back to the area inside the bond pad row.
+proc trim_pin_layer_blockage {file} {
+    set block [ord::get_db_block]
+    set pin_layers {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pin_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+
+    set die [$block getDieArea]
+    set inner [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::bond_pad} {
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [centre_um $inst] x y
+        switch [side_of $x $y] {
+            south { lset inner 1 [expr {max([lindex $inner 1], [um [$box yMax]])}] }
+            west  { lset inner 0 [expr {max([lindex $inner 0], [um [$box xMax]])}] }
+            north { lset inner 3 [expr {min([lindex $inner 3], [um [$box yMin]])}] }
+            east  { lset inner 2 [expr {min([lindex $inner 2], [um [$box xMin]])}] }
+        }
+    }
+
+    set channel [open $file r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set in_obs 0
+    set layer ""
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && [lindex $words 0] eq "END"} {
+            set in_obs 0
+        } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+            set layer [lindex $words 1]
+            if {$layer in $pin_layers} {
+                lappend kept $line "     RECT  [format {%g %g %g %g} {*}$inner] ;"
+                continue
+            }
+        } elseif {$in_obs && [lindex $words 0] eq "RECT" && $layer in $pin_layers} {
+            continue
+        }
+        lappend kept $line
+    }
+    set channel [open $file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+}
+
 if {$view eq "lef"} {
     set file [file join $view_dir $design_top.lef]
     write_abstract_lef -bloat_occupied_layers $file
     require_text $file "MACRO $design_top" "macro $design_top"
+    trim_pin_layer_blockage $file
 }
 
 # Bond pads, pad corners and fillers, and row fillers (cells without a
