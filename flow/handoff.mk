@@ -10,6 +10,7 @@ PYTHON         ?= python3
 
 GDS_DIR        ?= build/gds
 VIEW_DIR       ?= build/views
+HANDOFF_DIR    ?= build/handoff
 SIGNOFF_DIR    ?= build/signoff
 HANDOFF_THREADS ?= 4
 
@@ -123,6 +124,8 @@ gds-check-faults:
 # Views
 # ==========================================================================
 
+VIEW_SCRIPTS := flow/views.tcl flow/common.tcl flow/settings.tcl
+
 # $(call view,LOG,VARIABLES) runs views.tcl on the final database
 define view
 	@mkdir -p $(VIEW_DIR)
@@ -133,13 +136,13 @@ endef
 
 $(VIEW_DIR)/%: ROUTER_THREADS = $(HANDOFF_THREADS)
 
-$(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) flow/views.tcl
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_ODB) $(VIEW_SCRIPTS)
 	$(call view,lef,VIEW=lef)
 
-$(VIEW_DIR)/$(TOP).v: $(FINAL_ODB) flow/views.tcl
+$(VIEW_DIR)/$(TOP).v: $(FINAL_ODB) $(VIEW_SCRIPTS)
 	$(call view,netlist,VIEW=netlist)
 
-$(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_ODB) flow/views.tcl
+$(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_ODB) $(VIEW_SCRIPTS)
 	$(call view,spef_$*,VIEW=spef VIEW_CORNER=$*)
 
 # The timing models read a copy of the constraints without set_driving_cell
@@ -152,31 +155,102 @@ $(VIEW_DIR)/model_sdc/func.sdc: $(VIEW_SDC_FILES)
 	        $$file > $(@D)/$$(basename $$file); done
 	@! grep -l set_driving_cell $(@D)/*.sdc || { echo "set_driving_cell left in the model constraints"; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model_sdc/func.sdc flow/views.tcl
+# Each corner's model is written in a run of its own with only that corner
+# loaded, because with several corners loaded the fast model takes the slow
+# clock-to-output
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model_sdc/func.sdc $(VIEW_SCRIPTS)
 	$(call view,lib_$*,VIEW=lib VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model_sdc/func.sdc)
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) flow/views.tcl
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) $(VIEW_SCRIPTS)
 	$(call view,sdc_$*,VIEW=sdc VIEW_MODE=$*)
-
-# The parasitics view must fail on a database that is placed and not routed
-.PHONY: views-check-faults
-views-check-faults: ROUTER_THREADS = $(HANDOFF_THREADS)
-views-check-faults: $(PNR_DIR)/place/$(TOP).odb
-	@mkdir -p $(VIEW_DIR)/faults
-	@if VIEW=spef VIEW_CORNER=slow_1p08V_125C VIEW_DIR=$(VIEW_DIR)/faults VIEW_DB=$(PNR_DIR)/place/$(TOP).odb \
-	    $(ROUTER) -log $(VIEW_DIR)/faults/spef.log flow/views.tcl > /dev/null; then \
-	    echo "the parasitics view passed an unrouted database"; exit 1; fi
-	@echo "the parasitics view failed on an unrouted database"
 
 VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
               $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 
-.PHONY: views handoff
+.PHONY: views
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-handoff: gds views
+# ==========================================================================
+# Hand-off folder
+# ==========================================================================
+
+# The GDS, the views and the maps are copied into one folder, which is
+# checked before its manifest is written. The maps are those of the final
+# database, written by the Makefile's map rule.
+HANDOFF_FILES := $(TOP).gds $(notdir $(VIEW_FILES)) scan_map.csv pad_map.csv
+HANDOFF_CHECK := $(PYTHON) flow/check_handoff.py --top $(TOP) --corners $(VIEW_CORNERS) \
+                 --modes $(VIEW_MODES) --sdc-dir $(SDC_DIR)
+
+# $(call compare_map,BUILT,COMMITTED) fails while the committed map differs
+# from the one of the final database
+define compare_map
+	cmp -s $(1) $(2) || { diff $(2) $(1) | head -6; \
+	    echo "$(2) differs from the map of the final database: run make maps and commit it"; exit 1; }
+endef
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%_map.csv: $(VIEW_DIR)/%_map.csv doc/%_map.csv
+	@mkdir -p $(@D)
+	@$(call compare_map,$<,doc/$*_map.csv)
+	cp $< $@
+
+$(HANDOFF_DIR)/%: $(VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/manifest.csv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/check_handoff.py $(VIEW_SDC_FILES)
+	@rm -f $@ $@.new
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) > $(VIEW_DIR)/handoff_check.log 2>&1 \
+	    || { grep -E '^(FAULT|handoff)' $(VIEW_DIR)/handoff_check.log; tail -3 $(VIEW_DIR)/handoff_check.log; exit 1; }
+	@grep -E '^(CHECK|handoff)' $(VIEW_DIR)/handoff_check.log
+	@cd $(HANDOFF_DIR) && { echo file,bytes,sha256; for file in $(HANDOFF_FILES); do \
+	    echo "$$file,$$(stat -c %s $$file),$$(sha256sum $$file | cut -d ' ' -f 1)"; done; } > manifest.csv.new
+	@mv $@.new $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/manifest.csv
+	@awk -F, 'NR > 1 { printf "%-36s %12d  %s\n", $$1, $$2, $$3 }' $<
+
+# The views must fail on their bad inputs: the parasitics on a database that
+# is placed and not routed, and a timing model without its corner's
+# parasitics. So must the map comparison on an altered committed map, and
+# the folder check on a copy of the hand-off with one fault in every view.
+HANDOFF_FAULTS := 'mbist.sdc is missing' 'stray.txt is not a hand-off file' 'holds no sealring' \
+                  'no fill on' 'pin tdo is missing' 'lie under a blockage' 'size .* differs from the GDS' \
+                  'lockup latches, and the scan map' 'library $(TOP)_fast' 'are not faster at fast' \
+                  'not less' 'clock clk_core of the source is missing' 'scan_en is held at 0' \
+                  'chain 3 positions' 'centred on pad u_pad_clk'
+
+.PHONY: views-check-faults
+views-check-faults: ROUTER_THREADS = $(HANDOFF_THREADS)
+views-check-faults: $(PNR_DIR)/place/$(TOP).odb $(HANDOFF_DIR)/manifest.csv
+	@rm -rf $(VIEW_DIR)/faults && mkdir -p $(VIEW_DIR)/faults
+	@if VIEW=spef VIEW_CORNER=slow_1p08V_125C VIEW_DIR=$(VIEW_DIR)/faults VIEW_DB=$(PNR_DIR)/place/$(TOP).odb \
+	    $(ROUTER) -log $(VIEW_DIR)/faults/spef.log flow/views.tcl > /dev/null; then \
+	    echo "the parasitics view passed an unrouted database"; exit 1; fi
+	@if VIEW=lib VIEW_CORNER=typ_1p20V_25C VIEW_DIR=$(VIEW_DIR)/faults VIEW_DB=$(FINAL_ODB) \
+	    VIEW_SDC=$(VIEW_DIR)/model_sdc/func.sdc $(ROUTER) -log $(VIEW_DIR)/faults/lib.log flow/views.tcl > /dev/null; then \
+	    echo "the timing model passed without its parasitics"; exit 1; fi
+	@grep -q 'the model needs the parasitics of its corner' $(VIEW_DIR)/faults/lib.log \
+	    || { tail -3 $(VIEW_DIR)/faults/lib.log; exit 1; }
+	@sed '3d' doc/pad_map.csv > $(VIEW_DIR)/faults/pad_map.csv
+	@if ( $(call compare_map,$(VIEW_DIR)/pad_map.csv,$(VIEW_DIR)/faults/pad_map.csv) ) \
+	    > $(VIEW_DIR)/faults/compare.log 2>&1; then \
+	    echo "the map comparison passed an altered map"; exit 1; fi
+	@grep -q 'differs from the map of the final database' $(VIEW_DIR)/faults/compare.log \
+	    || { cat $(VIEW_DIR)/faults/compare.log; exit 1; }
+	$(PYTHON) tests/cases/handoff_faults.py $(HANDOFF_DIR) $(VIEW_DIR)/faults/handoff --top $(TOP)
+	@if $(HANDOFF_CHECK) $(VIEW_DIR)/faults/handoff > $(VIEW_DIR)/faults/handoff_check.log 2>&1; then \
+	    echo "the hand-off check passed a faulty folder"; exit 1; fi
+	@for fault in $(HANDOFF_FAULTS); do \
+	    grep -q "^FAULT .*$$fault" $(VIEW_DIR)/faults/handoff_check.log \
+	    || { echo "the hand-off check missed: $$fault"; exit 1; }; done
+	@echo "the parasitics and timing views, the map comparison and the hand-off check failed on their bad inputs"
 
 # ==========================================================================
 # Sign-off run

@@ -13,15 +13,6 @@ set view_dir $::env(VIEW_DIR)
 set database $::env(VIEW_DB)
 file mkdir $view_dir
 
-proc require_text {file pattern what} {
-    if {![file exists $file] || [file size $file] == 0} {
-        fail "$file was not written"
-    }
-    if {[catch {exec grep -m1 -E -- $pattern $file}]} {
-        fail "$file holds no $what"
-    }
-}
-
 # ==========================================================================
 # Corners
 # ==========================================================================
@@ -136,7 +127,6 @@ proc trim_pin_layer_blockage {file} {
 if {$view eq "lef"} {
     set file [file join $view_dir $design_top.lef]
     write_abstract_lef -bloat_occupied_layers $file
-    require_text $file "MACRO $design_top" "macro $design_top"
     trim_pin_layer_blockage $file
 }
 
@@ -158,7 +148,6 @@ if {$view eq "netlist"} {
     }
     set file [file join $view_dir $design_top.v]
     write_verilog -remove_cells [lsort -unique $physical] $file
-    require_text $file "module $design_top" "module $design_top"
 }
 
 # ==========================================================================
@@ -173,7 +162,6 @@ if {$view eq "spef"} {
     extract_parasitics -ext_model_file $rules
     set file [file join $view_dir ${design_top}_$corner.spef]
     write_spef $file
-    require_text $file {^\*D_NET} "routed net"
 }
 
 # ==========================================================================
@@ -197,7 +185,6 @@ if {$view eq "lib"} {
     set_propagated_clock [all_clocks]
     set file [file join $view_dir ${design_top}_$corner.lib]
     write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $file
-    require_text $file "cell ?\\(\"?$design_top\"?\\)" "cell $design_top"
 }
 
 # ==========================================================================
@@ -213,5 +200,4 @@ if {$view eq "sdc"} {
     read_sdc [file join $::env(SDC_DIR) $mode.sdc]
     set file [file join $view_dir ${design_top}_$mode.sdc]
     write_sdc -no_timestamp $file
-    require_text $file "create_clock" "clock"
 }
