@@ -9,35 +9,57 @@ Hualpen-TSC integration notes
 1 Design
 ========
 
-Hualpen-TSC is delivered as a complete die in IHP SG13G2, with its pad
-ring, seal ring and fill. The top cell is ``hualpen_tsc``. It drives four
-row-driver chips, reads four AFE chips, streams images to a host and is
-controlled through SPI. Its behaviour at the pins is given in the Hualpen-TSC
-interface specification, and its design in the Hualpen-TSC design
-specification. These notes cover what the package, board and test teams need
-beyond those documents.
+Hualpen-TSC is delivered as a complete die in IHP SG13G2 of 3,182 x 3,182 um,
+with its pad ring, seal ring and fill. The top cell is ``hualpen_tsc``. It
+drives four row-driver chips, reads four AFE chips, streams images to a host
+and is controlled through SPI. Memory BIST is started and read through a
+JTAG TAP. The behaviour at the pins is given in the Hualpen-TSC interface
+specification, and the design in the Hualpen-TSC design specification. These
+notes give what the package, board and test teams need beyond them.
 
-2 Hand-off views
-================
+2 Hand-off folder
+=================
 
-The Makefile builds the hand-off views listed in the following table from the
-routed database of a clean checkout (``make views``). None of them is kept in
-the repository.
+2.1 Files
+---------
 
-=================  ============  ==================================  ==================================================
-View               Format        One per                             Content
-=================  ============  ==================================  ==================================================
-Layout             GDSII         die                                 sealed and filled layout, pad ring included
-Abstract           LEF           die                                 outline, pad pins and blockages
-Timing model       Liberty       corner                              timing of the signal pins
-Netlist            Verilog       die                                 final netlist with scan, the one behind the GDS
-Parasitics         SPEF          corner                              extracted RC of each net 
-Constraints        SDC           mode                                ``func``, ``scan_shift``, ``scan_capture``,
-                                                                     ``mbist``
-Pad map            text table    die                                 every pad with side, slot, cell and position
-Scan map           text table    die                                 every chain with its pins, length and flop order
-BIST simulation    log           netlist                             March C- run on the final netlist, with result
-=================  ============  ==================================  ==================================================
+``make handoff`` builds the folder ``build/handoff`` from the final routed
+database. It holds the files in the following table and a manifest
+(``manifest.csv``) with the size and SHA-256 sum of each. The manifest is
+written only after every view has passed the content checks of
+``flow/check_handoff.py``. None of the files but the two maps is kept in the
+repository.
+
+==================================  ==========  ==================================================
+File                                Format      Content
+==================================  ==========  ==================================================
+``hualpen_tsc.gds``                 GDSII       sealed and filled layout, pad ring included
+``hualpen_tsc.lef``                 LEF         die outline, 39 pins on the 55 bond pads, blockages
+``hualpen_tsc.v``                   Verilog     final netlist with scan flops and lockup latches
+``hualpen_tsc_CORNER.lib``          Liberty     timing model of the die, one for each corner
+``hualpen_tsc_CORNER.spef``         SPEF        extracted parasitics, one for each corner
+``hualpen_tsc_MODE.sdc``            SDC         constraints of ``func``, ``mbist``,
+                                                ``scan_shift`` and ``scan_capture``
+``pad_map.csv``                     CSV         side, order, cell, port or supply and bond pad
+                                                centre of every pad
+``scan_map.csv``                    CSV         every chain in shift order, with its pins, the
+                                                clock tree of each flop and the lockup latches
+==================================  ==========  ==================================================
+
+Both maps are generated files. ``flow/write_maps.tcl`` writes them from the
+final database (``make maps``), and they are committed as ``doc/pad_map.csv``
+and ``doc/scan_map.csv``. CSV has no comment line, so the files do not name
+their generator themselves. ``make handoff`` fails while a committed map
+differs from the one of the final database.
+
+Each timing model is written in a run of its own with only its corner's
+libraries and parasitics loaded, because with several corners loaded the
+fast model takes the slow corner's clock-to-output. The models are written
+from the functional constraints without ``set_driving_cell``, which would
+otherwise add the input driver to every arc.
+
+2.2 Corners
+-----------
 
 The corners are listed in the following table.
 
@@ -52,30 +74,123 @@ Corner                  Core         I/O          Temperature  Parasitics
 The SRAM macros have no view at -40 C. The fast corner uses their view at
 -55 C.
 
-3 Pins and pads
-===============
+3 Pads and board
+================
 
-The die has 55 pads, 35 for signals and 20 for supplies. The signal pins of
-each side are listed in the following table. The pad map gives the exact slot
-and position of each pad, signal and supply.
+3.1 Pad ring
+------------
 
-=========  ============================================================================  =====
-Side       Signal pins                                                                    Pads
-=========  ============================================================================  =====
-South      ``clk`` (first slot from the southwest corner), ``rst_n``,                       13
-           ``test_mode``, ``scan_en``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
-West       ``afe_sclk``, ``afe_conv``, ``afe_sdata[3:0]``                                   12
-North      ``rd_sclk``, ``rd_latch``, ``rd_sdata[3:0]``, in the west half                   12
-East       ``host_clk``, ``host_valid``, ``host_data[7:0]``, ``spi_sclk``,                  18
-           ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, in the south half
-=========  ============================================================================  =====
+The die has 55 pads, 35 for signals and 20 for supplies. They are spread over
+the sides as the following table gives.
 
-Pads within each side are ordered toward the southwest. Inputs use
-``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, and ``tdo`` and
-``spi_miso`` the three-state ``sg13g2_IOPadTriOut16mA``. Inputs are timed as
-driven by ``sg13g2_buf_4``, and outputs into the board loads of the following
-table. The board must keep within them for the port budgets of the design
-specification, section 6.3, to hold.
+=========  ======  ================  =================  =====
+Side       Signal  Core VDD and VSS  IOVDD and IOVSS    Pads
+=========  ======  ================  =================  =====
+South      9       1 pair            1 pair             13
+West       6       2 pairs           1 pair             12
+North      6       2 pairs           1 pair             12
+East       14      1 pair            1 pair             18
+=========  ======  ================  =================  =====
+
+All 12 core supply pads must be bonded, because the grid is fed from all six
+pairs and the drop figures of section 4.2 assume them.
+
+3.2 Pad map
+-----------
+
+The pads of each side are numbered from the southwest end of the side, so
+the south and north sides count from west to east and the west and east
+sides from south to north. Coordinates are the centres of the 70 x 70 um bond
+pads on TopMetal2, from the die's lower left corner. The south side is listed
+in the following table.
+
+=====  ==============  ==========================  ======  ======
+Order  Port or supply  Cell                        x (um)  y (um)
+=====  ==============  ==========================  ======  ======
+1      ``clk``         ``sg13g2_IOPadIn``          360.0   105.0
+2      ``rst_n``       ``sg13g2_IOPadIn``          440.0   105.0
+3      ``test_mode``   ``sg13g2_IOPadIn``          520.0   105.0
+4      ``scan_en``     ``sg13g2_IOPadIn``          600.0   105.0
+5      ``tck``         ``sg13g2_IOPadIn``          680.0   105.0
+6      ``tms``         ``sg13g2_IOPadIn``          760.0   105.0
+7      ``tdi``         ``sg13g2_IOPadIn``          840.0   105.0
+8      ``tdo``         ``sg13g2_IOPadTriOut16mA``  920.0   105.0
+9      ``trst_n``      ``sg13g2_IOPadIn``          1000.0  105.0
+10     ``IOVDD``       ``sg13g2_IOPadIOVdd``       1090.0  105.0
+11     ``IOVSS``       ``sg13g2_IOPadIOVss``       1190.0  105.0
+12     ``VDD``         ``sg13g2_IOPadVdd``         1541.0  105.0
+13     ``VSS``         ``sg13g2_IOPadVss``         1641.0  105.0
+=====  ==============  ==========================  ======  ======
+
+The west side is listed in the following table.
+
+=====  ================  =======================  ======  ======
+Order  Port or supply    Cell                     x (um)  y (um)
+=====  ================  =======================  ======  ======
+1      ``afe_sclk``      ``sg13g2_IOPadOut16mA``  105.0   360.0
+2      ``afe_conv``      ``sg13g2_IOPadOut16mA``  105.0   440.0
+3      ``afe_sdata[0]``  ``sg13g2_IOPadIn``       105.0   520.0
+4      ``afe_sdata[1]``  ``sg13g2_IOPadIn``       105.0   600.0
+5      ``afe_sdata[2]``  ``sg13g2_IOPadIn``       105.0   680.0
+6      ``afe_sdata[3]``  ``sg13g2_IOPadIn``       105.0   760.0
+7      ``IOVDD``         ``sg13g2_IOPadIOVdd``    105.0   850.0
+8      ``IOVSS``         ``sg13g2_IOPadIOVss``    105.0   950.0
+9      ``VDD``           ``sg13g2_IOPadVdd``      105.0   1441.0
+10     ``VSS``           ``sg13g2_IOPadVss``      105.0   1541.0
+11     ``VDD``           ``sg13g2_IOPadVdd``      105.0   1641.0
+12     ``VSS``           ``sg13g2_IOPadVss``      105.0   1741.0
+=====  ================  =======================  ======  ======
+
+The north side is listed in the following table.
+
+=====  ===============  =======================  ======  ======
+Order  Port or supply   Cell                     x (um)  y (um)
+=====  ===============  =======================  ======  ======
+1      ``rd_sclk``      ``sg13g2_IOPadOut16mA``  360.0   3077.0
+2      ``rd_latch``     ``sg13g2_IOPadOut16mA``  440.0   3077.0
+3      ``rd_sdata[0]``  ``sg13g2_IOPadOut16mA``  520.0   3077.0
+4      ``rd_sdata[1]``  ``sg13g2_IOPadOut16mA``  600.0   3077.0
+5      ``rd_sdata[2]``  ``sg13g2_IOPadOut16mA``  680.0   3077.0
+6      ``rd_sdata[3]``  ``sg13g2_IOPadOut16mA``  760.0   3077.0
+7      ``IOVDD``        ``sg13g2_IOPadIOVdd``    850.0   3077.0
+8      ``IOVSS``        ``sg13g2_IOPadIOVss``    950.0   3077.0
+9      ``VDD``          ``sg13g2_IOPadVdd``      1441.0  3077.0
+10     ``VSS``          ``sg13g2_IOPadVss``      1541.0  3077.0
+11     ``VDD``          ``sg13g2_IOPadVdd``      1641.0  3077.0
+12     ``VSS``          ``sg13g2_IOPadVss``      1741.0  3077.0
+=====  ===============  =======================  ======  ======
+
+The east side is listed in the following table.
+
+=====  ================  ==========================  ======  ======
+Order  Port or supply    Cell                        x (um)  y (um)
+=====  ================  ==========================  ======  ======
+1      ``host_clk``      ``sg13g2_IOPadOut16mA``     3077.0  360.0
+2      ``host_valid``    ``sg13g2_IOPadOut16mA``     3077.0  440.0
+3      ``host_data[0]``  ``sg13g2_IOPadOut16mA``     3077.0  520.0
+4      ``host_data[1]``  ``sg13g2_IOPadOut16mA``     3077.0  600.0
+5      ``host_data[2]``  ``sg13g2_IOPadOut16mA``     3077.0  680.0
+6      ``host_data[3]``  ``sg13g2_IOPadOut16mA``     3077.0  760.0
+7      ``host_data[4]``  ``sg13g2_IOPadOut16mA``     3077.0  840.0
+8      ``host_data[5]``  ``sg13g2_IOPadOut16mA``     3077.0  920.0
+9      ``host_data[6]``  ``sg13g2_IOPadOut16mA``     3077.0  1000.0
+10     ``host_data[7]``  ``sg13g2_IOPadOut16mA``     3077.0  1080.0
+11     ``spi_sclk``      ``sg13g2_IOPadIn``          3077.0  1160.0
+12     ``spi_cs_n``      ``sg13g2_IOPadIn``          3077.0  1240.0
+13     ``spi_mosi``      ``sg13g2_IOPadIn``          3077.0  1320.0
+14     ``spi_miso``      ``sg13g2_IOPadTriOut16mA``  3077.0  1400.0
+15     ``VDD``           ``sg13g2_IOPadVdd``         3077.0  1541.0
+16     ``VSS``           ``sg13g2_IOPadVss``         3077.0  1641.0
+17     ``IOVDD``         ``sg13g2_IOPadIOVdd``       3077.0  1741.0
+18     ``IOVSS``         ``sg13g2_IOPadIOVss``       3077.0  1841.0
+=====  ================  ==========================  ======  ======
+
+3.3 Board loads and input drive
+-------------------------------
+
+Inputs are timed as driven by ``sg13g2_buf_4``, and outputs into the board
+loads of the following table. The board must keep within them for the port
+budgets of the Hualpen-TSC design specification, section 6.3, to hold.
 
 ==================================  ==========================  ==========
 Outputs                             Pad                         Board load
@@ -88,40 +203,136 @@ Outputs                             Pad                         Board load
 The kit characterizes the three-state pads only up to 10 pF, including the
 bond pad's metal, which is why their board load is lower.
 
-4 Supplies
-==========
+4 Supplies and power
+====================
+
+4.1 Supply pads
+---------------
 
 The supply pads are listed in the following table.
 
-=====================  =====  ================================  =============================
+=====================  =====  ================================  ===============================
 Supply                 Pads   Cell                              Placement
-=====================  =====  ================================  =============================
+=====================  =====  ================================  ===============================
 Core VDD and VSS       6 + 6  ``sg13g2_IOPadVdd``,              one pair at mid-side on south
                               ``sg13g2_IOPadVss``               and east, two on west and north
 I/O VDD and VSS        4 + 4  ``sg13g2_IOPadIOVdd``,            one pair on each side
                               ``sg13g2_IOPadIOVss``
-=====================  =====  ================================  =============================
+=====================  =====  ================================  ===============================
 
-All core supply pads must be bonded, because the grid is fed from all six
-pairs and the drop budget assumes them. The on-die budget is a static drop of
-2% per rail at 1.25 times the power of the correlation burst. Drop in the
-package and board comes on top of it.
+4.2 Power and IR drop
+---------------------
 
-5 Clocking and reset
-====================
+Power was measured over the correlation burst of the workload run, from
+2,437,101 ns to 2,518,154 ns of the run (81.05 us), in the functional mode at
+the typical corner. The on-die budget is a static drop of 1.6% per rail at
+that power (19.2 mV at 1.20 V). The figures of run ``signoff_2`` are listed
+in the following table.
 
-``clk`` is the core clock at 103 MHz, and the die divides it by four for the
-interface clock that it forwards on ``afe_sclk``, ``rd_sclk`` and
-``host_clk``. ``tck`` runs at up to 10 MHz, asynchronous to ``clk``, and
-``spi_sclk`` at up to ``clk`` / 16. The SPI inputs are sampled by ``clk``.
+====================================  ====================  ==========
+Figure (run ``signoff_2``)            Value                 Limit
+====================================  ====================  ==========
+Total power over the burst            92.5 mW
+Internal, switching, leakage          65.7, 26.8, 0.02 mW
+Clock tree                            19.4 mW
+Registers, logic, SRAMs, pads         37.2, 12.2, 13.7,
+                                      10.0 mW
+Energy over the burst                 7.50 uJ
+Static IR drop, VDD                   0.42% (5.07 mV)       1.6%
+Static IR drop, VSS                   0.55% (6.63 mV)       1.6%
+====================================  ====================  ==========
 
-The die is brought up in the following order.
+The activity came from a simulation without cell delays, so glitch power is
+left out. The drop was computed with ideal supplies at the six pad pins of
+each rail and without the pads' own current. IOVDD and IOVSS feed no logic
+cell or macro and were not analysed. Drop in the package and board comes on
+top of these figures.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+``clk`` is the core clock at 103 MHz (9.708 ns). The die divides it by four
+for the interface clock (38.832 ns), which it forwards on ``afe_sclk``,
+``rd_sclk`` and ``host_clk``, high for two ``clk`` cycles and low for two.
+``tck`` runs at up to 10 MHz, asynchronous to ``clk``. ``spi_sclk`` runs at
+up to ``clk`` / 16, and the SPI inputs are sampled by ``clk``.
+
+5.2 Forwarded-clock interfaces
+------------------------------
+
+Data on each interface is launched by a rising edge of its forwarded clock
+and captured by the receiver at the next rising edge. The budgets in the
+following table are at the pins, relative to the forwarded clock at its own
+pin, at every corner.
+
+===========  ============  ======================  =========  ==============================================
+Interface    Clock pin     Data pins               Direction  Budget at the pins
+===========  ============  ======================  =========  ==============================================
+AFE          ``afe_sclk``  ``afe_sdata[3:0]``      in         the AFE drives each bit 2.0 to 15.5 ns after
+                                                              the rising edge
+AFE strobe   ``afe_sclk``  ``afe_conv``            out        the AFE gets 17.5 ns of setup and 0 ns of hold
+Row drivers  ``rd_sclk``   ``rd_sdata[3:0]``,      out        the row drivers get 17.5 ns of setup and 0 ns
+                           ``rd_latch``                       of hold
+Host         ``host_clk``  ``host_data[7:0]``,     out        the host gets 13.6 ns of setup and 0 ns of
+                           ``host_valid``                     hold
+===========  ============  ======================  =========  ==============================================
+
+An output therefore settles at most 21.3 ns (25.2 ns on the host port) after
+the rising edge that launched it and holds until after the next one. Because
+the hold budget at the pins is 0 ns, the board should route each forwarded
+clock no longer than its data lines.
+
+5.3 Clock insertion and skew
+----------------------------
+
+The clock trees as built have the arrivals and skews in the following table,
+from the ``clk`` or ``tck`` pin to the registers. Arrival is the mean clock
+arrival at the registers as the sign-off command reports it, and skew is the
+spread of arrival over the registers that drive or sample a port.
+
+==============================================  =========  =========  =========  ==========
+Figure (run ``signoff_2``)                      Slow       Typical    Fast       Limit
+==============================================  =========  =========  =========  ==========
+``clk_core`` arrival                            2.35 ns    1.57 ns    1.12 ns    3.5 ns
+``clk_if`` arrival                              2.40 ns    1.53 ns    1.04 ns    3.5 ns
+``clk_scan`` arrival                            2.35 ns    1.57 ns    1.12 ns
+``tck`` arrival                                 1.26 ns    0.80 ns    0.54 ns
+``clk_if`` skew, 19 port registers              0.10 ns    0.06 ns    0.05 ns    1.165 ns
+``clk_scan`` skew, 8,570 port registers         0.16 ns    0.13 ns    0.13 ns    1.2 ns
+``tck`` skew, 11 port registers                 0.30 ns    0.19 ns    0.12 ns    3 ns
+Clock pin slew, worst of 8,704 pins                        36.9 ps               150 ps
+==============================================  =========  =========  =========  ==========
+
+The arrival limit of 3.5 ns is that of the slow corner in the Hualpen-TSC
+design specification, section 8.5.
+
+5.4 Resets
+----------
+
+The resets of each domain are listed in the following table. Their effects
+are given in the Hualpen-TSC interface specification, section 3.2.
+
+=========  ===============================  ========================  ============================================
+Domain     Reset                            Minimum length            Leaves reset
+=========  ===============================  ========================  ============================================
+Core       ``rst_n`` low                    8 ``clk`` cycles          2 ``clk`` cycles after ``rst_n`` rises
+Interface  ``rst_n`` low                    8 ``clk`` cycles          2 ``clk_if`` cycles after the divider starts
+TAP        ``trst_n`` low                   100 ns                    at the first ``tck`` cycle after ``trst_n``
+                                                                      rises
+TAP        ``tms`` high                     5 rising ``tck`` edges    in Test-Logic-Reset, as with ``trst_n``
+=========  ===============================  ========================  ============================================
+
+``rst_n`` does not reset the TAP, and ``trst_n`` resets the TAP alone. The
+die is brought up in the following order.
 
 1. Apply the core and I/O supplies with ``rst_n`` and ``trst_n`` low.
 2. Start ``clk`` and keep ``rst_n`` low for at least 8 ``clk`` cycles after
    it runs.
-3. Keep ``trst_n`` low for at least one ``tck`` cycle, or clock five ``tck``
-   cycles with ``tms`` high, to reset the TAP.
+3. Keep ``trst_n`` low for at least 100 ns, or clock five ``tck`` cycles
+   with ``tms`` high, to reset the TAP.
 4. Release ``rst_n``. SPI transactions may start two ``clk`` cycles later.
    The forwarded clocks start 12 to 16 ``clk`` cycles after the release and
    stay low until then.
@@ -129,65 +340,161 @@ The die is brought up in the following order.
    and request a capture frame with no touch on the panel to record the
    baseline.
 
-``rst_n`` resets the core and interface logic but not the TAP, and
-``trst_n`` resets the TAP alone. Asserting ``rst_n`` stops the forwarded
-clocks low without a short pulse. The effects of each reset are given in the
-interface specification, section 3.2.
+Asserting ``rst_n`` stops the forwarded clocks low without a short pulse.
 
-6 Test mode and pin sharing
-===========================
+6 Scan test
+===========
 
-``test_mode`` high selects scan test. ``clk`` then clocks all scan flops at
-up to 25 MHz, ``scan_en`` high shifts, the forwarded clocks stay low and the
-resets come straight from ``rst_n``. The eight chains share functional pads
-as listed in the following table.
+6.1 Test mode
+-------------
 
-=======  ==================  ======================
-Chain    Scan input          Scan output
-=======  ==================  ======================
-0        ``afe_sdata[0]``    ``rd_sdata[0]``
-1        ``afe_sdata[1]``    ``rd_sdata[1]``
-2        ``afe_sdata[2]``    ``rd_sdata[2]``
-3        ``afe_sdata[3]``    ``rd_sdata[3]``
-4        ``spi_sclk``        ``host_data[0]``
-5        ``spi_cs_n``        ``host_data[1]``
-6        ``spi_mosi``        ``host_data[2]``
-7        ``tdi``             ``host_data[3]``
-=======  ==================  ======================
+``test_mode`` is static, and high selects scan test. ``clk`` then clocks
+every scan flop directly, so the tester controls all clocks, and the divider
+plays no part (Testability Design Rating System: Testability Handbook,
+section 7.4.2). The resets come straight from ``rst_n``, which must be held
+high while patterns are shifted. The forwarded clocks stay low.
+The TAP is not scanned and keeps working in test mode. Because ``tdi`` also
+carries chain 7, the TAP must stay out of Shift-IR and Shift-DR, which is
+simplest with ``trst_n`` held low for the whole scan test.
 
-The chains are about 900 flops long and agree within 1%. The scan map gives
-the order of the flops, including the lockup latches where a chain crosses
-between the core and interface clock trees, which add no shift cycle. The
-tester budget is 16 ns at each scan pin against the 40 ns scan clock.
+While ``scan_en`` is high every macro's ``A_MEN`` is held low, so no shift
+writes an SRAM, and ``A_BIST_EN`` is held low throughout test mode. Capture
+cycles can write and read the macros through their functional pins, so the
+tester controls each macro's enables and address through the scan flops of
+its wrapper (Testability Design Rating System: Testability Handbook, section
+10.3). No ATPG patterns are delivered.
 
-The TAP is not scanned and works in test mode. Because ``tdi`` also carries
-chain 7, the tester must keep the TAP out of Shift-IR and Shift-DR while it
-shifts the chains. While ``scan_en`` is high no SRAM is accessed. In capture
-cycles the SRAMs can be written and read through their functional pins, and
-patterns for that are the tester's, since no ATPG patterns are delivered.
+6.2 Scan timing
+---------------
 
-7 Running memory BIST
+The scan pins are timed against ``clk`` at 25 MHz (40 ns) in both scan
+modes, with the tester budget of 16 ns each way. The requirements at the
+pins are listed in the following table.
+
+=================================================  ===================================================
+Pins                                               Requirement
+=================================================  ===================================================
+``clk``                                            40 ns period, scan flops on the rising edge
+Scan inputs and ``rst_n``                          change 0 to 16 ns after a rising ``clk`` edge
+Scan outputs                                       valid from 24 ns after a rising ``clk`` edge until
+                                                   the next rising edge
+``scan_en``                                        high to shift, low to capture, changed like a scan
+                                                   input
+``test_mode``                                      high and static
+=================================================  ===================================================
+
+``scan_en`` is held constant in the constraints of each scan mode, so its own
+paths are not timed. Changed 0 to 16 ns after an edge, it leaves its buffer
+tree at least 24 ns before the next edge, a margin that no run has measured.
+A load takes as many shift cycles as the longest chain has flops, 1,072
+cycles or 42.9 us.
+
+6.3 Chains
+----------
+
+The flops are split into eight chains of nearly equal length, since a long
+sequential chain is better divided into several smaller ones (Testability
+Design Rating System: Testability Handbook, section 8.9). The chains share
+functional pads, which gives serial access to every flop without a
+dedicated test pin (the same handbook, section 7.2.1). The chains of the final database are listed in the
+following table (run ``handoff_folder``).
+
+=====  ================================  ================================  =====  ============================
+Chain  Scan input (side, order)          Scan output (side, order)         Flops  Lockup latch (position)
+=====  ================================  ================================  =====  ============================
+0      ``afe_sdata[0]`` (west, 3)        ``rd_sdata[0]`` (north, 3)        1,072  4, ``clk_if`` to ``clk_core``
+1      ``afe_sdata[1]`` (west, 4)        ``rd_sdata[1]`` (north, 4)        1,071  1, ``clk_if`` to ``clk_core``
+2      ``afe_sdata[2]`` (west, 5)        ``rd_sdata[2]`` (north, 5)        1,072  1, ``clk_if`` to ``clk_core``
+3      ``afe_sdata[3]`` (west, 6)        ``rd_sdata[3]`` (north, 6)        1,071  6, ``clk_if`` to ``clk_core``
+4      ``spi_sclk`` (east, 11)           ``host_data[0]`` (east, 3)        1,071  none
+5      ``spi_cs_n`` (east, 12)           ``host_data[1]`` (east, 4)        1,072  none
+6      ``spi_mosi`` (east, 13)           ``host_data[2]`` (east, 5)        1,071  none
+7      ``tdi`` (south, 7)                ``host_data[3]`` (east, 6)        1,072  1063, ``clk_core`` to ``clk_if``
+=====  ================================  ================================  =====  ============================
+
+The chains hold 8,572 flops and 5 lockup latches. Positions count from 0 at
+the scan input, latches included, as in the scan map. A lockup latch
+(``sg13g2_dllrq_1``) stands wherever a chain passes between the core and
+interface trees. It is transparent while the clock is low and adds no shift
+cycle. A bit applied in one cycle leaves a chain of ``n`` flops ``n`` cycles
+later, not inverted.
+
+7 TAP and memory BIST
 =====================
 
-BIST runs March C- on all nine SRAMs at the ``clk`` rate with ``test_mode``
-low. The instruction codes and the status fields are in the interface
-specification, section 7. A run is made as follows.
+7.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (capture value
+0101) and no boundary-scan register. ``tms`` and ``tdi`` are sampled on the
+rising ``tck`` edge and may change up to 40 ns after it. ``tdo`` changes on
+the falling edge, is valid 40 ns before the next rising edge, and is driven
+only in Shift-IR and Shift-DR. The instructions are listed in the following
+table. Unlisted codes select BYPASS.
+
+===============  ====  =======  ==================================================
+Instruction      Code  DR bits  Function
+===============  ====  =======  ==================================================
+IDCODE           0001  32       identification code, selected in Test-Logic-Reset
+``MBIST_CTRL``   1000  1        Update-DR with 1 requests a BIST start
+``MBIST_STAT``   1001  103      BIST status, least significant bit first
+BYPASS           1111  1        captures 0
+===============  ====  =======  ==================================================
+
+The identification code is 0x175C0001, with the fields in the following
+table.
+
+=======  ======  ===================
+Bits     Value   Field
+=======  ======  ===================
+31:28    0x1     version
+27:12    0x75C0  part number
+11:1     0       manufacturer
+0        1       fixed by IEEE 1149.1
+=======  ======  ===================
+
+7.2 Running memory BIST
+-----------------------
+
+BIST runs March C- on all nine SRAMs in parallel at the ``clk`` rate with
+``test_mode`` low. A March test finds cell opens and shorts, address
+faults and some cell interaction faults in a time proportional to the
+memory size (Testability Design Rating System: Testability Handbook, section
+10.4). A run is made as follows.
 
 1. Through SPI, clear ``CTRL.ENABLE`` and wait until ``STATUS.IDLE`` is 1.
    A start at any other time is refused.
-2. Load the instruction ``MBIST_CTRL``, shift a 1 into its data register and
-   pass Update-DR. Keep the TAP out of Test-Logic-Reset until the run ends,
-   because a TAP reset aborts it.
+2. Load ``MBIST_CTRL``, shift a 1 into its data register and pass Update-DR.
+   Keep the TAP out of Test-Logic-Reset until the run ends, because a TAP
+   reset aborts it.
 3. Wait at least 10,300 ``clk`` cycles (100 us at 103 MHz), or until
    ``STATUS.BIST_BUSY`` reads 0.
-4. Load ``MBIST_STAT`` and shift out its 103 bits, least significant first.
+4. Load ``MBIST_STAT`` and shift out its 103 bits.
 5. The run has passed when ``DONE`` is 1, ``BUSY``, ``REFUSED`` and
-   ``ABORTED`` are 0, and every ``FAIL`` bit is 0. For a failing macro,
-   ``FAIL_ADDR`` gives its first failing address.
+   ``ABORTED`` are 0, and every ``FAIL`` bit is 0.
 
-BIST leaves the memory contents undefined and clears ``BASELINE_VALID``. The
-next acquisition builds its tables afresh, and a capture frame is needed
-again before the baseline is subtracted.
+The fields of ``MBIST_STAT`` are listed in the following table. The macros
+are numbered ``m`` = 0 to 8 in the order ``u_samp0``, ``u_samp1``,
+``u_samp2``, ``u_samp3``, ``u_base0``, ``u_base1``, ``u_img0``, ``u_img1``,
+``u_perm``.
+
+====================  ======================================================
+Bits                  Field
+====================  ======================================================
+0                     ``DONE``, the last run completed
+1                     ``BUSY``, a run is in progress
+2                     ``REFUSED``, the last start was refused
+3                     ``ABORTED``, the last run was ended by a TAP reset
+4 + m                 ``FAIL[m]``, macro ``m`` failed in the last run
+13 + 10m to 22 + 10m  ``FAIL_ADDR[m]``, first failing address of macro ``m``
+====================  ======================================================
+
+A fail thus names the macro and its first failing address, and no further
+addresses are kept. An accepted start clears every field but ``BUSY``. BIST
+leaves the memory contents undefined and clears ``BASELINE_VALID``, so the
+next acquisition builds its tables afresh and needs a new capture frame. The
+sequence and its timing are given in the Hualpen-TSC interface
+specification, sections 7 and 8.
 
 8 Known limitations
 ===================
@@ -208,31 +515,46 @@ The design has the following limitations.
 - Figures in the design specification that are marked as estimates stand
   until the runs replace them.
 
-9 Open items
-============
+9 Open items at release
+=======================
 
-Items that remain open at hand-off are listed in the following table with
-the figure reached and its cause.
+The items that stay open at the release are listed in the following table
+with their reasons.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 28 72
 
    * - Item
-     - Figure
-     - Cause
-   * - Output load of ``tdo`` and ``spi_miso``
-     - 10.25 pF against 10 pF (run ``signoff_2``)
-     - The kit's three-state pads are characterized to 10 pF, and the
-       10 pF board load plus the bond pad's metal lies beyond that.
+     - Reason
    * - Signal layers at the ports
-     - 35 ports on TopMetal2 (run ``signoff_2``)
-     - The ports are the bond pads. Every routed signal wire is on Metal1
-       to Metal5 (``make check-wire-layers``), and the sign-off item is
-       listed as a fault of the command.
-   * - Mutation score at a release
-     - 24 of 30 by the top-level testbench alone (bar 26), 26 of 30 with
-       the BIST bench (run ``bist_bench``)
-     - A release counts the design's own bench only, and the BIST bench
-       reaches inside the design. The survivors change nothing that the
-       pins show within a run.
+     - The sign-off command's layer check reports 35 nets above Metal5.
+       Each is a signal port drawn on TopMetal2 at its bond pad. Every
+       signal port of a padded die is its bond pad, which the kit's pad and
+       bond pad cells draw on TopMetal2, so the check cannot pass on this
+       die. ``make check-wire-layers``, seen to fail once on a wire above
+       Metal5, holds every routed signal wire to Metal1 to Metal5 and
+       stands in for it.
+   * - Length of the preamble chip
+     - The testbench does not measure it. Its row bits are those of chip 0,
+       all zero, so nothing at the pins marks its start.
+   * - Length of the readout-only chip
+     - The testbench does not measure it, since the chip has neither
+       ``afe_conv`` nor ``rd_latch``. Only its samples and the absence of
+       both strobes are checked.
+   * - BIST start in the cycle of an enable write
+     - A sweep of the start across the write shows one winner at every offset
+       and a single change from BIST to acquisition. The pins do not show
+       which offset is the same ``clk`` cycle.
+   * - Test mode in the testbench
+     - ``test_mode`` and ``scan_en`` stay low in every testbench run. Scan is
+       covered by the scan shift simulation of the stitched netlist.
+   * - Change of ``spi_miso`` after a falling edge
+     - ``spi_miso`` is sampled at the rising ``spi_sclk`` edges only, so the
+       time at which it changes is not checked.
+   * - Mutants caught at a release
+     - At a release only the design's own testbench counts, and it catches
+       24 of 30 mutants, 80% against a bar of 85% (run ``release_check``).
+       The BIST bench catches three more, because its monitor and stuck
+       cells reach inside the design. The six survivors change nothing that
+       the pins can show within a run.
