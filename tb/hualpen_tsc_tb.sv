@@ -970,11 +970,11 @@ module hualpen_tsc_tb;
       if (checks_on && !released) fail("spi_miso driven before spi_cs_n falls");
       spi_cs_n = 1'b0;
       spi_mosi = frame[31];
-      repeat (4) @(negedge clk);
+      repeat (3) @(negedge clk);
       probe_miso(released);
       if (checks_on && released != spi_cmd_in_reset)
         fail(spi_cmd_in_reset ? "spi_miso driven while rst_n is low" : "spi_miso not driven three cycles after spi_cs_n falls");
-      repeat (4) @(negedge clk);
+      repeat (5) @(negedge clk);
 
       for (int i = transfer_bits - 1; i >= 0; i--) begin
         bit_in = spi_miso;
@@ -994,10 +994,10 @@ module hualpen_tsc_tb;
 
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
-      repeat (4) @(negedge clk);
+      repeat (3) @(negedge clk);
       probe_miso(released);
-      if (checks_on && !released) fail("spi_miso still driven four cycles after spi_cs_n rises");
-      repeat (4) @(negedge clk);
+      if (checks_on && !released) fail("spi_miso still driven three cycles after spi_cs_n rises");
+      repeat (5) @(negedge clk);
       spi_result = rdata;
       spi_served++;
       -> spi_done;
@@ -1834,6 +1834,40 @@ module hualpen_tsc_tb;
       note($sformatf("start against enable, offsets -24 to 8: %s", text));
     end
   endtask
+
+  // ========================================================================
+  // spi_miso timing
+  // ========================================================================
+
+  // spi_miso may change only at the third clk edge after a falling spi_sclk
+  // edge. The master places its edges at falling clk edges, far from the
+  // setup time of the first synchronizer stage, so the fourth edge that a
+  // late capture could give never applies here.
+  longint miso_fall_cycle   = -1;
+  longint miso_select_cycle = 0;
+  logic   miso_last         = 1'b0;
+  bit     miso_watch        = 1'b0;
+
+  always @(negedge spi_sclk) miso_fall_cycle = cycle;
+
+  always @(negedge spi_cs_n) begin
+    miso_select_cycle = cycle;
+    miso_fall_cycle   = -1;
+    miso_watch        = (rst_n === 1'b1);
+  end
+
+  always @(negedge rst_n) miso_watch = 1'b0;
+
+  always @(negedge clk) begin
+    if (checks_on && miso_watch && spi_cs_n === 1'b0 && cycle - miso_select_cycle > 3 && spi_miso !== miso_last) begin
+      if (miso_fall_cycle < 0)
+        fail($sformatf("spi_miso changed to %b before the first falling spi_sclk edge", spi_miso));
+      else if (cycle - miso_fall_cycle != 3)
+        fail($sformatf("spi_miso changed to %b %0d clk edges after a falling spi_sclk edge, expected 3",
+                       spi_miso, cycle - miso_fall_cycle));
+    end
+    miso_last = spi_miso;
+  end
 
   // ========================================================================
   // Test: BIST with stuck cells
