@@ -78,7 +78,11 @@ The findings are listed in the following table.
        (section 3.5).
      - testbench run ``test=startstop``, which passes (enable after reset and after
        BIST with an assertion that code 0 is never driven, stop after the
-       last chip, enable, disable and enable again)
+       last chip, enable, disable and enable again). The runs
+       ``test=capture`` and ``test=fullscale`` time the end of the
+       readout-only chip through ``STATUS.RUNNING``, and ``test=registers``
+       checks that the preamble follows ``CHIP_LEN`` (all pass). The start
+       of the preamble shows at no pin and stays open
    * - R5
      - 7,200 scan flops at 63.5 um2 take 0.457 of the planned 0.65 mm2,
        leaving 7.8 um2 for each other cell. The routed cell area is about

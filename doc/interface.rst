@@ -275,13 +275,13 @@ edge. A transaction is 32 bits, most significant first: a read flag (1 =
 read), a 15-bit address and 16 data bits. For a read, the chip drives the
 register value on ``spi_miso`` in bits 15 to 0 of the data field, so that
 each bit is valid at the rising edge on which the master samples it. The
-value is taken when the address is complete. In the other bit times of a
-read and during a write ``spi_miso`` is 0. ``spi_miso`` changes only at the
-third rising ``clk`` edge after a falling ``spi_sclk`` edge, or at the
-fourth if the falling edge comes within the setup time of a ``clk`` edge. It
-is driven from at most three ``clk`` cycles after ``spi_cs_n`` falls until
-at most three ``clk`` cycles after it rises, and is high-impedance
-otherwise.
+value is taken in the fourth ``clk`` cycle after the 16th rising
+``spi_sclk`` edge. In the other bit times of a read and during a write
+``spi_miso`` is 0. ``spi_miso`` changes only at the third rising ``clk``
+edge after a falling ``spi_sclk`` edge, or at the fourth if the falling edge
+comes within the setup time of a ``clk`` edge. It is driven from at most
+three ``clk`` cycles after ``spi_cs_n`` falls until at most three ``clk``
+cycles after it rises, and is high-impedance otherwise.
 
 A write takes effect in the fourth ``clk`` cycle after the 32nd rising
 ``spi_sclk`` edge. A transaction cut short by ``spi_cs_n`` rising has no

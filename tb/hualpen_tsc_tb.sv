@@ -1594,6 +1594,7 @@ module hualpen_tsc_tb;
     while (!(rep_active && exp_frame[rep_slot] == 1)) @(negedge clk);
     check_reg(ADDR_STATUS, 16'(ST_BASELINE_VALID), 16'(ST_BASELINE_VALID), "BASELINE_VALID after capture");
     stop_at(2, 60, 100);
+    check_readout_chip(1'b0);
     wait_reports(3);
     wait_idle("capture");
 
@@ -1634,6 +1635,7 @@ module hualpen_tsc_tb;
     // The format changes between the last sample of frame 0 and the first of frame 1
     spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b1, 1'b0), chip_end_edge(0, 127) + 240 + 8);
     stop_at(1, 30, 50);
+    check_readout_chip(1'b1);
     wait_reports(2);
     wait_idle("full scale");
     check_reg(ADDR_CTRL, 16'(CTRL_OFFSET_BIN), 16'h0007, "OFFSET_BIN read back");
@@ -1714,6 +1716,7 @@ module hualpen_tsc_tb;
     assert_rst(8.0 * period_ns);
     wait_if_running();
     check_reg(ADDR_CHIP_LEN, 16'(CHIP_LEN_RST), 16'hFFFF, "CHIP_LEN after rst_n");
+    check_preamble();
   endtask
 
   // ========================================================================
@@ -1836,7 +1839,7 @@ module hualpen_tsc_tb;
   endtask
 
   // ========================================================================
-  // spi_miso timing
+  // spi_miso timing, ends of an acquisition
   // ========================================================================
 
   // spi_miso may change only at the third clk edge after a falling spi_sclk
@@ -1868,6 +1871,66 @@ module hualpen_tsc_tb;
     end
     miso_last = spi_miso;
   end
+
+  // The read takes its value in the fourth clk cycle after the 16th rising
+  // spi_sclk edge, 252 cycles after chip select. It starts so that this is
+  // offset clk cycles after the given interface edge. if_edges is polled at
+  // rising clk edges, because the sampler changes it at falling ones.
+  task automatic spi_read_at(input logic [14:0] addr, input longint target, input int offset,
+                             output logic [15:0] data);
+    if (if_edges > target - 64) fail($sformatf("bench: read at edge %0d planned too late", target));
+    while (if_edges < target - 64) @(posedge clk);
+    repeat (offset + 3) @(negedge clk);
+    spi_read(addr, data);
+  endtask
+
+  // The readout-only chip begins at the last afe_conv and ends as RUNNING
+  // falls, in its last interface cycle. Two clk cycles into the cycle before
+  // that one RUNNING must still be set, and at the chip's end it must be
+  // clear. With at_end, CHIP_LEN is changed in the last frame, which must
+  // not change the length.
+  task automatic check_readout_chip(input bit at_end);
+    int          acq;
+    int          frame;
+    longint      last_edge;
+    logic [15:0] status;
+    acq   = acq_count;
+    frame = chip_len_of_frame.size() - 1;
+    if (at_end) spi_write_at_edge(ADDR_CHIP_LEN, 16'd300, chip_end_edge(frame, 60));
+    wait_chip_end(acq, frame, 127);
+    last_edge = last_conv_edge + longint'(chip_len_of_frame[frame]);
+    if (at_end) spi_read_at(ADDR_STATUS, last_edge, 0, status);
+    else spi_read_at(ADDR_STATUS, last_edge - 2, 2, status);
+    if (status[1] !== !at_end)
+      fail($sformatf("readout-only chip of %0d interface cycles: RUNNING %b %s its end",
+                     chip_len_of_frame[frame], status[1], at_end ? "at" : "two cycles before"));
+  endtask
+
+  // No pin marks the start of the preamble, whose row bits are all zero.
+  // The time from the enable to its afe_conv must grow by exactly the
+  // change of CHIP_LEN, the table build before it being the same.
+  task automatic check_preamble();
+    int     lengths [2];
+    longint delay [2];
+    longint enable_edge;
+    int     acq;
+    lengths = '{240, 300};
+    for (int i = 0; i < 2; i++) begin
+      acq = acq_count + 1;
+      spi_write(ADDR_CHIP_LEN, 16'(lengths[i]));
+      enable_edge = if_edges + 200;
+      spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), enable_edge);
+      wait_acq(acq);
+      delay[i] = preamble_edge - enable_edge;
+      assert_rst(8.0 * period_ns);
+      wait_if_running();
+    end
+    note($sformatf("preamble afe_conv %0d and %0d interface cycles after the enable, CHIP_LEN %0d and %0d",
+                   delay[0], delay[1], lengths[0], lengths[1]));
+    if (delay[1] - delay[0] != longint'(lengths[1] - lengths[0]))
+      fail($sformatf("preamble grows by %0d interface cycles for a CHIP_LEN %0d larger",
+                     delay[1] - delay[0], lengths[1] - lengths[0]));
+  endtask
 
   // ========================================================================
   // Test: BIST with stuck cells
