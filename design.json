@@ -70,6 +70,7 @@
       "+test=capture",
       "+test=fullscale",
       "+test=registers",
+      "+test=testmode",
       "+test=jtag",
       "+test=resets +seed=2",
       "+test=jtag +seed=2"

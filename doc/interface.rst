@@ -404,5 +404,17 @@ functional pins. The eight scan chains use the pins given in section 2:
 ``scan_in[3:0]`` on ``afe_sdata``, ``scan_in[6:4]`` on ``spi_sclk``,
 ``spi_cs_n`` and ``spi_mosi``, ``scan_in[7]`` on ``tdi``, ``scan_out[3:0]`` on
 ``rd_sdata`` and ``scan_out[7:4]`` on ``host_data[3:0]``. In test mode these
-outputs carry the chain outputs. The TAP is not scanned and keeps working.
+outputs carry the chain outputs. The TAP is not scanned and keeps working,
+also during a shift.
+
+``test_mode`` is changed only while ``rst_n`` is low. With ``test_mode``
+high the core and interface domains leave reset as ``rst_n`` rises, with no
+synchronizer delay. An SPI transaction may start in the first ``clk`` cycle
+after that edge, and with ``spi_cs_n`` already low ``spi_miso`` is driven
+within three ``clk`` cycles of it. While ``scan_en`` is low the SPI
+registers work as in normal use, and with no acquisition started
+``afe_conv``, ``rd_latch``, ``host_valid`` and ``host_data[7:4]`` hold their
+reset values. A shift leaves chain data in every scanned register, so
+``rst_n`` must be applied after it before the registers or these outputs are
+used.
 

@@ -777,10 +777,11 @@ module hualpen_tsc_tb;
         fail($sformatf("forwarded clocks differ: afe_sclk %b rd_sclk %b host_clk %b",
                        afe_sclk, rd_sclk, host_clk));
 
-    // Reset values
+    // Reset values. In test mode rd_sdata and host_data[3:0] carry the scan
+    // chain tails, which are chain data on the netlist and 0 in the RTL.
     if (checks_on && in_reset && $realtime - rst_assert_time > 1.5 * period_ns) begin
-      if (afe_conv !== 1'b0 || rd_latch !== 1'b0 || rd_sdata !== 4'd0 ||
-          host_valid !== 1'b0 || host_data !== 8'd0)
+      if (afe_conv !== 1'b0 || rd_latch !== 1'b0 || host_valid !== 1'b0 || host_data[7:4] !== 4'd0 ||
+          (test_mode !== 1'b1 && (rd_sdata !== 4'd0 || host_data[3:0] !== 4'd0)))
         fail($sformatf("outputs in reset: afe_conv %b rd_latch %b rd_sdata %b host_valid %b host_data %h",
                        afe_conv, rd_latch, rd_sdata, host_valid, host_data));
       if (rst_n === 1'b0 && $realtime - rst_assert_time > 2.5 * period_ns &&
@@ -1839,7 +1840,7 @@ module hualpen_tsc_tb;
   endtask
 
   // ========================================================================
-  // spi_miso timing, ends of an acquisition
+  // Test mode, spi_miso timing, ends of an acquisition
   // ========================================================================
 
   // spi_miso may change only at the third clk edge after a falling spi_sclk
@@ -1871,6 +1872,58 @@ module hualpen_tsc_tb;
     end
     miso_last = spi_miso;
   end
+
+  // Forwarded clocks held low in test mode, at every change
+  bit fwd_test_fault = 1'b0;
+
+  always @(afe_sclk or rd_sclk or host_clk or test_mode)
+    if (bench_ready && test_mode === 1'b1 && {afe_sclk, rd_sclk, host_clk} !== 3'b000 && !fwd_test_fault) begin
+      fwd_test_fault = 1'b1;
+      fail($sformatf("test mode: afe_sclk %b rd_sclk %b host_clk %b", afe_sclk, rd_sclk, host_clk));
+    end
+
+  // spi_cs_n held low over a reset. spi_miso is released as rst_n falls and
+  // may be driven again only when the SPI logic leaves reset, two clk cycles
+  // after rst_n rises in normal mode and at once in test mode.
+  task automatic select_over_reset();
+    bit released;
+    @(negedge clk);
+    spi_cs_n = 1'b0;
+    repeat (3) @(negedge clk);
+    probe_miso(released);
+    if (released) fail("spi_miso not driven three cycles after spi_cs_n falls");
+
+    #(real'(rng_range(5, 95)) * period_ns / 100.0);
+    rst_n = 1'b0;
+    model_reset();
+    in_reset        = 1'b1;
+    rst_assert_time = $realtime;
+    #0.1;
+    probe_miso(released);
+    if (!released) fail("spi_miso still driven after rst_n falls");
+
+    // Released a quarter cycle before a falling clk edge
+    @(negedge clk);
+    #(8.75 * period_ns);
+    rst_n            = 1'b1;
+    rst_release_time = $realtime;
+    if (test_mode === 1'b1) begin
+      #(3.0 * period_ns);
+      probe_miso(released);
+      if (released) fail("test mode: spi_miso not driven three clk cycles after rst_n rises");
+    end else begin
+      #(2.0 * period_ns);
+      probe_miso(released);
+      if (!released) fail("spi_miso driven two clk cycles after rst_n rises, before the core leaves reset");
+    end
+
+    @(negedge clk);
+    spi_cs_n = 1'b1;
+    repeat (3) @(negedge clk);
+    probe_miso(released);
+    if (!released) fail("spi_miso still driven three cycles after spi_cs_n rises");
+    repeat (5) @(negedge clk);
+  endtask
 
   // The read takes its value in the fourth clk cycle after the 16th rising
   // spi_sclk edge, 252 cycles after chip select. It starts so that this is
@@ -1930,6 +1983,94 @@ module hualpen_tsc_tb;
     if (delay[1] - delay[0] != longint'(lengths[1] - lengths[0]))
       fail($sformatf("preamble grows by %0d interface cycles for a CHIP_LEN %0d larger",
                      delay[1] - delay[0], lengths[1] - lengths[0]));
+  endtask
+
+  // ========================================================================
+  // Test: test mode
+  // ========================================================================
+
+  task automatic test_testmode();
+    logic [127:0] dout;
+    bit           shifting;
+
+    // Normal mode first, for comparison
+    select_over_reset();
+    wait_if_running();
+
+    // Entered in reset. The forwarded clocks never start, so in_reset stays
+    // set and the sampler holds the functional outputs at their reset values.
+    @(negedge clk);
+    fork
+      assert_rst(8.75 * period_ns);
+      begin
+        #(2.0 * period_ns);
+        test_mode = 1'b1;
+      end
+    join
+
+    // Resets straight from rst_n: chip select falls a quarter cycle after it
+    // rises, and spi_miso must be driven three cycles later
+    check_reg(ADDR_ID, ID_VALUE, 16'hFFFF, "test mode, first access after rst_n");
+    select_over_reset();
+
+    // SPI registers and the TAP with scan_en low
+    spi_write(ADDR_SEED, 16'h1357);
+    spi_write(ADDR_CHIP_LEN, 16'd500);
+    check_reg(ADDR_SEED, 16'h1357, 16'hFFFF, "test mode, SEED");
+    check_reg(ADDR_CHIP_LEN, 16'd500, 16'hFFFF, "test mode, CHIP_LEN");
+    check_reg(ADDR_STATUS, 16'(ST_IDLE), 16'hFFFF, "test mode, STATUS");
+    tap_reset_trst();
+    tap_dr(32, '0, dout);
+    if (dout[31:0] !== IDCODE_VALUE) fail($sformatf("test mode: IDCODE %08h", dout[31:0]));
+    check_stat_reset("test mode");
+    tap_ir(IR_IDCODE);
+
+    // Shift with scan_en toggled. On the netlist every scanned register then
+    // holds chain data, so only the forwarded clocks and the TAP are judged
+    // until the next reset.
+    checks_on = 1'b0;
+    shifting  = 1'b1;
+    fork
+      begin
+        tap_dr(32, '0, dout);
+        if (dout[31:0] !== IDCODE_VALUE) fail($sformatf("test mode: IDCODE %08h during scan shift", dout[31:0]));
+        tap_ir(IR_BYPASS);
+        tap_dr(9, 128'h0A5, dout);
+        if (dout[8:0] !== 9'h14A) fail($sformatf("test mode: BYPASS %03h during scan shift", dout[8:0]));
+        shifting = 1'b0;
+      end
+      while (shifting) begin
+        scan_en = 1'b1;
+        repeat (rng_range(8, 64)) @(negedge clk);
+        scan_en = 1'b0;
+        repeat (rng_range(1, 4)) @(negedge clk);
+      end
+    join
+    @(negedge clk);
+    fork
+      assert_rst(8.0 * period_ns);
+      begin
+        #(2.0 * period_ns);
+        checks_on = 1'b1;
+      end
+    join
+    check_reg(ADDR_SEED, SEED_DEFAULT, 16'hFFFF, "test mode, SEED after the shift and rst_n");
+    check_reg(ADDR_CHIP_LEN, 16'(CHIP_LEN_RST), 16'hFFFF, "test mode, CHIP_LEN after the shift and rst_n");
+    check_reg(ADDR_STATUS, 16'(ST_IDLE), 16'hFFFF, "test mode, STATUS after the shift and rst_n");
+    check_stat_reset("test mode, after the shift and rst_n");
+
+    // Left in reset, and the forwarded clocks start again
+    @(negedge clk);
+    fork
+      assert_rst(8.0 * period_ns);
+      begin
+        #(2.0 * period_ns);
+        test_mode = 1'b0;
+      end
+    join
+    wait_if_running();
+    note($sformatf("after test mode the forwarded clocks start %0.1f clk cycles after rst_n rises", fwd_start_cycles));
+    check_reg(ADDR_ID, ID_VALUE, 16'hFFFF, "ID after test mode");
   endtask
 
   // ========================================================================
@@ -2180,6 +2321,7 @@ module hualpen_tsc_tb;
       "capture":   test_capture();
       "fullscale": test_fullscale();
       "registers": test_registers();
+      "testmode":  test_testmode();
       "jtag":      test_jtag();
       "bistfault": test_bistfault();
       default:     fail($sformatf("unknown test %s", test_name));
