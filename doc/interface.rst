@@ -273,13 +273,15 @@ SPI is mode 0. The master drives ``spi_mosi`` before the first rising
 ``spi_sclk`` edge after ``spi_cs_n`` falls and changes it after each falling
 edge. A transaction is 32 bits, most significant first: a read flag (1 =
 read), a 15-bit address and 16 data bits. For a read, the chip drives the
-register value on ``spi_miso`` in bits 15 to 0 of the data field, changing
-after falling edges, so that each bit is valid at the rising edge on which
-the master samples it. The value is taken when the address is complete. In
-the other bit times of a read and during a write ``spi_miso`` is 0.
-``spi_miso`` is driven from at most three ``clk`` cycles after ``spi_cs_n``
-falls until at most three ``clk`` cycles after it rises, and is
-high-impedance otherwise.
+register value on ``spi_miso`` in bits 15 to 0 of the data field, so that
+each bit is valid at the rising edge on which the master samples it. The
+value is taken in the fourth ``clk`` cycle after the 16th rising
+``spi_sclk`` edge. In the other bit times of a read and during a write
+``spi_miso`` is 0. ``spi_miso`` changes only at the third rising ``clk``
+edge after a falling ``spi_sclk`` edge, or at the fourth if the falling edge
+comes within the setup time of a ``clk`` edge. It is driven from at most
+three ``clk`` cycles after ``spi_cs_n`` falls until at most three ``clk``
+cycles after it rises, and is high-impedance otherwise.
 
 A write takes effect in the fourth ``clk`` cycle after the 32nd rising
 ``spi_sclk`` edge. A transaction cut short by ``spi_cs_n`` rising has no
@@ -402,5 +404,17 @@ functional pins. The eight scan chains use the pins given in section 2:
 ``scan_in[3:0]`` on ``afe_sdata``, ``scan_in[6:4]`` on ``spi_sclk``,
 ``spi_cs_n`` and ``spi_mosi``, ``scan_in[7]`` on ``tdi``, ``scan_out[3:0]`` on
 ``rd_sdata`` and ``scan_out[7:4]`` on ``host_data[3:0]``. In test mode these
-outputs carry the chain outputs. The TAP is not scanned and keeps working.
+outputs carry the chain outputs. The TAP is not scanned and keeps working,
+also during a shift.
+
+``test_mode`` is changed only while ``rst_n`` is low. With ``test_mode``
+high the core and interface domains leave reset as ``rst_n`` rises, with no
+synchronizer delay. An SPI transaction may start in the first ``clk`` cycle
+after that edge, and with ``spi_cs_n`` already low ``spi_miso`` is driven
+within three ``clk`` cycles of it. While ``scan_en`` is low the SPI
+registers work as in normal use, and with no acquisition started
+``afe_conv``, ``rd_latch``, ``host_valid`` and ``host_data[7:4]`` hold their
+reset values. A shift leaves chain data in every scanned register, so
+``rst_n`` must be applied after it before the registers or these outputs are
+used.
 
