@@ -18,13 +18,16 @@ synth = "build/synth/hualpen_tsc.v"
 def   = "$pnr/final/hualpen_tsc.def"
 gds   = "$pnr/final/hualpen_tsc.gds"
 
-# Macros
+# Macros, simulated with the project's models, which match the kit's
+# and can plant faulty cells by plusarg
 
 [[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # Pad ring cells, with the views the layout was made with
 

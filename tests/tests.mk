@@ -1,5 +1,5 @@
 # ==========================================================================
-# tests.mk    Netlist simulations of scan, reset and BIST
+# tests.mk    Netlist simulations and the SRAM model check
 # ==========================================================================
 
 GATESIM_DIR      ?= build/gatesim
@@ -114,6 +114,88 @@ reset-x-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
 	@echo "reset_x_fault: the missing reset was found in both, as it must be"
 
 # ==========================================================================
+# SRAM macro models
+# ==========================================================================
+
+SRAM_MODEL_DIR   := $(GATESIM_DIR)/sram_model
+KIT_SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_SRAM_CORE    := $(KIT_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_SRAM_MACROS  := $(KIT_SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(KIT_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+SRAM_MODEL_TB    := tests/sram_model_tb.sv
+SRAM_STUCK       := +sram_stuck=u_wide:043:5:1
+SRAM_COUPLED     := +sram_coupled=u_narrow:13:23:7
+
+# $(call sram_data,NAME) keeps the cycle lines of a finished run, and fails
+# a run that did not reach its end
+define sram_data
+	grep -qx 'SRAM MODEL DONE' $(SRAM_MODEL_DIR)/$(1).log \
+	    || { tail -5 $(SRAM_MODEL_DIR)/$(1).log; echo "$(1): run did not finish"; exit 1; }; \
+	grep -E '^[0-9]+ ' $(SRAM_MODEL_DIR)/$(1).log > $(SRAM_MODEL_DIR)/$(1).data; \
+	test "$$(wc -l < $(SRAM_MODEL_DIR)/$(1).data)" -eq 20000 \
+	    || { echo "$(1): not 20000 cycle lines"; exit 1; }
+endef
+
+# $(call sram_simulate,NAME,MACRO FILES,PLUSARGS) runs the random accesses
+# in the four-state simulator
+define sram_simulate
+	$(SIMULATE) -DFUNCTIONAL $(KIT_SRAM_CORE) $(2) $(SRAM_MODEL_TB) --top sram_model_tb $(3) \
+	    > $(SRAM_MODEL_DIR)/$(1).log 2>&1 || { tail -5 $(SRAM_MODEL_DIR)/$(1).log; exit 1; }; \
+	$(call sram_data,$(1))
+endef
+
+# $(call sram_verilate,NAME,MACRO FILES) builds the random accesses in
+# Verilator, the sign-off bench's simulator
+define sram_verilate
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	    -DFUNCTIONAL --top-module sram_model_tb $(KIT_SRAM_CORE) $(2) $(SRAM_MODEL_TB) \
+	    --Mdir $(SRAM_MODEL_DIR)/$(1) > $(SRAM_MODEL_DIR)/$(1).build.log 2>&1 \
+	    || { tail -20 $(SRAM_MODEL_DIR)/$(1).build.log; exit 1; }
+endef
+
+# $(call sram_compare,KIT,OWN) requires equal cycle lines
+define sram_compare
+	cmp $(SRAM_MODEL_DIR)/$(1).data $(SRAM_MODEL_DIR)/$(2).data \
+	    || { echo "$(2) differs from the kit's model $(1)"; exit 1; }
+endef
+
+# $(call sram_differs,CLEAN,PLANTED) requires the planted cell to show
+define sram_differs
+	if cmp -s $(SRAM_MODEL_DIR)/$(1).data $(SRAM_MODEL_DIR)/$(2).data; then \
+	    echo "$(2): the planted cell changed no read"; exit 1; fi; \
+	echo "$(2): first changed cycle $$(diff $(SRAM_MODEL_DIR)/$(1).data $(SRAM_MODEL_DIR)/$(2).data \
+	    | sed -n 's/^> \([0-9]*\) .*/\1/p' | head -1)"
+endef
+
+# The project's macro models must read exactly as the kit's with no cell
+# planted, in both simulators, and must differ from them with a stuck or a
+# coupled cell.
+.PHONY: sram-model
+sram-model:
+	@mkdir -p $(SRAM_MODEL_DIR)
+	@$(call sram_simulate,kit,$(KIT_SRAM_MACROS),)
+	@$(call sram_simulate,own,tb/sram_models.sv,)
+	@$(call sram_simulate,stuck,tb/sram_models.sv,$(SRAM_STUCK))
+	@$(call sram_simulate,coupled,tb/sram_models.sv,$(SRAM_COUPLED))
+	@$(call sram_compare,kit,own)
+	@$(call sram_differs,own,stuck)
+	@$(call sram_differs,own,coupled)
+	@echo "sram_model: four-state runs equal the kit's model, and both planted cells show"
+	@$(call sram_verilate,verilator_kit,$(KIT_SRAM_MACROS))
+	@$(call sram_verilate,verilator_own,tb/sram_models.sv)
+	@$(SRAM_MODEL_DIR)/verilator_kit/Vsram_model_tb > $(SRAM_MODEL_DIR)/verilator_kit.log 2>&1; \
+	$(call sram_data,verilator_kit)
+	@$(SRAM_MODEL_DIR)/verilator_own/Vsram_model_tb > $(SRAM_MODEL_DIR)/verilator_own.log 2>&1; \
+	$(call sram_data,verilator_own)
+	@$(SRAM_MODEL_DIR)/verilator_own/Vsram_model_tb $(SRAM_STUCK) > $(SRAM_MODEL_DIR)/verilator_stuck.log 2>&1; \
+	$(call sram_data,verilator_stuck)
+	@$(SRAM_MODEL_DIR)/verilator_own/Vsram_model_tb $(SRAM_COUPLED) > $(SRAM_MODEL_DIR)/verilator_coupled.log 2>&1; \
+	$(call sram_data,verilator_coupled)
+	@$(call sram_compare,verilator_kit,verilator_own)
+	@$(call sram_differs,verilator_own,verilator_stuck)
+	@$(call sram_differs,verilator_own,verilator_coupled)
+	@echo "sram_model: two-state runs equal the kit's model, and both planted cells show"
+
+# ==========================================================================
 # Memory BIST
 # ==========================================================================
 
@@ -161,4 +243,4 @@ scan-enable-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
 	@echo "scan_enable_fault: the enabled macro was found, as it must be"
 
 .PHONY: netlist-tests
-netlist-tests: scan-shift scan-shift-fault scan-enable-fault reset-x reset-x-fault bist-netlist bist-netlist-fault
+netlist-tests: scan-shift scan-shift-fault scan-enable-fault reset-x reset-x-fault bist-netlist bist-netlist-fault sram-model
