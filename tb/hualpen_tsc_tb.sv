@@ -1836,8 +1836,15 @@ module hualpen_tsc_tb;
   endtask
 
   // ========================================================================
-  // Test: BIST with stuck cells
+  // Test: BIST with stuck and coupled cells
   // ========================================================================
+
+  // Coupled cells, planted only by the memory models: a write that takes
+  // the aggressor's bit from 1 to 0 sets the same bit of the victim
+  int coupled_count     [MACROS];
+  int coupled_aggressor [MACROS][MAX_FAULTS];
+  int coupled_victim    [MACROS][MAX_FAULTS];
+  int coupled_bit       [MACROS][MAX_FAULTS];
 
   function automatic void add_fault(int m, int address, int bit_index, bit value);
     int f;
@@ -1846,6 +1853,15 @@ module hualpen_tsc_tb;
     fault_bit[m][f]   = bit_index;
     fault_value[m][f] = value;
     fault_count[m]    = f + 1;
+  endfunction
+
+  function automatic void add_coupled(int m, int aggressor, int victim, int bit_index);
+    int f;
+    f = coupled_count[m];
+    coupled_aggressor[m][f] = aggressor;
+    coupled_victim[m][f]    = victim;
+    coupled_bit[m][f]       = bit_index;
+    coupled_count[m]        = f + 1;
   endfunction
 
   // Seed 1 takes a fixed set. u_base0 fails first at the higher of its two
@@ -1878,26 +1894,131 @@ module hualpen_tsc_tb;
         end
       end while (faulty == 0 || faulty == MACROS);
     end
-
-    for (int m = 0; m < MACROS; m++)
-      for (int f = 0; f < fault_count[m]; f++)
-        note($sformatf("%s: bit %0d of word %03h stuck at %0d",
-                       MACRO_NAMES[m], fault_bit[m][f], fault_addr[m][f], fault_value[m][f]));
   endtask
 
+  // ------------------------------------------------------------------------
+  // Cells named by the plusargs of the memory models
+  // ------------------------------------------------------------------------
+
+  // Reads the lists that plant the cells in the macro models, in the same
+  // form (MACRO:HEX:DECIMAL:DECIMAL for +sram_stuck, MACRO:HEX:HEX:DECIMAL
+  // for +sram_coupled). An entry that names no macro or does not parse
+  // fails the run, since the models would plant nothing for it.
+  function automatic bit parse_number(string text, bit hex, output int value);
+    value = 0;
+    if (text.len() == 0 || text.len() > 4) return 1'b0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] >= "0" && text[i] <= "9") value = value * (hex ? 16 : 10) + int'(text[i] - "0");
+      else if (hex && text[i] >= "a" && text[i] <= "f") value = value * 16 + int'(text[i] - "a") + 10;
+      else if (hex && text[i] >= "A" && text[i] <= "F") value = value * 16 + int'(text[i] - "A") + 10;
+      else return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void take_cell(string kind, string entry);
+    string fields [$];
+    int    start;
+    int    m;
+    int    first;
+    int    second;
+    int    third;
+    int    words;
+    int    width;
+    start = 0;
+    for (int i = 0; i <= entry.len(); i++)
+      if (i == entry.len() || entry[i] == ":") begin
+        fields.push_back(entry.substr(start, i - 1));
+        start = i + 1;
+      end
+    m = -1;
+    if (fields.size() == 4)
+      for (int n = 0; n < MACROS; n++) if (fields[0] == MACRO_NAMES[n]) m = n;
+    words = (m == 8) ? 256 : 1024;
+    width = (m == 8) ? 32 : 64;
+    if (m < 0 || !parse_number(fields[1], 1'b1, first) || !parse_number(fields[2], kind == "coupled", second) ||
+        !parse_number(fields[3], 1'b0, third)) begin
+      fail($sformatf("bench: +sram_%s entry '%s' does not name a macro and three numbers", kind, entry));
+      return;
+    end
+    if (kind == "stuck") begin
+      if (first >= words || second >= width || third > 1 || fault_count[m] == MAX_FAULTS)
+        fail($sformatf("bench: +sram_stuck entry '%s' is outside %s or one too many", entry, MACRO_NAMES[m]));
+      else
+        add_fault(m, first, second, third != 0);
+    end else begin
+      if (first >= words || second >= words || first == second || third >= width || coupled_count[m] == MAX_FAULTS)
+        fail($sformatf("bench: +sram_coupled entry '%s' is outside %s or one too many", entry, MACRO_NAMES[m]));
+      else
+        add_coupled(m, first, second, third);
+    end
+  endfunction
+
+  function automatic int take_list(string kind);
+    string list;
+    bit    given;
+    int    start;
+    int    entries;
+    if (kind == "stuck") given = $value$plusargs("sram_stuck=%s", list);
+    else given = $value$plusargs("sram_coupled=%s", list);
+    if (!given) return 0;
+    start   = 0;
+    entries = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        take_cell(kind, list.substr(start, i - 1));
+        start = i + 1;
+        entries++;
+      end
+    return entries;
+  endfunction
+
+  function automatic int plan_from_plusargs();
+    foreach (fault_count[m]) begin
+      fault_count[m]   = 0;
+      coupled_count[m] = 0;
+    end
+    return take_list("stuck") + take_list("coupled");
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Expected result
+  // ------------------------------------------------------------------------
+
   // First failing read in March C- order. Element 0 only writes, and each
-  // later element reads every word once before writing it.
+  // later element reads every word once before writing it. The planted
+  // cells are followed through every write, because a coupled victim only
+  // shows after its aggressor has fallen and before the victim is written.
   function automatic int first_fail(int m);
     int words;
     int address;
     bit expected;
+    bit written;
+    bit aggressor_value [MAX_FAULTS];
+    bit victim_value    [MAX_FAULTS];
     words = (m == 8) ? 256 : 1024;
-    for (int element = 1; element < 6; element++)
+    for (int f = 0; f < MAX_FAULTS; f++) begin
+      aggressor_value[f] = 1'b0;
+      victim_value[f]    = 1'b0;
+    end
+    for (int element = 0; element < 6; element++)
       for (int count = 0; count < words; count++) begin
         address  = (element == 3 || element == 4) ? words - 1 - count : count;
         expected = (element == 2 || element == 4);
-        for (int f = 0; f < fault_count[m]; f++)
-          if (fault_addr[m][f] == address && fault_value[m][f] != expected) return address;
+        written  = (element == 1 || element == 3);
+        if (element != 0) begin
+          for (int f = 0; f < fault_count[m]; f++)
+            if (fault_addr[m][f] == address && fault_value[m][f] != expected) return address;
+          for (int f = 0; f < coupled_count[m]; f++)
+            if (coupled_victim[m][f] == address && victim_value[f] != expected) return address;
+        end
+        if (element != 5)
+          for (int f = 0; f < coupled_count[m]; f++) begin
+            if (coupled_aggressor[m][f] == address) begin
+              if (aggressor_value[f] && !written) victim_value[f] = 1'b1;
+              aggressor_value[f] = written;
+            end
+            if (coupled_victim[m][f] == address) victim_value[f] = written;
+          end
       end
     return -1;
   endfunction
@@ -1908,44 +2029,54 @@ module hualpen_tsc_tb;
     logic [9:0]           addr_expected [MACROS];
     logic [9:0]           addr_seen;
     int                   first;
+    bit                   planted;
 
-    if (!bist_bench) begin
-      fail("the bistfault run needs the stuck cells of the BIST bench (+bist_bench)");
-      return;
-    end
-    plan_faults();
+    // The BIST bench writes its own stuck cells into the models. Without
+    // it the cells come from the models' plusargs, and stay for the run.
+    planted = plan_from_plusargs() > 0;
+    if (bist_bench && planted) fail("bench: +sram_stuck or +sram_coupled given with the BIST bench's own cells");
+    else if (bist_bench) plan_faults();
+    else if (!planted) fail("the bistfault run needs +sram_stuck or +sram_coupled, or the BIST bench (+bist_bench)");
     for (int m = 0; m < MACROS; m++) begin
+      for (int f = 0; f < fault_count[m]; f++)
+        note($sformatf("%s: bit %0d of word %03h stuck at %0d",
+                       MACRO_NAMES[m], fault_bit[m][f], fault_addr[m][f], fault_value[m][f]));
+      for (int f = 0; f < coupled_count[m]; f++)
+        note($sformatf("%s: bit %0d of word %03h set by a fall of the bit in word %03h",
+                       MACRO_NAMES[m], coupled_bit[m][f], coupled_victim[m][f], coupled_aggressor[m][f]));
       first            = first_fail(m);
       fail_expected[m] = (first >= 0);
       addr_expected[m] = (first >= 0) ? 10'(first) : 10'd0;
     end
-    faults_on = 1'b1;
+    faults_on = bist_bench;
 
     // Each faulty macro fails, at its first failing address
-    run_bist("BIST with stuck cells", stat);
+    run_bist("BIST with faulty cells", stat);
     if (stat[3:0] !== 4'b0001)
-      fail($sformatf("BIST with stuck cells: MBIST_STAT %s, expected DONE alone", stat_text(stat)));
+      fail($sformatf("BIST with faulty cells: MBIST_STAT %s, expected DONE alone", stat_text(stat)));
     if (stat[12:4] !== fail_expected)
-      fail($sformatf("BIST with stuck cells: FAIL %09b, expected %09b", stat[12:4], fail_expected));
+      fail($sformatf("BIST with faulty cells: FAIL %09b, expected %09b", stat[12:4], fail_expected));
     for (int m = 0; m < MACROS; m++) begin
       addr_seen = stat[13 + 10 * m +: 10];
       if (addr_seen !== addr_expected[m])
-        fail($sformatf("BIST with stuck cells: %s FAIL_ADDR %03h, expected %03h",
+        fail($sformatf("BIST with faulty cells: %s FAIL_ADDR %03h, expected %03h",
                        MACRO_NAMES[m], addr_seen, addr_expected[m]));
     end
 
     // The next accepted start clears the failures, and an aborted run
-    // reports none although the cells are still stuck
+    // reports none although the cells are still faulty
     tap_bist_start();
     m_bist_busy = 1'b1;
     repeat (6000) @(negedge clk);
     tap_reset_trst();
     m_bist_busy = 1'b0;
-    check_stat(4'b1000, "trst_n in BIST with stuck cells");
+    check_stat(4'b1000, "trst_n in BIST with faulty cells");
 
     // Cells mended, a clean pass
-    faults_on = 1'b0;
-    run_bist_pass("BIST after the stuck cells are removed");
+    if (bist_bench) begin
+      faults_on = 1'b0;
+      run_bist_pass("BIST after the stuck cells are removed");
+    end
   endtask
 
   // ========================================================================
@@ -2061,6 +2192,7 @@ module hualpen_tsc_tb;
     foreach (rx_rows[k]) rx_rows[k] = '0;
     foreach (afe_words[c]) afe_words[c] = '0;
     foreach (fault_count[m]) fault_count[m] = 0;
+    foreach (coupled_count[m]) coupled_count[m] = 0;
     faults_on = 1'b0;
 
     // Run selection
