@@ -187,7 +187,7 @@ handoff: gds views
 # the netlist that made the GDS. A target that the Makefile lacks counts as
 # failed and is named.
 SIGNOFF_STAGES  ?= synth floorplan grid scan place cts route eco finish
-SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-netlist check-floorplan
+SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-sim check-floorplan
 SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
 # A whole run from make signoff writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?= --record

@@ -16,8 +16,11 @@ module bist_netlist_tb;
   localparam real         LIMIT_NS     = 400000.0;
   localparam logic [31:0] IDCODE_VALUE = 32'h175C0001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
+  localparam logic [3:0]  IR_IDCODE    = 4'b0001;
   localparam logic [3:0]  IR_CTRL      = 4'b1000;
   localparam logic [3:0]  IR_STAT      = 4'b1001;
+  localparam logic [3:0]  IR_BYPASS    = 4'b1111;
+  localparam logic [15:0] BYPASS_DATA  = 16'hC35A;
 
   // MBIST_STAT fields
   localparam int DONE      = 0;
@@ -148,11 +151,28 @@ module bist_netlist_tb;
     join
     repeat (8) @(posedge clk);
 
-    // TAP sanity check
+    // IDCODE selected by Test-Logic-Reset, then loaded as an instruction
     tap_step(1'b0, 1'b0, unused);
     tap_shift_dr(32, '0, shifted);
     if (shifted[31:0] !== IDCODE_VALUE) begin
+      fault($sformatf("IDCODE after reset read %h, expected %h", shifted[31:0], IDCODE_VALUE));
+    end
+    tap_shift_ir(IR_IDCODE, captured);
+    if (captured !== IR_CAPTURE) begin
+      fault($sformatf("IR capture %b, expected %b", captured, IR_CAPTURE));
+    end
+    tap_shift_dr(32, '0, shifted);
+    $display("IDCODE %h", shifted[31:0]);
+    if (shifted[31:0] !== IDCODE_VALUE) begin
       fault($sformatf("IDCODE read %h, expected %h", shifted[31:0], IDCODE_VALUE));
+    end
+
+    // BYPASS captures 0 and delays tdi by one bit
+    tap_shift_ir(IR_BYPASS, captured);
+    tap_shift_dr(17, {111'd0, BYPASS_DATA, 1'b1}, shifted);
+    $display("BYPASS shifted %h", shifted[16:0]);
+    if (shifted[0] !== 1'b0 || shifted[16:1] !== {BYPASS_DATA[14:0], 1'b1}) begin
+      fault($sformatf("BYPASS shifted %h, expected %h", shifted[16:0], {BYPASS_DATA[14:0], 1'b1, 1'b0}));
     end
 
     // Status holds its reset value until a run starts
@@ -207,8 +227,10 @@ module bist_netlist_tb;
                       status[ABORTED]));
     end
 
-    // Per-macro result, one line for each failing macro
+    // Per-macro result, and a fault line for each failing macro
     for (int macro = 0; macro < MACROS; macro++) begin
+      $display("macro %-7s %s first failing address %0d", MACRO_NAME[macro],
+               status[FAIL + macro] === 1'b0 ? "pass" : "FAIL", fail_address(macro));
       if (status[FAIL + macro] !== 1'b0) begin
         fault($sformatf("MACRO %s FAIL address %0d", MACRO_NAME[macro], fail_address(macro)));
       end else if (fail_address(macro) != 0) begin

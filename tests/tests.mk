@@ -2,6 +2,9 @@
 # tests.mk    Netlist simulations and the SRAM model check
 # ==========================================================================
 
+# A netlist under build/pnr is a target of the layout rules, and make
+# rebuilds it from synthesis on when its stamps are missing or stale, so a
+# netlist copied from another build goes under build/gatesim instead.
 GATESIM_DIR      ?= build/gatesim
 GATESIM_NETLIST  ?= $(firstword $(wildcard build/pnr/final/hualpen_tsc.v) build/pnr/place/hualpen_tsc.v)
 GATESIM_TIMEOUT  ?= 900
@@ -199,27 +202,34 @@ sram-model:
 # Memory BIST
 # ==========================================================================
 
-.PHONY: bist-netlist bist-netlist-fault
+# The pass run and the fault runs, on the netlist that GATESIM_NETLIST names
+.PHONY: bist-sim bist-netlist bist-netlist-fault
+bist-sim: bist-netlist bist-netlist-fault
+	@echo "bist_sim: PASS on $(GATESIM_NETLIST)"
+
 bist-netlist: $(CELL_MODELS) $(GATESIM_NETLIST)
 	@echo "memory BIST on $(GATESIM_NETLIST)"
 	@$(call simulate,bist_netlist,bist_netlist_tb,$(GATESIM_NETLIST) tests/bist_netlist_tb.sv,); \
 	status=$$?; \
-	grep -E '^(done|run ended)' $(GATESIM_DIR)/bist_netlist.log; \
+	grep -E '^(IDCODE|BYPASS|done|run ended|macro)' $(GATESIM_DIR)/bist_netlist.log; \
 	$(call passes,bist_netlist,BIST PASS)
 	@echo "bist_netlist: PASS"
 
-# Each fault (macro:address:bit:value) is one stuck-at bit, here in a sample
-# macro and in the permutation macro. Each run must fail on exactly that
-# macro, at the faulty address.
+# Each fault (macro:address:bit:value, address in decimal) is one stuck-at
+# bit, here in a sample macro and in the permutation macro, planted by the
+# macro models' +sram_stuck. Each run must fail on exactly that macro, at
+# the faulty address.
 bist-netlist-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
-	@mkdir -p $(FAULT_DIR)
 	@for fault in $(BIST_FAULTS); do \
 	    IFS=: read macro address bit value <<< "$$fault"; \
 	    name=bist_netlist_fault_$$macro; \
-	    $(INJECT) sram-stuck $(GATESIM_NETLIST) $(FAULT_DIR)/$$name.v \
-	        --macro $$macro --address $$address --bit $$bit --value $$value || exit 1; \
-	    $(call simulate,$$name,bist_netlist_tb,tests/cases/sram_stuck_at.v $(FAULT_DIR)/$$name.v tests/bist_netlist_tb.sv,); \
+	    cell=$$macro:$$(printf %03X $$address):$$bit:$$value; \
+	    echo "memory BIST on $(GATESIM_NETLIST) with bit $$bit of word $$address of $$macro stuck at $$value"; \
+	    $(call simulate,$$name,bist_netlist_tb,$(GATESIM_NETLIST) tests/bist_netlist_tb.sv,+sram_stuck=$$cell); \
 	    status=$$?; \
+	    if [ "$$(grep -c 'stuck cell planted' $(GATESIM_DIR)/$$name.log)" -ne 1 ]; then \
+	        echo "$$name: the macro models did not plant exactly one cell"; exit 1; \
+	    fi; \
 	    $(call fails,$$name,MACRO $$macro FAIL address $$address$$); \
 	    if [ "$$(grep -c 'MACRO ' $(GATESIM_DIR)/$$name.log)" -ne 1 ]; then \
 	        grep 'MACRO ' $(GATESIM_DIR)/$$name.log; \
@@ -243,4 +253,4 @@ scan-enable-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
 	@echo "scan_enable_fault: the enabled macro was found, as it must be"
 
 .PHONY: netlist-tests
-netlist-tests: scan-shift scan-shift-fault scan-enable-fault reset-x reset-x-fault bist-netlist bist-netlist-fault sram-model
+netlist-tests: scan-shift scan-shift-fault scan-enable-fault reset-x reset-x-fault bist-sim sram-model

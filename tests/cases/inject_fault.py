@@ -10,12 +10,6 @@ import csv
 import re
 import sys
 
-SRAM_SHAPES = {
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist": (10, 64),
-    "RM_IHPSG13_1P_256x32_c2_bm_bist": (8, 32),
-}
-
-
 def fail(message):
     sys.exit(f"inject_fault.py: {message}")
 
@@ -93,24 +87,6 @@ def rtl_reset(args):
     print(f"inject_fault.py: '{args.statement}' removed from line {hits[0] + 1} in {args.output}")
 
 
-def sram_stuck(args):
-    lines = read_lines(args.netlist)
-    name = f"u_core/{args.macro}/u_macro"
-    first, _ = find_instance(lines, name)
-    cell = lines[first].split()[0]
-    if cell not in SRAM_SHAPES:
-        fail(f"{name} is a {cell}, not a known SRAM macro")
-    address_width, data_width = SRAM_SHAPES[cell]
-    if not 0 <= args.address < (1 << address_width) or not 0 <= args.bit < data_width:
-        fail(f"address {args.address} or bit {args.bit} outside {cell}")
-
-    parameters = (f"#(.ADDR_WIDTH({address_width}), .DATA_WIDTH({data_width}), "
-                  f".ADDRESS({args.address}), .BIT({args.bit}), .VALUE({args.value}))")
-    lines[first] = lines[first].replace(cell, f"sram_stuck_at {parameters}", 1)
-    write_lines(args.output, lines)
-    print(f"inject_fault.py: {name} bit {args.bit} of address {args.address} stuck at {args.value} in {args.output}")
-
-
 # ==========================================================================
 # Command line
 # ==========================================================================
@@ -143,15 +119,6 @@ def main():
     command.add_argument("output")
     command.add_argument("--statement", default="host_valid <= 1'b0;")
     command.set_defaults(run=rtl_reset)
-
-    command = commands.add_parser("sram-stuck", help="replace one SRAM macro by the stuck-at model")
-    command.add_argument("netlist")
-    command.add_argument("output")
-    command.add_argument("--macro", default="u_samp2")
-    command.add_argument("--address", type=lambda text: int(text, 0), default=0x2A7)
-    command.add_argument("--bit", type=int, default=13)
-    command.add_argument("--value", type=int, choices=(0, 1), default=1)
-    command.set_defaults(run=sram_stuck)
 
     command = commands.add_parser("macro-enable", help="tie the functional enable of one SRAM macro high")
     command.add_argument("netlist")
