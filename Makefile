@@ -327,6 +327,7 @@ ci:
 	$(MAKE) --no-print-directory bench || status=1; \
 	$(MAKE) --no-print-directory model-test || status=1; \
 	$(MAKE) --no-print-directory corr-bank-test || status=1; \
+	$(MAKE) --no-print-directory sram-model || status=1; \
 	$(MAKE) --no-print-directory layout-ci || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
