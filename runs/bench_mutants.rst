@@ -77,16 +77,16 @@ the drain cycles that mutant 5 skips.
 =========
 
 ``signoff run signoff/hualpen_tsc.toml --only bench,coverage,mutants -j 4``
-was run before the change (folder ``build/signoff-mut-base``) and after it
-(folder ``build/signoff-mut``, run ``bench_mutants``). The figures are
-listed in the following table.
+was run before the change (folder ``build/signoff-mut-base``, on commit
+b46cc4d) and after it (folder ``build/signoff-mut``, run ``bench_mutants``,
+on commit d9314f9). The figures are listed in the following table.
 
 =====================================  ====================  ====================
 Figure                                 Before                bench_mutants
 =====================================  ====================  ====================
 Bench items                            13 of 13              14 of 14
 Runs of the own bench                  9                     10
-Simulation time of the runs            29.9 s                32.8 s
+Simulation time of the runs            29.9 s                32.2 s
 Lines, branches, own bench             98.8%, 96.4%          99.0%, 96.6%
 Mutants, all, own bench                24 of 30 (80.0%)      26 of 30 (86.7%)
 Mutants, all, both benches             26 of 30              27 of 30
@@ -94,13 +94,14 @@ Mutants, control, own bench            17 of 20 (85.0%)      17 of 20 (85.0%)
 Mutants, control, both benches         18 of 20              18 of 20
 =====================================  ====================  ====================
 
-The new run takes 0.2 s in Verilator. The other runs account for the rest
-of the rise in simulation time, which varied with the load on the machine.
+The new run takes 0.1 to 0.2 s in Verilator. The other runs account for
+the rest of the rise in simulation time, which varied with the load on the
+machine (a load average of about 10 during the run).
 The mutants check printed the following lines.
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 852 s
+   PASS  mutants      2 of 2 items passed, 799 s
            note: all: 86.7% by the design's own bench alone, which is what binds at a release
            note: survivor 7 (all): rtl/spi_regs.sv:171: u_core.u_spi_regs.capture_req is never reset
            note: survivor 18 (all): rtl/sram_256x32.sv:76: u_core.u_perm.bist_en_q is never reset
