@@ -111,6 +111,11 @@ The mutants check printed the following lines.
 Mutants 5 and 10 are caught by ``test=bistfault`` (FAIL 100100000 and
 100000100 against 100100100), and mutant 28 by the BIST bench alone.
 
+The same run also passed on the final netlist of the closed layout, in the
+four-state simulator with the cell models written from Liberty, in 9 s. The
+models planted all four cells in the flat netlist, and the run reported FAIL
+100100100 with the expected first failing addresses.
+
 4 Survivors
 ===========
 
