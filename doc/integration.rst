@@ -512,6 +512,9 @@ The design has the following limitations.
 - ``CHIP_LEN`` values below 240 are clamped, so the shortest frame is
   1.193 ms (838 frames per second).
 - A BIST start requested while ``rst_n`` is low is dropped.
+- BIST must be run with ``test_mode`` low. In test mode ``A_BIST_EN`` is held
+  low, so a run never reaches the macros, yet it ends with ``DONE`` and no
+  failure, as a passing run does.
 - Figures in the design specification that are marked as estimates stand
   until the runs replace them.
 
@@ -536,25 +539,19 @@ with their reasons.
        Metal5, holds every routed signal wire to Metal1 to Metal5 and
        stands in for it.
    * - Length of the preamble chip
-     - The testbench does not measure it. Its row bits are those of chip 0,
-       all zero, so nothing at the pins marks its start.
-   * - Length of the readout-only chip
-     - The testbench does not measure it, since the chip has neither
-       ``afe_conv`` nor ``rd_latch``. Only its samples and the absence of
-       both strobes are checked.
+     - No pin marks its start, since its row bits are those of chip 0, all
+       zero, and the table build before it has no length in the
+       specification. The testbench checks that the time from the enable to
+       the preamble's ``afe_conv`` grows by exactly a change of ``CHIP_LEN``,
+       so an error of a fixed number of cycles would pass.
    * - BIST start in the cycle of an enable write
      - A sweep of the start across the write shows one winner at every offset
-       and a single change from BIST to acquisition. The pins do not show
-       which offset is the same ``clk`` cycle.
-   * - Test mode in the testbench
-     - ``test_mode`` and ``scan_en`` stay low in every testbench run. Scan is
-       covered by the scan shift simulation of the stitched netlist.
-   * - Change of ``spi_miso`` after a falling edge
-     - ``spi_miso`` is sampled at the rising ``spi_sclk`` edges only, so the
-       time at which it changes is not checked.
-   * - Mutants caught at a release
-     - At a release only the design's own testbench counts, and it catches
-       24 of 30 mutants, 80% against a bar of 85% (run ``release_check``).
-       The BIST bench catches three more, because its monitor and stuck
-       cells reach inside the design. The six survivors change nothing that
-       the pins can show within a run.
+       and a single change from BIST to acquisition. No pin shows the ``clk``
+       cycle in which the core takes the start, because the specification
+       gives neither the synchronizer delay from ``tck`` nor the cycle in
+       which ``BIST_BUSY`` rises.
+   * - Test-mode gates of the macros
+     - The test-mode run checks the forwarded clocks, the resets, the TAP and
+       SPI access, but ``A_BIST_EN`` and ``A_MEN`` held low show at no pin.
+       The netlist scan shift simulation holds them low in every shift cycle,
+       and no simulation checks ``A_BIST_EN`` in capture cycles.
