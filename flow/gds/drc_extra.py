@@ -95,6 +95,7 @@ parser.add_argument("--work", required=True)
 parser.add_argument("--parts", type=int, default=4)
 parser.add_argument("--threads", type=int, default=1, help="KLayout threads of each part")
 parser.add_argument("--hours", type=float, default=5.0)
+parser.add_argument("--only", type=int, action="append", help="run only this part (repeatable), as after a part was lost")
 args = parser.parse_args()
 
 deck_path = os.path.join(os.environ.get("PDK_ROOT", ""), DECK)
@@ -117,6 +118,8 @@ shutil.copyfile(args.gds, gds)
 # how far it got
 parts = []
 for part in range(args.parts):
+    if args.only and part not in args.only:
+        continue
     share = units[part::args.parts]
     body = setup.replace("require 'time'", "$stdout.sync = true\nrequire 'time'", 1)
     deck = os.path.join(os.path.abspath(args.work), f"part{part}.drc")
