@@ -41,9 +41,9 @@ The findings are listed in the following table.
        2.85 ns interface), and the interface tree padded to the core's
        within 0.3 ns (section 8.5).
      - the insertion and skew script (``make check-clocks``) on the routed
-       database, which passes in run ``signoff_2`` (insertion 2.39 ns
-       ``clk_core`` and 2.34 ns ``clk_if``, skew 0.30 and 0.19 ns, interface
-       tree +0.02 ns against the core's), and the sign-off clocks check
+       database, which passes in run ``signoff_3`` (insertion 2.21 ns
+       ``clk_core`` and 2.28 ns ``clk_if``, skew 0.23 and 0.13 ns, interface
+       tree +0.11 ns against the core's), and the sign-off clocks check
    * - R2
      - At 64 accumulators, pass 1 must correlate with codes 64 to 127, but
        ``parity(i & k)`` repeats codes 0 to 63. Accumulator 0 yields the
@@ -168,8 +168,8 @@ The findings are listed in the following table.
      - One delay stage per distinct input net in each wrapper, and no
        deliberate clock advance of the macros (section 8.8).
      - sign-off slack in every mode and corner, which passes in run
-       ``signoff_2`` (macro input pins at +0.202 ns hold at the slow corner
-       and +0.135 ns at the typical one, worst hold +0.059 ns at the fast
+       ``signoff_3`` (macro input pins at +0.210 ns hold at the slow corner
+       and +0.136 ns at the typical one, worst hold +0.083 ns at the fast
        corner), and the hold-buffer count in the record ``routed_final``
    * - R13
      - The plan gave 1.6 ns of margin on the read path. With the 0.49 ns
@@ -177,9 +177,9 @@ The findings are listed in the following table.
      - low
      - Corrected, with the capture registers placed at the macro pins
        (section 8.7).
-     - sign-off slack at the slow corner, which passes in run ``signoff_2``
+     - sign-off slack at the slow corner, which passes in run ``signoff_3``
        (the worst setup path of ``func`` and ``mbist`` runs from
-       ``A_DOUT`` of ``u_samp0`` at +1.003 ns)
+       ``A_DOUT`` of ``u_samp0`` at +1.031 ns)
    * - S1
      - An enable written while the tail of a stopped acquisition still runs
        (readout-only chip, decode, report) would rebuild table set 0 and
@@ -228,4 +228,5 @@ The findings are listed in the following table.
      - medium
      - The board load of the three-state outputs is 8 pF, and the two-state
        outputs keep 10 pF (section 6.3, and the integration notes).
-     - the electrical check of the next whole sign-off run
+     - the electrical check of run ``signoff_3``, which passes (37 of 37
+       items)

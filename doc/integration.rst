@@ -226,20 +226,20 @@ I/O VDD and VSS        4 + 4  ``sg13g2_IOPadIOVdd``,            one pair on each
 Power was measured over the correlation burst of the workload run, from
 2,437,101 ns to 2,518,154 ns of the run (81.05 us), in the functional mode at
 the typical corner. The on-die budget is a static drop of 1.6% per rail at
-that power (19.2 mV at 1.20 V). The figures of run ``signoff_2`` are listed
+that power (19.2 mV at 1.20 V). The figures of run ``signoff_3`` are listed
 in the following table.
 
 ====================================  ====================  ==========
-Figure (run ``signoff_2``)            Value                 Limit
+Figure (run ``signoff_3``)            Value                 Limit
 ====================================  ====================  ==========
-Total power over the burst            92.5 mW
-Internal, switching, leakage          65.7, 26.8, 0.02 mW
-Clock tree                            19.4 mW
-Registers, logic, SRAMs, pads         37.2, 12.2, 13.7,
+Total power over the burst            92.8 mW
+Internal, switching, leakage          66.0, 26.7, 0.02 mW
+Clock tree                            19.6 mW
+Registers, logic, SRAMs, pads         37.2, 12.3, 13.7,
                                       10.0 mW
-Energy over the burst                 7.50 uJ
+Energy over the burst                 7.52 uJ
 Static IR drop, VDD                   0.42% (5.07 mV)       1.6%
-Static IR drop, VSS                   0.55% (6.63 mV)       1.6%
+Static IR drop, VSS                   0.57% (6.86 mV)       1.6%
 ====================================  ====================  ==========
 
 The activity came from a simulation without cell delays, so glitch power is
@@ -294,17 +294,22 @@ arrival at the registers as the sign-off command reports it, and skew is the
 spread of arrival over the registers that drive or sample a port.
 
 ==============================================  =========  =========  =========  ==========
-Figure (run ``signoff_2``)                      Slow       Typical    Fast       Limit
+Figure (run ``signoff_3``)                      Slow       Typical    Fast       Limit
 ==============================================  =========  =========  =========  ==========
-``clk_core`` arrival                            2.35 ns    1.57 ns    1.12 ns    3.5 ns
-``clk_if`` arrival                              2.40 ns    1.53 ns    1.04 ns    3.5 ns
-``clk_scan`` arrival                            2.35 ns    1.57 ns    1.12 ns
-``tck`` arrival                                 1.26 ns    0.80 ns    0.54 ns
-``clk_if`` skew, 19 port registers              0.10 ns    0.06 ns    0.05 ns    1.165 ns
-``clk_scan`` skew, 8,570 port registers         0.16 ns    0.13 ns    0.13 ns    1.2 ns
-``tck`` skew, 11 port registers                 0.30 ns    0.19 ns    0.12 ns    3 ns
-Clock pin slew, worst of 8,704 pins                        36.9 ps               150 ps
+``clk_core`` arrival                            2.23 ns    1.48 ns    1.04 ns    3.5 ns
+``clk_if`` arrival                              2.34 ns    1.51 ns    1.03 ns    3.5 ns
+``clk_scan`` arrival                            2.23 ns    1.48 ns    1.04 ns
+``tck`` arrival                                 1.18 ns    0.76 ns    0.51 ns
+``clk_if`` skew, 19 port registers              0.05 ns    0.02 ns    0.03 ns    1.165 ns
+``clk_scan`` skew, 8,570 port registers         0.15 ns    0.08 ns    0.07 ns    1.2 ns
+``tck`` skew, 11 port registers                 0.48 ns    0.30 ns    0.20 ns    3 ns
+Clock pin slew, worst of 8,704 pins                        38.4 ps               150 ps
 ==============================================  =========  =========  =========  ==========
+
+The project's own clock check of the same run, over every register of each
+tree at the slow corner, gave an insertion of 2.21 ns and a skew of 0.23 ns
+for ``clk_core``, 2.28 ns and 0.13 ns for ``clk_if``, and the interface tree
+0.11 ns later than the core tree on average, within its 0.3 ns bound.
 
 The arrival limit of 3.5 ns is that of the slow corner in the Hualpen-TSC
 design specification, section 8.5.

@@ -2,16 +2,16 @@ name,figure,value
 hualpen_tsc,bench_burst_end_ns,2.51815e+06
 hualpen_tsc,bench_burst_start_ns,2.4371e+06
 hualpen_tsc,bench_decode_cycles,7509
-hualpen_tsc,cell_area_um2,950644
-hualpen_tsc,core_area_um2,5.95208e+06
+hualpen_tsc,cell_area_um2,951370
+hualpen_tsc,core_area_um2,5.95326e+06
 hualpen_tsc,die_area_um2,1.01251e+07
 hualpen_tsc,excepted_endpoints,1936
 hualpen_tsc,exceptions,18
-hualpen_tsc,hold_slack_ns,0.058914
+hualpen_tsc,hold_slack_ns,0.083153
 hualpen_tsc,max_delays_ns,9.708
 hualpen_tsc,period_ns,9.708
-hualpen_tsc,power_mw,92.5229
-hualpen_tsc,setup_slack_ns,1.00341
-hualpen_tsc,synth_cells,35263
+hualpen_tsc,power_mw,92.7663
+hualpen_tsc,setup_slack_ns,0.97493
+hualpen_tsc,synth_cells,35290
 hualpen_tsc,timed_endpoints,109625
-hualpen_tsc,wire_length_um,3.00627e+06
+hualpen_tsc,wire_length_um,3.02543e+06
