@@ -560,3 +560,11 @@ with their reasons.
        SPI access, but ``A_BIST_EN`` and ``A_MEN`` held low show at no pin.
        The netlist scan shift simulation holds them low in every shift cycle,
        and no simulation checks ``A_BIST_EN`` in capture cycles.
+   * - Kit's extra DRC rule set
+     - Three of its four parts ran on the release layout (197 of 272
+       rules, run ``drc_extra``). No mandatory rule reported a marker. Two
+       recommended pad rules did: Pad.kR (TopVia2 under the opening of the
+       platform's bond pad cell) and Pad.d1R (the I/O cells' Activ about
+       8.1 um from the pad opening, against 11.2 um). The fourth part was
+       lost for want of memory, and its repeat had not ended at the release,
+       so 75 rules have no result on this layout.

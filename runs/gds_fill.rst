@@ -170,7 +170,8 @@ section 4 printed and not counted.
 =============
 
 The extra rule set of the deck itself, the kit's LVS and the antenna deck
-were not run on these GDS files. The density of the Activ and GatPoly
+were not run on these GDS files. The extra rule set ran later on the release
+layout, as ``drc_extra.rst`` records. The density of the Activ and GatPoly
 layers depends on the row fillers, which carry about 28% of each, so a
 change to decap cells or to the fill cell list must be followed by a new
 density run.

@@ -18,3 +18,10 @@ signoff_2,make signoff from a clean checkout (commit 940e546),whole make signoff
 release_check,make signoff layout of signoff_2 (commit eec56fd),sign-off run with the release bars (SIGNOFF FAIL in mutants routing electrical),1.00,1.00,0.00,0.06,0,0,52.3,950644,release_check.rst
 closure_layout,build/synth netlist (8 pF three-state load; commit f930db9),final after ECO with signoff --only electrical slack routing (FAIL in electrical: reset mux 342.4 fF),1.01,1.01,0.00,0.09,0,0,not run,not run,reset_tree.rst
 closure_root,build/synth netlist (reset root buffer; commit 8bbda5f),final after ECO with signoff --only electrical slack antenna (pass; scan_shift setup +0.97),1.03,1.03,0.00,0.08,0,0,not run,not run,reset_tree.rst
+bench_mutants,RTL with own SRAM models (branch merged in commit 1930861),signoff --only bench coverage mutants: own bench 26 of 30 mutants (pass),not run,not run,not run,not run,not routed,not run,not run,not run,bench_mutants.rst
+bench_blind_spots,RTL (branch merged in commit 605b78b),signoff --only bench coverage: 10 runs pass in 27.8 s; 13 planted-fault copies fail,not run,not run,not run,not run,not routed,not run,not run,not run,bench_blind_spots.rst
+bist_netlist,final netlist of closure_root,make bist-sim: IDCODE BYPASS and nine macros pass; stuck cells found at u_samp2 679 and u_perm 179,not run,not run,not run,not run,0,0,not run,not run,bist_netlist.rst
+handoff_folder,final database of closure_root,make handoff: 16 files checked with manifest,not run,not run,not run,not run,0,0,not run,not run,handoff_folder.rst
+signoff_rehearsal,make signoff from a clean checkout (commit eca892d),whole make signoff (SIGNOFF OPEN in routing; 27 passed; lock not compared),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_0.rst
+signoff_3,make signoff from a clean checkout of the release commit (7044b38),whole make signoff (SIGNOFF OPEN in routing; 28 passed),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_0.rst
+drc_extra,GDS of closure_root (same as signoff_3),kit extra DRC rule set in 4 parts: 3 ended (0 mandatory markers; Pad.kR 576 and Pad.d1R 63 recommended); part 3 lost for memory,not run,not run,not run,not run,0,639 recommended,not run,not run,drc_extra.rst
