@@ -25,3 +25,4 @@ handoff_folder,final database of closure_root,make handoff: 16 files checked wit
 signoff_rehearsal,make signoff from a clean checkout (commit eca892d),whole make signoff (SIGNOFF OPEN in routing; 27 passed; lock not compared),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_0.rst
 signoff_3,make signoff from a clean checkout of the release commit (7044b38),whole make signoff (SIGNOFF OPEN in routing; 28 passed),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_0.rst
 drc_extra,GDS of closure_root (same as signoff_3),kit extra DRC rule set in 4 parts: 3 ended (0 mandatory markers; Pad.kR 576 and Pad.d1R 63 recommended); part 3 lost for memory,not run,not run,not run,not run,0,639 recommended,not run,not run,drc_extra.rst
+release_1_0,make signoff build of signoff_3 (commit 7044b38),sign-off run with the release bars (SIGNOFF FAIL in routing only; 29 passed; record 18 of 18),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_0.rst
