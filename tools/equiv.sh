@@ -52,10 +52,15 @@ fi
 
 # Job
 # Scan and test mode are held off, so the pads that double as scan outputs
-# carry their functional values and are compared. The pads take their logic
+# carry their functional values and are compared. EQUIV_CONSTANTS frees
+# test mode for a netlist whose scan outputs were taken off. The pads take their logic
 # from equiv_pads.v, so the held pins reach the core. Two clocks and the
 # clock mux need control_rule off, which leaves glitches and crossings to
 # the sign-off.
+constants="{scan_en: 0, test_mode: 0}"
+if [ -n "${EQUIV_CONSTANTS:-}" ]; then
+    constants=$EQUIV_CONSTANTS
+fi
 cat > "$work_dir/job.yaml" <<EOF
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes', 'inputs/pads.v']
@@ -68,7 +73,7 @@ golden_x: free
 coarse_cells: true
 three_state: logic
 clock: [clk, tck]
-constants: {scan_en: 0, test_mode: 0}
+constants: $constants
 control_rule: off
 $hints
 budget_wall_s: ${EQUIV_WALL_S:-1800}

@@ -64,6 +64,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# $(call synthesize_in,SOURCE_DIR,OUT_DIR) synthesizes the tree of a patched
+# copy (its rtl/ and constraints/) with the same script
+synthesize_in   = mkdir -p $(2) && cd $(1) && SYNTH_DIR=$(abspath $(2)) SYNTH_THREADS=$(SYNTH_THREADS) \
+                  ACC_PER_PASS=$(ACC_PER_PASS) SYNTH_SDC=constraints/func.sdc \
+                  gatesyn --run-record $(abspath $(2))/run.json $(abspath tools/synth.tcl) \
+                  > $(abspath $(2))/synth.log 2>&1 \
+                  || { tail -20 $(abspath $(2))/synth.log; exit 1; }
+
 # --------------------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------------------
@@ -101,6 +109,13 @@ $(EQUIV_DIR)/reference/hualpen_tsc.v: $(RTL_SOURCES)
 
 .PHONY: reference
 reference: $(EQUIV_DIR)/reference/hualpen_tsc.v
+
+# $(call reference_of,SOURCES,OUT,EXTRA) writes the reference of other
+# sources, with EXTRA options such as --remove-port
+reference_of    = mkdir -p $(dir $(2)) && gatesyn ref --top hualpen_tsc --lib $(CELL_LIB_SLOW) --lib $(PAD_LIB_SLOW) \
+                  $(addprefix --lib ,$(SRAM_LIB_SLOW)) --three-state $(3) \
+                  --findings $(dir $(2))findings.txt -o $(2) $(1) > $(dir $(2))reference.log 2>&1 \
+                  || { tail -20 $(dir $(2))reference.log; exit 1; }
 
 equivalence     = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
                   EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" EQUIV_PADS=tools/equiv_pads.v \
