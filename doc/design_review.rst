@@ -11,8 +11,9 @@ Hualpen-TSC design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
-R13 come from that review, S1 to S4 from a second reading of the plan, and F1
-from the first full pass of the layout and sign-off.
+R13 come from that review, S1 to S4 from a second reading of the plan, F1
+from the first full pass of the layout and sign-off, and B1 from the
+test-mode run of the top-level testbench after release 1.0.
 Section numbers refer to the Hualpen-TSC design specification. Severity is
 high for a fault that breaks the function or a target in normal use, medium
 for one that needs a corner case, a mode change or a rule of a macro or a
@@ -84,8 +85,8 @@ The findings are listed in the following table.
        last chip, enable, disable and enable again). The runs
        ``test=capture`` and ``test=fullscale`` time the end of the
        readout-only chip through ``STATUS.RUNNING``, and ``test=registers``
-       checks that the preamble follows ``CHIP_LEN`` (all pass). The start
-       of the preamble shows at no pin and stays open
+       holds the preamble's ``afe_conv`` to its ``clk`` cycle after the
+       enable write in each phase of ``clk_if`` (all pass)
    * - R5
      - 7,200 scan flops at 63.5 um2 take 0.457 of the planned 0.65 mm2,
        leaving 7.8 um2 for each other cell. The routed cell area is about
@@ -219,7 +220,8 @@ The findings are listed in the following table.
      - One rule. The enable wins and the start is refused (Hualpen-TSC
        interface specification, section 6.3, and section 7.4).
      - testbench run ``test=jtag``, which passes (the start swept across the
-       enable write)
+       enable write, each outcome held to the ``clk`` cycle in which the
+       start is taken)
    * - F1
      - The sign-off run ``signoff_2`` loaded ``tdo`` and ``spi_miso`` with
        10.25 pF (the 10 pF board load and 0.25 pF of bond-pad metal), beyond
@@ -230,3 +232,19 @@ The findings are listed in the following table.
        outputs keep 10 pF (section 6.3, and the integration notes).
      - the electrical check of run ``signoff_3``, which passes (37 of 37
        items)
+   * - B1
+     - A BIST start made in test mode is accepted. ``A_BIST_EN`` is held
+       low, so the run reaches no macro, and it still ends with ``DONE`` and
+       no ``FAIL`` bit, which reads as a passing run.
+     - medium
+     - Release 1.1 patch (``eco/refuse_bist_in_test_mode.patch``). A start
+       is refused while ``test_mode`` is high, as outside idle, so
+       ``REFUSED`` is set and ``BUSY`` never rises. ``test_mode`` is static
+       and needs no synchronizer (Hualpen-TSC interface specification,
+       sections 6.3 and 9).
+     - testbench run ``test=testmode`` on the release 1.1 RTL, which passes
+       there and fails on the release 1.0 RTL (``REFUSED`` alone in
+       ``MBIST_STAT``, ``STATUS.BIST_BUSY`` clear for the length of a run),
+       and the netlist BIST run in test mode of ``make bist-sim``
+       (``bist-sim-testmode``), which is being added and has no result yet.
+       ``A_BIST_EN`` shows at no pin, so the testbench judges the status

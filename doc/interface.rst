@@ -16,7 +16,8 @@ each frame of 128 chips by correlation and streams a 64 x 128 image of 16-bit
 words to the host. A host controls it through an SPI slave. Memory BIST is
 started and read through an IEEE 1149.1 TAP. This document gives everything
 that can be seen at the pins and in the registers. Every timing figure is in
-cycles of the clock named.
+cycles of the clock named. Cycle ``n`` after an event begins at rising edge
+``n`` of that clock after the event, counted from 1.
 
 2 Pins
 ======
@@ -236,6 +237,25 @@ Setting ``CTRL.ENABLE`` while the chip is idle starts an acquisition:
 frame, and the readout-only chip has the length of the last frame. Frame
 numbers count from 0 at each acquisition start.
 
+An enable written while ``STATUS.IDLE`` is 1 and ``STATUS.BIST_BUSY`` is 0
+starts the acquisition in the ``clk`` cycle in which the write takes effect
+(section 6.1). The preamble's ``afe_conv`` rises at the first rising edge of
+``afe_sclk`` that comes at least 4 ``CHIP_LEN`` + 1,464 ``clk`` cycles after
+the start of that cycle. The phase of ``clk_if`` places it 4 ``CHIP_LEN`` +
+1,464 to 4 ``CHIP_LEN`` + 1,467 cycles after that start, which is 2,424 to
+2,427 cycles at a ``CHIP_LEN`` of 240. The table build takes the same time
+for every ``SEED``. The steps are listed in the following table.
+
+=============================================================  ========================
+Step                                                           ``clk`` cycles
+=============================================================  ========================
+Enable taken, table set of frame 0 built                       1,427
+Row bits of frame 0 chip 0 loaded                              37
+To the next rising edge of ``clk_if``                          0 to 3
+To the next rising edge, which begins preamble cycle 0         4
+To the edge that begins cycle ``CHIP_LEN`` - 1, ``afe_conv``   4 (``CHIP_LEN`` - 1)
+=============================================================  ========================
+
 5.3 Decode and report
 ---------------------
 
@@ -324,10 +344,13 @@ Where requests meet on one register or resource, the outcome is as follows.
   preamble start only when the old decode and report have finished, and the
   old frame is reported intact.
 - ``CTRL.ENABLE`` set while BIST runs is ignored and reads back 0.
-- A BIST start is accepted only while ``STATUS.IDLE`` is 1, ``CTRL.ENABLE`` is
-  0 and no SPI write setting ``CTRL.ENABLE`` takes effect in the same ``clk``
-  cycle. Otherwise it is refused and ``MBIST_STAT.REFUSED`` is set. A start
-  and an enable in the same cycle thus give acquisition, not BIST.
+- A BIST start is taken in the ``clk`` cycle given in section 7. It is
+  accepted only while ``STATUS.IDLE`` is 1, ``CTRL.ENABLE`` is 0, no SPI
+  write setting ``CTRL.ENABLE`` takes effect in the same ``clk`` cycle and,
+  in release 1.1, ``test_mode`` is 0. Otherwise it is refused and
+  ``MBIST_STAT.REFUSED`` is set. A start and an enable in the same cycle
+  thus give acquisition, not BIST. Release 1.0 accepts a start in test mode
+  (section 9).
 - ``CTRL.ENABLE`` cleared and set again before the start of chip 127 of the
   frame in progress leaves the acquisition running without a break. Set
   again later, it is held pending until idle.
@@ -379,7 +402,25 @@ Bits                  Field
 ====================  =========================================================
 
 An accepted start clears every field but ``BUSY``, which is set. A refused
-start sets ``REFUSED`` and changes nothing else.
+start sets ``REFUSED`` and changes nothing else. In release 1.1 a start made
+while ``test_mode`` is high is refused in this way (section 6.3).
+
+A start is requested at the falling ``tck`` edge in Update-DR of
+``MBIST_CTRL`` and enters the ``clk`` domain through a four-stage
+synchronizer. It is taken, and ``STATUS.BIST_BUSY`` is set, in ``clk`` cycle 5
+after that edge, or in cycle 6 if the edge comes within the setup time of a
+``clk`` edge. The falling ``tck`` edge can lie anywhere in a ``clk`` period,
+so ``BIST_BUSY`` rises 4 to 5 ``clk`` periods after it, and at most 6. The
+crossing is listed in the following table.
+
+==========================================  ==============================
+Event                                       Rising ``clk`` edge after the
+                                            falling ``tck`` edge
+==========================================  ==============================
+Request taken by the first stage            1st, or 2nd within setup time
+Request leaves the fourth stage             4th, or 5th
+Start taken, ``BIST_BUSY`` set              5th, or 6th
+==========================================  ==============================
 
 8 Memory BIST
 =============
@@ -407,9 +448,10 @@ functional pins. The eight scan chains use the pins given in section 2:
 outputs carry the chain outputs. The TAP is not scanned and keeps working,
 also during a shift.
 
-``test_mode`` is changed only while ``rst_n`` is low. With ``test_mode``
-high the core and interface domains leave reset as ``rst_n`` rises, with no
-synchronizer delay. An SPI transaction may start in the first ``clk`` cycle
+``test_mode`` is static. It is changed only while ``rst_n`` is low, so it
+enters the core with no synchronizer. With ``test_mode`` high the core and
+interface domains leave reset as ``rst_n`` rises, with no synchronizer
+delay. An SPI transaction may start in the first ``clk`` cycle
 after that edge, and with ``spi_cs_n`` already low ``spi_miso`` is driven
 within three ``clk`` cycles of it. While ``scan_en`` is low the SPI
 registers work as in normal use, and with no acquisition started
@@ -417,4 +459,9 @@ registers work as in normal use, and with no acquisition started
 reset values. A shift leaves chain data in every scanned register, so
 ``rst_n`` must be applied after it before the registers or these outputs are
 used.
+
+A BIST start made in test mode would test no macro, because ``A_BIST_EN`` is
+held low. Release 1.1 refuses it (section 6.3). Release 1.0 runs it with
+``A_BIST_EN`` low and reports ``DONE`` with no failure, as after a passing
+run.
 

@@ -95,6 +95,15 @@ module hualpen_tsc_tb;
   localparam int NEW_ACQ_GAP  = 8192;
   localparam int EXP_SLOTS    = 4;
 
+  // Start figures in clk cycles. Cycle n after an edge begins at the nth
+  // rising clk edge after it. The preamble's afe_conv rises at the first
+  // afe_sclk rise at least PREAMBLE_CYCLES + 4 CHIP_LEN cycles after the
+  // enable write takes effect.
+  localparam int WRITE_CYCLE     = 4;
+  localparam int READ_CYCLE      = 4;
+  localparam int BUSY_CYCLE      = 5;
+  localparam int PREAMBLE_CYCLES = 1464;
+
   // Stimulus patterns
   localparam int PAT_HASH = 0;
   localparam int PAT_FULL = 1;
@@ -188,6 +197,8 @@ module hualpen_tsc_tb;
   logic    pre_host_valid;
   logic [7:0] pre_host_data;
   longint  host_valid_seen_cycle;
+  longint  sclk_rise_cycle;
+  longint  conv_rise_cycle;
   realtime host_valid_seen_time;
   realtime pulse_last [3];
   logic    pulse_level [3];
@@ -289,6 +300,8 @@ module hualpen_tsc_tb;
   logic [15:0]  spi_cmd_data;
   bit           spi_cmd_in_reset;
   logic [15:0]  spi_result;
+  longint       spi_rise16_cycle;
+  longint       spi_rise32_cycle;
   int           tap_requests;
   int           tap_served;
   int           tap_cmd_length;
@@ -301,6 +314,7 @@ module hualpen_tsc_tb;
   } tap_state_t;
   tap_state_t tap_state;
   logic [3:0] tap_ir_now;
+  longint     update_dr_cycle;
 
   // ========================================================================
   // Messages and random numbers
@@ -822,6 +836,9 @@ module hualpen_tsc_tb;
       host_valid_seen_time  = $realtime + period_ns / 2.0;
     end
 
+    if (afe_sclk === 1'b1 && prev_sclk === 1'b0) sclk_rise_cycle = cycle;
+    if (afe_conv === 1'b1 && pre_conv === 1'b0) conv_rise_cycle = cycle;
+
     prev_sclk       = afe_sclk;
     prev_host_valid = host_valid;
     pre_conv        = afe_conv;
@@ -985,6 +1002,8 @@ module hualpen_tsc_tb;
           if (spi_cmd_read && i < 16) rdata[i] = bit_in;
         end
         spi_sclk = 1'b1;
+        if (i == 16) spi_rise16_cycle = cycle;
+        if (i == 0) spi_rise32_cycle = cycle;
         repeat (4) @(negedge clk);
         if (i == 0 && !spi_cmd_read && !spi_cmd_in_reset) reg_write_effect(spi_cmd_addr, spi_cmd_data);
         repeat (4) @(negedge clk);
@@ -1104,6 +1123,10 @@ module hualpen_tsc_tb;
       -> tap_done;
     end
   end
+
+  // clk cycle of the falling tck edge in Update-DR of MBIST_CTRL, where a
+  // start is requested
+  always @(negedge tck) if (tap_state == UPD_DR && tap_ir_now == IR_MBIST_CTRL) update_dr_cycle = cycle;
 
   task automatic tap_idle(input int count);
     logic [159:0] tdo_bits;
@@ -1735,8 +1758,13 @@ module hualpen_tsc_tb;
     bit                   bist_won;
     bit                   enable_won;
     realtime              t_start;
+    realtime              t_update;
     real                  phase_ns;
     int                   acq;
+    longint               taken;
+    longint               distance;
+    bit [1:0]             placed;
+    string                taken_text;
 
     // IDCODE from Test-Logic-Reset, 32 bits long
     tap_dr(40, 128'hC3, dout);
@@ -1800,8 +1828,38 @@ module hualpen_tsc_tb;
     assert_rst(8.0 * period_ns);
     wait_if_running();
 
-    // BIST start swept across an enable write: exactly one wins
-    phase_ns = real'(rng_range(0, 90)) * period_ns / 100.0;
+    // STATUS read taking its value one cycle before BIST_BUSY is set, then
+    // in the cycle in which it is set. Chip select falls at the next falling
+    // clk edge, so the value is taken 253 cycles after the current one, and
+    // tck falls in Update-DR two tck periods after the request.
+    placed = '0;
+    for (int early = 1; early >= 0; early--) begin
+      tap_start_to_pause();
+      @(negedge clk);
+      taken    = cycle + 253;
+      t_update = (real'(taken - BUSY_CYCLE + early) - 0.5 + real'(rng_range(10, 90)) / 100.0) * period_ns;
+      fork
+        spi_read(ADDR_STATUS, status);
+        begin
+          #(t_update - 4.0 * TCK_HALF - $realtime);
+          tap_pause_to_update();
+        end
+      join
+      distance = spi_rise16_cycle + READ_CYCLE - update_dr_cycle;
+      if (distance == BUSY_CYCLE - 1) placed[0] = 1'b1;
+      if (distance == BUSY_CYCLE) placed[1] = 1'b1;
+      if (status[2] !== (distance >= BUSY_CYCLE))
+        fail($sformatf("STATUS read in clk cycle %0d after Update-DR of MBIST_CTRL: BIST_BUSY %b, expected set from cycle %0d",
+                       distance, status[2], BUSY_CYCLE));
+      assert_rst(8.0 * period_ns);
+      wait_if_running();
+    end
+    if (placed !== 2'b11) fail("bench: STATUS reads not placed on both sides of the BIST_BUSY cycle");
+
+    // BIST start swept across an enable write: exactly one wins, the enable
+    // when the start would be taken in the cycle of the write or later
+    phase_ns   = real'(rng_range(0, 90)) * period_ns / 100.0;
+    taken_text = "";
     for (offset = -24; offset <= 8; offset++) begin
       tap_start_to_pause();
       @(negedge clk);
@@ -1814,6 +1872,7 @@ module hualpen_tsc_tb;
           tap_pause_to_update();
         end
       join
+      distance = update_dr_cycle + BUSY_CYCLE - (spi_rise32_cycle + WRITE_CYCLE);
       repeat (50) @(negedge clk);
       tap_read_stat(stat);
       spi_read(ADDR_CTRL, ctrl);
@@ -1823,6 +1882,10 @@ module hualpen_tsc_tb;
       if (bist_won == enable_won)
         fail($sformatf("start at %0d clk cycles from the enable: %s, CTRL %04h, STATUS %04h",
                        offset, stat_text(stat), ctrl, status));
+      else if (enable_won != (distance >= 0))
+        fail($sformatf("start taken %0d clk cycles after the enable took effect: %s won", distance,
+                       enable_won ? "enable" : "BIST"));
+      taken_text = {taken_text, $sformatf(" %0d", distance)};
       outcome.push_back(enable_won ? 1 : 0);
       assert_rst(8.0 * period_ns);
       wait_if_running();
@@ -1836,6 +1899,7 @@ module hualpen_tsc_tb;
       text = "";
       foreach (outcome[i]) text = {text, (outcome[i] != 0) ? "E" : "B"};
       note($sformatf("start against enable, offsets -24 to 8: %s", text));
+      note($sformatf("start taken after the enable took effect, clk cycles:%s", taken_text));
     end
   endtask
 
@@ -1959,30 +2023,40 @@ module hualpen_tsc_tb;
                      chip_len_of_frame[frame], status[1], at_end ? "at" : "two cycles before"));
   endtask
 
-  // No pin marks the start of the preamble, whose row bits are all zero.
-  // The time from the enable to its afe_conv must grow by exactly the
-  // change of CHIP_LEN, the table build before it being the same.
+  // The enable write is placed once in each clk phase of afe_sclk, so that
+  // a preamble figure one cycle off moves the expected afe_conv by a whole
+  // interface cycle in one of them. A write started at a falling clk edge
+  // takes effect 509 cycles later. CHIP_LEN alternates between 240 and 300.
   task automatic check_preamble();
-    int     lengths [2];
-    longint delay [2];
-    longint enable_edge;
-    int     acq;
-    lengths = '{240, 300};
-    for (int i = 0; i < 2; i++) begin
-      acq = acq_count + 1;
-      spi_write(ADDR_CHIP_LEN, 16'(lengths[i]));
-      enable_edge = if_edges + 200;
-      spi_write_at_edge(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0), enable_edge);
+    longint   effect;
+    longint   earliest;
+    longint   expected;
+    int       length;
+    int       phase;
+    bit [3:0] phases;
+    int       acq;
+    phases = '0;
+    for (int i = 0; i < 4; i++) begin
+      acq    = acq_count + 1;
+      length = (i % 2 == 0) ? 240 : 300;
+      spi_write(ADDR_CHIP_LEN, 16'(length));
+      while (((cycle + 509 - sclk_rise_cycle) % 4 + 4) % 4 != i) @(negedge clk);
+      spi_write(ADDR_CTRL, ctrl_word(1'b1, 1'b0, 1'b0));
+      effect = spi_rise32_cycle + WRITE_CYCLE;
+      phase  = int'(((effect - sclk_rise_cycle) % 4 + 4) % 4);
+      phases[phase] = 1'b1;
       wait_acq(acq);
-      delay[i] = preamble_edge - enable_edge;
+      earliest = effect + PREAMBLE_CYCLES + 4 * longint'(length);
+      expected = earliest + ((sclk_rise_cycle - earliest) % 4 + 4) % 4;
+      note($sformatf("preamble afe_conv %0d clk cycles after the enable took effect, CHIP_LEN %0d, afe_sclk phase %0d",
+                     conv_rise_cycle - effect, length, phase));
+      if (conv_rise_cycle != expected)
+        fail($sformatf("preamble afe_conv %0d clk cycles after the enable took effect, expected %0d (CHIP_LEN %0d)",
+                       conv_rise_cycle - effect, expected - effect, length));
       assert_rst(8.0 * period_ns);
       wait_if_running();
     end
-    note($sformatf("preamble afe_conv %0d and %0d interface cycles after the enable, CHIP_LEN %0d and %0d",
-                   delay[0], delay[1], lengths[0], lengths[1]));
-    if (delay[1] - delay[0] != longint'(lengths[1] - lengths[0]))
-      fail($sformatf("preamble grows by %0d interface cycles for a CHIP_LEN %0d larger",
-                     delay[1] - delay[0], lengths[1] - lengths[0]));
+    if (phases !== 4'hF) fail($sformatf("bench: enable writes in afe_sclk phases %b, not all four", phases));
   endtask
 
   // ========================================================================
@@ -2387,6 +2461,11 @@ module hualpen_tsc_tb;
     pre_host_data   = 8'd0;
     host_valid_seen_cycle = 0;
     host_valid_seen_time  = 0.0;
+    sclk_rise_cycle       = 0;
+    conv_rise_cycle       = -1;
+    spi_rise16_cycle      = -1;
+    spi_rise32_cycle      = -1;
+    update_dr_cycle       = -1;
     for (int i = 0; i < 3; i++) begin
       pulse_last[i]  = -1.0;
       pulse_level[i] = 1'bx;
