@@ -14,6 +14,7 @@ module bist_netlist_tb;
   localparam int          STAT_BITS    = 103;
   localparam real         POLL_NS      = 2000.0;
   localparam real         LIMIT_NS     = 400000.0;
+  localparam real         WINDOW_NS    = 150000.0;
   localparam logic [31:0] IDCODE_VALUE = 32'h175C0001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
   localparam logic [3:0]  IR_IDCODE    = 4'b0001;
@@ -98,6 +99,37 @@ module bist_netlist_tb;
   endfunction
 
   // ========================================================================
+  // Macro BIST enables
+  // ========================================================================
+
+  // Bit i belongs to MACRO_NAME[i]
+  wire [MACROS-1:0] macro_bist_en;
+
+  assign macro_bist_en = {dut.\u_core/u_perm/u_macro .A_BIST_EN,
+                          dut.\u_core/u_img1/u_macro .A_BIST_EN,  dut.\u_core/u_img0/u_macro .A_BIST_EN,
+                          dut.\u_core/u_base1/u_macro .A_BIST_EN, dut.\u_core/u_base0/u_macro .A_BIST_EN,
+                          dut.\u_core/u_samp3/u_macro .A_BIST_EN, dut.\u_core/u_samp2/u_macro .A_BIST_EN,
+                          dut.\u_core/u_samp1/u_macro .A_BIST_EN, dut.\u_core/u_samp0/u_macro .A_BIST_EN};
+
+  bit                watch_bist_en = 1'b0;
+  logic [MACROS-1:0] bist_en_seen  = '0;
+
+  function automatic void check_bist_en();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_bist_en[macro] !== 1'b0 && !bist_en_seen[macro]) begin
+        bist_en_seen[macro] = 1'b1;
+        fault($sformatf("A_BIST_EN rose at %s (%b) in test mode", MACRO_NAME[macro], macro_bist_en[macro]));
+      end
+    end
+  endfunction
+
+  always @(macro_bist_en) begin
+    if (watch_bist_en) begin
+      check_bist_en();
+    end
+  end
+
+  // ========================================================================
   // Status register
   // ========================================================================
 
@@ -116,25 +148,85 @@ module bist_netlist_tb;
   endfunction
 
   // ========================================================================
+  // Start in test mode
+  // ========================================================================
+
+  // The start must be refused: REFUSED set, BUSY never read, every other
+  // field as before the start and no A_BIST_EN high. The window is longer
+  // than a whole March C- run, so a start that was taken shows DONE in it.
+  task automatic check_refusal(input real start_time, input logic [STAT_BITS-1:0] stat_before);
+    logic [STAT_BITS-1:0] others;
+    bit                   seen_busy;
+    real                  busy_time;
+
+    seen_busy = 1'b0;
+    busy_time = 0.0;
+    while ($realtime - start_time < WINDOW_NS) begin
+      #(POLL_NS);
+      read_status();
+      if ($isunknown(status)) begin
+        fault($sformatf("MBIST_STAT has unknown bits: %b", status));
+        break;
+      end
+      if (status[BUSY] === 1'b1 && !seen_busy) begin
+        seen_busy = 1'b1;
+        busy_time = $realtime - start_time;
+      end
+      if (status[DONE] === 1'b1) begin
+        break;
+      end
+    end
+    watch_bist_en = 1'b0;
+
+    $display("[%.3f ns] MBIST_STAT %h", $realtime, status);
+    $display("done %b busy %b refused %b aborted %b fail %b", status[DONE], status[BUSY], status[REFUSED],
+             status[ABORTED], status[FAIL +: MACROS]);
+    $display("watched %0d clk cycles after the start: BUSY seen %b, A_BIST_EN high at %b (u_perm first)",
+             int'(($realtime - start_time) / CLK_PERIOD), seen_busy, bist_en_seen);
+
+    if (status[REFUSED] !== 1'b1) begin
+      fault("REFUSED not set after a start in test mode");
+    end
+    if (seen_busy) begin
+      fault($sformatf("BUSY seen %0d clk cycles after a start in test mode", int'(busy_time / CLK_PERIOD)));
+    end
+    if (status[DONE] !== stat_before[DONE]) begin
+      fault($sformatf("DONE reported after a start in test mode (was %b)", stat_before[DONE]));
+    end
+    others = status ^ stat_before;
+    others[DONE]    = 1'b0;
+    others[BUSY]    = 1'b0;
+    others[REFUSED] = 1'b0;
+    if (others !== '0) begin
+      fault($sformatf("MBIST_STAT fields changed by a start in test mode: before %h after %h", stat_before, status));
+    end
+  endtask
+
+  // ========================================================================
   // Sequence
   // ========================================================================
 
   initial begin
-    logic [3:0]   captured;
-    logic [127:0] shifted;
-    logic         unused;
-    real          start_time;
-    real          busy_time;
-    bit           seen_busy;
+    logic [3:0]           captured;
+    logic [127:0]         shifted;
+    logic                 unused;
+    real                  start_time;
+    real                  busy_time;
+    bit                   seen_busy;
+    bit                   test_mode_run;
+    logic [STAT_BITS-1:0] stat_before;
 
-    test_mode = 1'b0;
-    scan_en   = 1'b0;
-    tms       = 1'b0;
-    tdi       = 1'b0;
-    afe_sdata = '0;
-    spi_sclk  = 1'b0;
-    spi_cs_n  = 1'b1;
-    spi_mosi  = 1'b0;
+    // test_mode may change only while rst_n is low
+    test_mode_run = $test$plusargs("test_mode_start");
+    rst_n         = 1'b0;
+    test_mode     = test_mode_run;
+    scan_en       = 1'b0;
+    tms           = 1'b0;
+    tdi           = 1'b0;
+    afe_sdata     = '0;
+    spi_sclk      = 1'b0;
+    spi_cs_n      = 1'b1;
+    spi_mosi      = 1'b0;
 
     // Both resets at their minimum lengths
     fork
@@ -180,6 +272,12 @@ module bist_netlist_tb;
     if (status !== '0) begin
       fault($sformatf("MBIST_STAT after reset is %h, expected 0", status));
     end
+    stat_before = status;
+    if (test_mode_run) begin
+      $display("[%.3f ns] test mode, MBIST_STAT before the start %h", $realtime, stat_before);
+      watch_bist_en = 1'b1;
+      check_bist_en();
+    end
 
     // Start through MBIST_CTRL with a 1 at Update-DR
     tap_shift_ir(IR_CTRL, captured);
@@ -189,6 +287,16 @@ module bist_netlist_tb;
     tap_shift_dr(1, 128'd1, shifted);
     start_time = $realtime;
     $display("[%.3f ns] BIST start requested", $realtime);
+
+    if (test_mode_run) begin
+      check_refusal(start_time, stat_before);
+      if (faults == 0) begin
+        $display("BIST TEST MODE PASS");
+      end else begin
+        $display("BIST TEST MODE FAIL (%0d faults)", faults);
+      end
+      $finish;
+    end
 
     // Poll MBIST_STAT until DONE
     seen_busy = 1'b0;

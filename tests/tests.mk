@@ -12,6 +12,7 @@ SCAN_MAP         ?= doc/scan_map.csv
 RESET_ORDERS     ?= together core_first tap_first
 RESET_SEEDS      ?= 1 2 3
 BIST_FAULTS      ?= u_samp2:679:13:1 u_perm:179:30:0
+BIST_SIM_RUNS    ?= bist-netlist bist-netlist-fault
 
 CELL_MODELS      := $(GATESIM_DIR)/cell_models.v
 FAULT_DIR        := $(GATESIM_DIR)/faults
@@ -202,9 +203,12 @@ sram-model:
 # Memory BIST
 # ==========================================================================
 
-# The pass run and the fault runs, on the netlist that GATESIM_NETLIST names
-.PHONY: bist-sim bist-netlist bist-netlist-fault
-bist-sim: bist-netlist bist-netlist-fault
+# The pass run and the fault runs, on the netlist that GATESIM_NETLIST names.
+# Release 1.0 has no refusal of a start in test mode, so bist-sim-testmode
+# runs only where BIST_SIM_RUNS names it, as release 1.1 does:
+#   make bist-sim BIST_SIM_RUNS="bist-netlist bist-netlist-fault bist-sim-testmode"
+.PHONY: bist-sim bist-netlist bist-netlist-fault bist-sim-testmode
+bist-sim: $(BIST_SIM_RUNS)
 	@echo "bist_sim: PASS on $(GATESIM_NETLIST)"
 
 bist-netlist: $(CELL_MODELS) $(GATESIM_NETLIST)
@@ -237,6 +241,17 @@ bist-netlist-fault: $(CELL_MODELS) $(GATESIM_NETLIST)
 	    fi; \
 	done
 	@echo "bist_netlist_fault: each stuck-at bit was found at its macro and address, as it must be"
+
+# A start through the TAP with test_mode high must be refused. REFUSED is
+# set, BUSY is never read, the other fields keep their values and no macro
+# sees A_BIST_EN high, over a window longer than a whole March C- run.
+bist-sim-testmode: $(CELL_MODELS) $(GATESIM_NETLIST)
+	@echo "memory BIST start in test mode on $(GATESIM_NETLIST)"
+	@$(call simulate,bist_netlist_testmode,bist_netlist_tb,$(GATESIM_NETLIST) tests/bist_netlist_tb.sv,+test_mode_start); \
+	status=$$?; \
+	grep -E '^(IDCODE|BYPASS|done|watched)' $(GATESIM_DIR)/bist_netlist_testmode.log; \
+	$(call passes,bist_netlist_testmode,BIST TEST MODE PASS)
+	@echo "bist_netlist_testmode: PASS, the start in test mode was refused"
 
 # ==========================================================================
 # All
