@@ -245,9 +245,13 @@ $(PNR_DIR)/route/$(TOP).odb: $(STAMPS)/route.sum
 $(PNR_DIR)/eco/$(TOP).odb: $(STAMPS)/eco.sum
 	$(call layout,eco,flow/eco.tcl)
 
-# The final stage writes the DEF, database and netlist that sign-off reads
+# The final stage writes the DEF, database and netlist that sign-off reads.
+# A make that FINAL_GIVEN points at another release's final files takes
+# them as they are.
+ifndef FINAL_GIVEN
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v &: $(STAMPS)/final.sum
 	$(call layout,final,flow/finish.tcl)
+endif
 
 # Parasitics of a routed stage come from the open extractor, because the
 # router's own extraction puts about 1.5 pF of pad metal on every pad pin
@@ -340,6 +344,7 @@ early: $(PNR_DIR)/place/$(TOP).odb
 ci:
 	@status=0; \
 	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
 	$(MAKE) --no-print-directory model-test || status=1; \
 	$(MAKE) --no-print-directory corr-bank-test || status=1; \
 	$(MAKE) --no-print-directory sram-model || status=1; \
@@ -352,3 +357,5 @@ ci:
 .PHONY: clean-layout
 clean-layout:
 	rm -rf $(PNR_DIR)
+
+include flow/eco1.mk

@@ -20,9 +20,7 @@ FINAL_ODB      := $(FINAL_DIR)/$(TOP).odb
 FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
 FINAL_GDS      := $(FINAL_DIR)/$(TOP).gds
 
-KIT_DRC        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 GDS_SCRIPTS    := flow/gds/settings.py flow/gds/stream.py flow/gds/fill.py
-DRC_SUMMARY    := $(PYTHON) flow/gds/drc_summary.py
 
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES     := func mbist scan_shift scan_capture
@@ -49,62 +47,16 @@ $(FINAL_GDS): $(GDS_DIR)/$(TOP)_stream.gds $(GDS_SCRIPTS)
 gds: $(FINAL_GDS)
 
 # ==========================================================================
-# Kit DRC on the GDS
+# Stream and fill checks
 # ==========================================================================
 
-# $(call kit_drc,FOLDER,SWITCHES) runs the kit's deck into FOLDER on a copy
-# of the final GDS, since the deck reads its input again for every table and
-# a new GDS written meanwhile would mix two layouts in one report. The deck's
-# own exit status is left to the summary, which fails on any marker and on a
-# run that did not end.
-# Two rules are printed and not counted, because the kit's own cells break
-# them and the sign-off command reads those cells as black boxes: the
-# recommended exit length where the kit's bond pad meets its I/O cell
-# (Pad.fR), and the memories' Metal1 pin shapes off the 5 nm grid.
-DRC_NOTED := Pad\.fR_.*|metal1_pin_Offgrid
-
-define kit_drc
-	rm -rf $(1) && mkdir -p $(1)
-	cp $(FINAL_GDS) $(1)/$(TOP).gds
-	$(PYTHON) $(KIT_DRC) --path=$(abspath $(1)/$(TOP).gds) --topcell=$(TOP) --run_dir=$(abspath $(1)) \
-	    $(2) > $(1)/run.log 2>&1 || true
-	$(DRC_SUMMARY) --log $(1)/run.log --reports $(1) --noted '$(DRC_NOTED)'
-endef
-
-# Main rules without the extra set, which a sign-off of over 10,000 cells
-# leaves out at release. DRC_EXTRA=1 adds them.
-.PHONY: gds-drc gds-density
-gds-drc: $(FINAL_GDS)
-	$(call kit_drc,$(GDS_DIR)/drc,--mp $(HANDOFF_THREADS) --no_density $(if $(DRC_EXTRA),,--disable_extra_rules))
-
-# The extra rule set, split into parts that run side by side, since the kit
-# runs it as one single-threaded job of many hours on this die
-DRC_EXTRA_PARTS ?= 4
-DRC_EXTRA_HOURS ?= 5
-
-.PHONY: gds-drc-extra
-gds-drc-extra: $(FINAL_GDS)
-	@mkdir -p $(GDS_DIR)
-	$(PYTHON) flow/gds/drc_extra.py --gds $(FINAL_GDS) --topcell $(TOP) --work $(GDS_DIR)/drc_extra \
-	    --parts $(DRC_EXTRA_PARTS) --hours $(DRC_EXTRA_HOURS) 2>&1 | tee $(GDS_DIR)/drc_extra.log
-
-gds-density: $(FINAL_GDS)
-	$(call kit_drc,$(GDS_DIR)/density,--density_only --density_thr=$(HANDOFF_THREADS))
-
-# The summary must fail on a layout with a Metal1 spacing fault, the stream
-# on a DEF whose master has no layout, and the fill on a die too small to
-# take fill inside its seal ring
+# The stream must fail on a DEF whose master has no layout, and the fill on
+# a die too small to take fill inside its seal ring. The kit's DRC decks are
+# the sign-off command's drc check and are not run here.
 .PHONY: gds-check-faults
 gds-check-faults:
 	@mkdir -p $(GDS_DIR)/faults
 	$(PYTHON) tests/cases/gds_spacing_fault.py $(GDS_DIR)/faults/spacing.gds
-	$(PYTHON) $(KIT_DRC) --path=$(abspath $(GDS_DIR)/faults/spacing.gds) --topcell=spacing_fault \
-	    --run_dir=$(abspath $(GDS_DIR)/faults/drc) --table=metal1 --mp 1 --no_density --disable_extra_rules \
-	    > $(GDS_DIR)/faults/run.log 2>&1 || true
-	@if $(DRC_SUMMARY) --log $(GDS_DIR)/faults/run.log --reports $(GDS_DIR)/faults/drc \
-	    > $(GDS_DIR)/faults/summary.log 2>&1; then \
-	    echo "the DRC summary passed a layout with a spacing fault"; exit 1; fi
-	@grep -q 'M1.b' $(GDS_DIR)/faults/summary.log || { echo "the DRC summary missed M1.b"; exit 1; }
 	@if $(PYTHON) flow/gds/stream.py --def tests/cases/gds_unknown_master.def --settings flow/settings.tcl \
 	    --out $(GDS_DIR)/faults/unknown.gds > $(GDS_DIR)/faults/stream.log 2>&1; then \
 	    echo "the stream passed a DEF with a master that has no layout"; exit 1; fi
@@ -113,12 +65,7 @@ gds-check-faults:
 	    --work $(GDS_DIR)/faults --workers 1 > $(GDS_DIR)/faults/fill.log 2>&1; then \
 	    echo "the fill passed a die with no room for fill"; exit 1; fi
 	@grep -q 'no fill placed' $(GDS_DIR)/faults/fill.log || { tail -3 $(GDS_DIR)/faults/fill.log; exit 1; }
-	$(PYTHON) tests/cases/gds_nwell_fault.py $(GDS_DIR)/faults/nwell.gds
-	@if $(PYTHON) flow/gds/drc_extra.py --gds $(GDS_DIR)/faults/nwell.gds --topcell nwell_fault \
-	    --work $(GDS_DIR)/faults/drc_extra --parts 2 --hours 0.5 > $(GDS_DIR)/faults/drc_extra.log 2>&1; then \
-	    echo "the extra rule set passed a layout with an NWell width fault"; exit 1; fi
-	@grep -q 'NW.a ' $(GDS_DIR)/faults/drc_extra.log || { tail -3 $(GDS_DIR)/faults/drc_extra.log; exit 1; }
-	@echo "the DRC summary, the extra rule set, the stream and the fill failed on their bad inputs"
+	@echo "the stream and the fill failed on their bad inputs"
 
 # ==========================================================================
 # Views
@@ -258,8 +205,9 @@ views-check-faults: $(PNR_DIR)/place/$(TOP).odb $(HANDOFF_DIR)/manifest.csv
 
 # Every stage from synthesis to the ECO and the final database, in order,
 # then the hand-off, the sign-off command and the project's own scripts on
-# the netlist that made the GDS. A target that the Makefile lacks counts as
-# failed and is named.
+# the netlist that made the GDS, first for 1.0 and then for the 1.1 ECO on
+# the 1.0 database. A target that the Makefile lacks counts as failed and is
+# named.
 SIGNOFF_STAGES  ?= synth floorplan grid scan place cts route eco finish
 SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-sim check-floorplan
 SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
@@ -275,7 +223,7 @@ SUBMAKE         := $(MAKE) --no-print-directory
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_LOG)
-	@status=0; built=1; \
+	@status=0; \
 	run() { \
 	    target=$$1; shift; \
 	    if ! $(SUBMAKE) -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe.txt \
@@ -286,18 +234,24 @@ signoff:
 	    echo "$$target: $$result, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
 	    test $$result = pass; \
 	}; \
-	for stage in $(SIGNOFF_STAGES) handoff; do \
-	    run $$stage || { status=1; built=0; break; }; \
-	done; \
-	if [ $$built = 1 ]; then \
-	    start=$$(date +%s); \
-	    $(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/signoff.log 2>&1; \
-	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/signoff.log | tail -1); \
-	    echo "signoff run: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
-	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
-	    for script in $(SIGNOFF_SCRIPTS); do \
-	        run $$script GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
+	release() { \
+	    config=$$1; stages=$$2; scripts=$$3; shift 3; \
+	    name=$$(basename $$config .toml); \
+	    for stage in $$stages; do \
+	        run $$stage || return 1; \
 	    done; \
-	fi; \
+	    result=0; start=$$(date +%s); \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$name.log 2>&1; \
+	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$name.log | tail -1); \
+	    echo "signoff run $$name: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
+	    [ "$${verdict%% $$name*}" = "SIGNOFF PASS" ] || result=1; \
+	    for script in $$scripts; do \
+	        run $$script "$$@" || result=1; \
+	    done; \
+	    return $$result; \
+	}; \
+	release signoff/$(TOP).toml "$(SIGNOFF_STAGES) handoff" "$(SIGNOFF_SCRIPTS)" \
+	    GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
+	release $(ECO_CONFIG) "$(ECO_SIGNOFF_STAGES)" "$(ECO_SIGNOFF_SCRIPTS)" || status=1; \
 	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL ), summary in $(SIGNOFF_LOG)"; \
 	exit $$status
