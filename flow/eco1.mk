@@ -11,6 +11,7 @@ ECO_FINAL    := $(ECO_PNR)/final
 ECO_NETLIST  := $(ECO_SYNTH)/$(TOP).v
 ECO_CONFIG   := signoff/$(TOP)_eco1.toml
 ECO_LIBS     := $(CELL_LIB_SLOW) $(PAD_LIB_SLOW) $(SRAM_LIB_SLOW)
+ECO_RTL       = $(ECO_SRC)/rtl/tsc_pkg.sv $(filter-out $(ECO_SRC)/rtl/tsc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 # The start is the 1.0 final database, which the 1.0 rules build
 ECO_START_ODB := $(FINAL)/$(TOP).odb
@@ -95,7 +96,7 @@ eco-layout: $(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).slow.spef
 # are the 1.1 stage's own, so that make never rebuilds them from 1.0 stages.
 ECO_MAKE = $(SUBMAKE) PNR_DIR=$(ECO_PNR) GDS_DIR=$(ECO_DIR)/gds VIEW_DIR=$(ECO_DIR)/views \
            HANDOFF_DIR=$(ECO_DIR)/handoff GATESIM_DIR=$(ECO_DIR)/gatesim \
-           GATESIM_NETLIST=$(ECO_FINAL)/$(TOP).v FINAL_GIVEN=1
+           GATESIM_NETLIST=$(ECO_FINAL)/$(TOP).v FINAL_GIVEN=1 RTL_SOURCES="$(ECO_RTL)"
 
 .PHONY: eco-gds eco-handoff
 eco-gds: eco-layout
@@ -113,7 +114,8 @@ $(addprefix eco-,$(ECO_SCRIPTS)): eco-%: eco-layout
 	$(ECO_MAKE) $*
 
 eco-bist-sim: eco-layout
-	$(ECO_MAKE) bist-sim BIST_SIM_RUNS="bist-netlist bist-netlist-fault bist-sim-testmode"
+	$(ECO_MAKE) bist-sim BIST_SIM_RUNS="bist-netlist bist-netlist-fault bist-sim-testmode bist-sim-testmode-fault" \
+	    BIST_TESTMODE_BAD=$(ECO_START_V)
 
 # The floorplan targets hold on the final 1.1 database, new cells included
 eco-check-floorplan: eco-layout
@@ -131,7 +133,6 @@ eco-check-floorplan: eco-layout
 # where the change lies, and leaves out the eight outputs that carry the
 # scan chains in test mode.
 ECO_EQ        := $(ECO_DIR)/eq
-ECO_RTL        = $(ECO_SRC)/rtl/tsc_pkg.sv $(filter-out $(ECO_SRC)/rtl/tsc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
 $(ECO_EQ)/reference/$(TOP).v: $(ECO_SRC)/design.json
 	$(call reference_of,$(ECO_RTL),$@,)

@@ -207,7 +207,7 @@ sram-model:
 # Release 1.0 has no refusal of a start in test mode, so bist-sim-testmode
 # runs only where BIST_SIM_RUNS names it, as release 1.1 does:
 #   make bist-sim BIST_SIM_RUNS="bist-netlist bist-netlist-fault bist-sim-testmode"
-.PHONY: bist-sim bist-netlist bist-netlist-fault bist-sim-testmode
+.PHONY: bist-sim bist-netlist bist-netlist-fault bist-sim-testmode bist-sim-testmode-fault
 bist-sim: $(BIST_SIM_RUNS)
 	@echo "bist_sim: PASS on $(GATESIM_NETLIST)"
 
@@ -252,6 +252,15 @@ bist-sim-testmode: $(CELL_MODELS) $(GATESIM_NETLIST)
 	grep -E '^(IDCODE|BYPASS|done|watched)' $(GATESIM_DIR)/bist_netlist_testmode.log; \
 	$(call passes,bist_netlist_testmode,BIST TEST MODE PASS)
 	@echo "bist_netlist_testmode: PASS, the start in test mode was refused"
+
+# The same run must fail on a netlist that accepts the start, as the 1.0
+# netlist does: BIST_TESTMODE_BAD names it
+bist-sim-testmode-fault: $(CELL_MODELS) $(BIST_TESTMODE_BAD)
+	@test -n "$(BIST_TESTMODE_BAD)" || { echo "BIST_TESTMODE_BAD names no netlist"; exit 1; }
+	@$(call simulate,bist_netlist_testmode_bad,bist_netlist_tb,$(BIST_TESTMODE_BAD) tests/bist_netlist_tb.sv,+test_mode_start); \
+	status=$$?; \
+	$(call fails,bist_netlist_testmode_bad,DONE reported after a start in test mode)
+	@echo "bist_netlist_testmode_fault: the run failed on $(BIST_TESTMODE_BAD), which accepts the start, as it must"
 
 # ==========================================================================
 # All
