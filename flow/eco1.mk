@@ -151,6 +151,20 @@ eco-equiv: $(ECO_EQ)/reference/$(TOP).v $(ECO_EQ)/reference_test/$(TOP).v $(ECO_
 	    EQUIV_PADS=tools/equiv_pads.v EQUIV_CONSTANTS="{scan_en: 0}" tools/equiv.sh $(ECO_EQ)/reference_test \
 	    $(ECO_EQ)/test_mode_netlist.v $(ECO_SYNTH)/stages $(ECO_EQ)/test_mode
 
+# The test-mode proof must fail on the 1.0 netlist, which accepts a BIST
+# start in test mode
+.PHONY: eco-equiv-fail
+eco-equiv-fail: $(ECO_EQ)/reference_test/$(TOP).v $(ECO_START_V) tools/equiv_pads.v
+	python3 flow/remove_ports.py $(ECO_START_V) $(ECO_EQ)/start_netlist.v $(addprefix --port ,$(ECO_SCAN_OUTS))
+	@if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	    EQUIV_PADS=tools/equiv_pads.v EQUIV_CONSTANTS="{scan_en: 0}" tools/equiv.sh $(ECO_EQ)/reference_test \
+	    $(ECO_EQ)/start_netlist.v $(ECO_SYNTH)/stages $(ECO_EQ)/start; then \
+	    echo "the test-mode proof passed the 1.0 netlist"; exit 1; \
+	else \
+	    test $$? -eq 1 || { echo "the test-mode proof gave no answer on the 1.0 netlist"; exit 1; }; \
+	    echo "the test-mode proof failed on the 1.0 netlist, as it must"; \
+	fi
+
 # ==========================================================================
 # Bench of 1.1
 # ==========================================================================
@@ -167,4 +181,4 @@ eco-bench: $(ECO_SRC)/design.json
 
 # make signoff runs these after the 1.0 run, on the same clean build
 ECO_SIGNOFF_STAGES  := eco-layout eco-handoff
-ECO_SIGNOFF_SCRIPTS := eco-equiv $(addprefix eco-,$(ECO_SCRIPTS)) eco-bist-sim eco-check-floorplan
+ECO_SIGNOFF_SCRIPTS := eco-equiv eco-equiv-fail $(addprefix eco-,$(ECO_SCRIPTS)) eco-bist-sim eco-check-floorplan
