@@ -245,6 +245,8 @@ The findings are listed in the following table.
      - testbench run ``test=testmode`` on the release 1.1 RTL, which passes
        there and fails on the release 1.0 RTL (``REFUSED`` alone in
        ``MBIST_STAT``, ``STATUS.BIST_BUSY`` clear for the length of a run),
-       and the netlist BIST run in test mode of ``make bist-sim``
-       (``bist-sim-testmode``), which is being added and has no result yet.
+       and the netlist BIST run in test mode (``make eco-bist-sim``), which
+       passes on the 1.1 final netlist and fails on the 1.0 one, where
+       ``DONE`` is reported and ``BUSY`` is seen.
        ``A_BIST_EN`` shows at no pin, so the testbench judges the status
+       alone. The netlist run also watches ``A_BIST_EN`` at every macro.

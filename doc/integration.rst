@@ -518,13 +518,51 @@ The design has the following limitations.
   1.193 ms (838 frames per second).
 - A BIST start requested while ``rst_n`` is low is dropped.
 - BIST must be run with ``test_mode`` low. In test mode ``A_BIST_EN`` is held
-  low, so a run never reaches the macros, yet it ends with ``DONE`` and no
-  failure, as a passing run does.
+  low, so a run would reach no macro. Release 1.1 refuses such a start
+  (section 9). Release 1.0 runs it and ends with ``DONE`` and no failure, as
+  a passing run does.
 - Figures in the design specification that are marked as estimates stand
   until the runs replace them.
 
-9 Open items at release
-=======================
+9 Changes in release 1.1
+========================
+
+9.1 Function
+------------
+
+Release 1.1 refuses a BIST start made while ``test_mode`` is high, in the
+same way as a start made outside idle. ``MBIST_STAT.REFUSED`` is set,
+``BUSY`` never rises, no macro's ``A_BIST_EN`` moves and the other fields
+keep their values. Nothing else changes at the pins or in the registers.
+
+``test_mode`` changes only while ``rst_n`` is low, and ``rst_n`` clears
+``MBIST_STAT``. A tester program that starts BIST with ``test_mode`` left
+high therefore reads ``REFUSED`` at 1 and ``DONE`` at 0 in 1.1, where 1.0
+gave ``DONE`` at 1 and no ``FAIL`` bit for memories that were never tested.
+A program that follows section 7.2 reads the same in both releases. The
+rule is given in the Hualpen-TSC interface specification, sections 6.3, 7
+and 9.
+
+9.2 Layout
+----------
+
+Release 1.1 is a functional ECO on the routed 1.0 database. The patch in
+``eco/`` changes one line of the RTL and the testbench's test-mode run, and
+make applies it to a copy under ``build/eco1``, so ``rtl/`` and the scripts
+that build 1.0 are unchanged. The ECO stage (``flow/eco_patch.py`` and
+``flow/eco_apply.tcl``) finds the net of the old start condition in the 1.0
+netlist, drives it from two new gates, buffers the changed nets, removes the
+four gates that are left unloaded and reroutes the touched nets. Every other
+cell of 1.0 keeps its master and place, so the clock trees, the scan chains
+and both maps are those of 1.0. New cells were placed in free sites, so 1.1
+changes the base layers and is not a metal-only change.
+
+The 1.1 hand-off folder is built by ``make eco-handoff`` into
+``build/eco1/handoff``, with the same files as section 2.1, and its maps are
+compared with the committed ones.
+
+10 Open items at release
+========================
 
 The items that stay open at the release are listed in the following table
 with their reasons.
