@@ -240,15 +240,15 @@ signoff:
 	    for stage in $$stages; do \
 	        run $$stage || return 1; \
 	    done; \
-	    result=0; start=$$(date +%s); \
+	    outcome=0; start=$$(date +%s); \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$name.log 2>&1; \
 	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$name.log | tail -1); \
 	    echo "signoff run $$name: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
-	    [ "$${verdict%% $$name*}" = "SIGNOFF PASS" ] || result=1; \
+	    [ "$${verdict%% $$name*}" = "SIGNOFF PASS" ] || outcome=1; \
 	    for script in $$scripts; do \
-	        run $$script "$$@" || result=1; \
+	        run $$script "$$@" || outcome=1; \
 	    done; \
-	    return $$result; \
+	    return $$outcome; \
 	}; \
 	release signoff/$(TOP).toml "$(SIGNOFF_STAGES) handoff" "$(SIGNOFF_SCRIPTS)" \
 	    GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
