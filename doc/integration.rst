@@ -226,11 +226,12 @@ I/O VDD and VSS        4 + 4  ``sg13g2_IOPadIOVdd``,            one pair on each
 Power was measured over the correlation burst of the workload run, from
 2,437,101 ns to 2,518,154 ns of the run (81.05 us), in the functional mode at
 the typical corner. The on-die budget is a static drop of 1.6% per rail at
-that power (19.2 mV at 1.20 V). The figures of run ``signoff_3`` are listed
-in the following table.
+that power (19.2 mV at 1.20 V). The figures of release 1.1 (run
+``signoff_eco1``) are listed in the following table. Those of 1.0 (run
+``signoff_4``) differ by less than 0.01 mW and 0.01 mV.
 
 ====================================  ====================  ==========
-Figure (run ``signoff_3``)            Value                 Limit
+Figure (run ``signoff_eco1``)         Value                 Limit
 ====================================  ====================  ==========
 Total power over the burst            92.8 mW
 Internal, switching, leakage          66.0, 26.7, 0.02 mW
@@ -294,22 +295,28 @@ arrival at the registers as the sign-off command reports it, and skew is the
 spread of arrival over the registers that drive or sample a port.
 
 ==============================================  =========  =========  =========  ==========
-Figure (run ``signoff_3``)                      Slow       Typical    Fast       Limit
+Figure (run ``signoff_eco1``)                   Slow       Typical    Fast       Limit
 ==============================================  =========  =========  =========  ==========
 ``clk_core`` arrival                            2.23 ns    1.48 ns    1.04 ns    3.5 ns
-``clk_if`` arrival                              2.34 ns    1.51 ns    1.03 ns    3.5 ns
+``clk_if`` arrival                              2.36 ns    1.51 ns    1.03 ns    3.5 ns
 ``clk_scan`` arrival                            2.23 ns    1.48 ns    1.04 ns
 ``tck`` arrival                                 1.18 ns    0.76 ns    0.51 ns
 ``clk_if`` skew, 19 port registers              0.05 ns    0.02 ns    0.03 ns    1.165 ns
-``clk_scan`` skew, 8,570 port registers         0.15 ns    0.08 ns    0.07 ns    1.2 ns
+``clk_scan`` skew, 8,570 port registers         0.17 ns    0.08 ns    0.07 ns    1.2 ns
 ``tck`` skew, 11 port registers                 0.48 ns    0.30 ns    0.20 ns    3 ns
 Clock pin slew, worst of 8,704 pins                        38.4 ps               150 ps
 ==============================================  =========  =========  =========  ==========
 
-The project's own clock check of the same run, over every register of each
-tree at the slow corner, gave an insertion of 2.21 ns and a skew of 0.23 ns
-for ``clk_core``, 2.28 ns and 0.13 ns for ``clk_if``, and the interface tree
-0.11 ns later than the core tree on average, within its 0.3 ns bound.
+The ECO left every clock buffer in place, but the router laid some clock
+wires near the new cells again. Against 1.0 (run ``signoff_4``), the
+``clk_if`` arrival at the slow corner grew from 2.34 ns to 2.36 ns and the
+``clk_scan`` skew from 0.15 ns to 0.17 ns. The other figures are unchanged.
+
+The project's own clock check of the same build, over every register of
+each tree at the slow corner, gave an insertion of 2.21 ns and a skew of
+0.23 ns for ``clk_core``, 2.28 ns and 0.13 ns for ``clk_if``, and the
+interface tree 0.11 ns later than the core tree on average, within its
+0.3 ns bound.
 
 The arrival limit of 3.5 ns is that of the slow corner in the Hualpen-TSC
 design specification, section 8.5.
@@ -564,7 +571,7 @@ compared with the committed ones.
 10 Open items at release
 ========================
 
-The items that stay open at the release are listed in the following table
+The items that stay open at release 1.1 are listed in the following table
 with their reasons.
 
 .. list-table::
@@ -574,35 +581,27 @@ with their reasons.
    * - Item
      - Reason
    * - Signal layers at the ports
-     - The sign-off command's layer check reports 35 nets above Metal5.
-       Each is a signal port drawn on TopMetal2 at its bond pad. Every
-       signal port of a padded die is its bond pad, which the kit's pad and
-       bond pad cells draw on TopMetal2, so the check cannot pass on this
-       die. ``make check-wire-layers``, seen to fail once on a wire above
-       Metal5, holds every routed signal wire to Metal1 to Metal5 and
-       stands in for it.
-   * - Length of the preamble chip
-     - No pin marks its start, since its row bits are those of chip 0, all
-       zero, and the table build before it has no length in the
-       specification. The testbench checks that the time from the enable to
-       the preamble's ``afe_conv`` grows by exactly a change of ``CHIP_LEN``,
-       so an error of a fixed number of cycles would pass.
-   * - BIST start in the cycle of an enable write
-     - A sweep of the start across the write shows one winner at every offset
-       and a single change from BIST to acquisition. No pin shows the ``clk``
-       cycle in which the core takes the start, because the specification
-       gives neither the synchronizer delay from ``tck`` nor the cycle in
-       which ``BIST_BUSY`` rises.
+     - The sign-off command's layer check reports 35 nets above Metal5, in
+       1.0 and in 1.1. Each is a signal port drawn on TopMetal2 at its bond
+       pad. Every signal port of a padded die is its bond pad, which the
+       kit's pad and bond pad cells draw on TopMetal2, so the check cannot
+       pass on this die. ``make check-wire-layers``, seen to fail once on a
+       wire above Metal5, holds every routed signal wire to Metal1 to Metal5
+       and stands in for it.
    * - Test-mode gates of the macros
      - The test-mode run checks the forwarded clocks, the resets, the TAP and
-       SPI access, but ``A_BIST_EN`` and ``A_MEN`` held low show at no pin.
-       The netlist scan shift simulation holds them low in every shift cycle,
-       and no simulation checks ``A_BIST_EN`` in capture cycles.
-   * - Kit's extra DRC rule set
-     - Three of its four parts ran on the release layout (197 of 272
-       rules, run ``drc_extra``). No mandatory rule reported a marker. Two
-       recommended pad rules did: Pad.kR (TopVia2 under the opening of the
-       platform's bond pad cell) and Pad.d1R (the I/O cells' Activ about
-       8.1 um from the pad opening, against 11.2 um). The fourth part was
-       lost for want of memory, and its repeat had not ended at the release,
-       so 75 rules have no result on this layout.
+       SPI access, and in 1.1 the refusal of a BIST start, but ``A_BIST_EN``
+       and ``A_MEN`` held low show at no pin. The netlist scan shift
+       simulation holds them low in every shift cycle, and the netlist BIST
+       run in test mode holds ``A_BIST_EN`` low at every macro. No
+       simulation checks ``A_BIST_EN`` in capture cycles.
+   * - Recommended pad rules
+     - The kit's deck reports Pad.kR (TopVia2 under the opening of the
+       platform's bond pad cell, 576 markers) and Pad.d1R (the I/O cells'
+       Activ about 8.1 um from the pad opening, against 11.2 um, 63
+       markers) inside the pad cells (run ``drc_extra`` on 1.0). The
+       sign-off command reads these cells as black boxes and counted no
+       marker of either rule on 1.1, whose pad ring is that of 1.0 (run
+       ``signoff_eco1``). Clearing them needs a bond pad drawn without
+       TopVia2 under its opening and about 3.1 um more between the opening
+       and the I/O cell, which changes the pad ring.

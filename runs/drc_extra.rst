@@ -90,3 +90,14 @@ pad ring.
 The 75 rules of part 3 were not run to an end on this layout. The part holds
 every fourth rule block of the deck, among them NW.d, NW.f, NBL.a and the
 Activ:filler rules.
+
+5 Retired
+=========
+
+From release 1.1 the project keeps no run of its own of the kit's decks.
+``make gds-drc``, ``make gds-density`` and ``make gds-drc-extra`` and their
+fault tests were removed, because the sign-off command's drc check runs the
+kit's main and extra rules itself, in tiles, and its configuration of 1.1
+leaves the extra rules in. Its result on the 1.1 GDS, all 863 rules with no
+marker counted, is recorded in ``release_1_1.rst``, section 5, with what it
+means for the two pad rules above.

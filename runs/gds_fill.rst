@@ -175,3 +175,12 @@ layout, as ``drc_extra.rst`` records. The density of the Activ and GatPoly
 layers depends on the row fillers, which carry about 28% of each, so a
 change to decap cells or to the fill cell list must be followed by a new
 density run.
+
+9 Retired
+=========
+
+The runs of the kit's deck in sections 4 and 7 were made with ``make
+gds-drc``, which release 1.1 removed with the other own runs of the kit's
+decks. The sign-off command's drc check stands for them. On the 1.1 GDS it
+ran the main and the extra rules, the fill rules of section 5 among them,
+and counted no marker (``release_1_1.rst``, section 5).

@@ -160,3 +160,6 @@ the macros) list what the top-level bench cannot observe.
 
 The kit's extra DRC rule set is not part of either run. Its own run on the
 same layout is recorded in ``drc_extra.rst``.
+The own run was retired in release 1.1, where the sign-off command ran the
+extra rule set on the 1.1 GDS, whose pad ring and core are those of 1.0 but
+for six cells (``release_1_1.rst``, section 5).

@@ -15,3 +15,19 @@ hualpen_tsc,setup_slack_ns,0.97493
 hualpen_tsc,synth_cells,35290
 hualpen_tsc,timed_endpoints,109625
 hualpen_tsc,wire_length_um,3.02543e+06
+hualpen_tsc_eco1,bench_burst_end_ns,2.51815e+06
+hualpen_tsc_eco1,bench_burst_start_ns,2.4371e+06
+hualpen_tsc_eco1,bench_decode_cycles,7509
+hualpen_tsc_eco1,cell_area_um2,951393
+hualpen_tsc_eco1,core_area_um2,5.95326e+06
+hualpen_tsc_eco1,die_area_um2,1.01251e+07
+hualpen_tsc_eco1,excepted_endpoints,1936
+hualpen_tsc_eco1,exceptions,18
+hualpen_tsc_eco1,hold_slack_ns,0.083153
+hualpen_tsc_eco1,max_delays_ns,9.708
+hualpen_tsc_eco1,period_ns,9.708
+hualpen_tsc_eco1,power_mw,92.7675
+hualpen_tsc_eco1,setup_slack_ns,0.974495
+hualpen_tsc_eco1,synth_cells,35600
+hualpen_tsc_eco1,timed_endpoints,109623
+hualpen_tsc_eco1,wire_length_um,3.02886e+06

@@ -26,3 +26,8 @@ signoff_rehearsal,make signoff from a clean checkout (commit eca892d),whole make
 signoff_3,make signoff from a clean checkout of the release commit (7044b38),whole make signoff (SIGNOFF OPEN in routing; 28 passed),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_0.rst
 drc_extra,GDS of closure_root (same as signoff_3),kit extra DRC rule set in 4 parts: 3 ended (0 mandatory markers; Pad.kR 576 and Pad.d1R 63 recommended); part 3 lost for memory,not run,not run,not run,not run,0,639 recommended,not run,not run,drc_extra.rst
 release_1_0,make signoff build of signoff_3 (commit 7044b38),sign-off run with the release bars (SIGNOFF FAIL in routing only; 29 passed; record 18 of 18),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_0.rst
+eco1_rehearsal,1.1 ECO database of the working build (same DEF as release_1_1),whole sign-off run of the 1.1 configuration with the extra DRC rules (SIGNOFF FAIL in routing and record; 29 passed; 863 DRC rules clean),1.03,1.03,0.00,0.08,0,0,52.3,951393,release_1_1.rst
+signoff_4,make signoff from a clean checkout of 13589e9 (1.0 configuration),whole sign-off run of 1.0 (SIGNOFF OPEN in routing; 28 passed),1.03,1.03,0.00,0.08,0,0,52.3,951370,release_1_1.rst
+eco1_record,make signoff build of 13589e9 (1.1 ECO database),--record --only run of the checks with main figures (SIGNOFF PARTIAL; 8 passed; routing open),1.03,1.03,0.00,0.08,0,not run,52.3,951393,release_1_1.rst
+release_1_1,make signoff build of 13589e9 (1.1 ECO database),sign-off run with the release bars (SIGNOFF FAIL in routing only; 30 passed; record 18 of 18),1.03,1.03,0.00,0.08,0,0,52.3,951393,release_1_1.rst
+signoff_eco1,make signoff from a clean checkout of 13589e9 (1.1 configuration),whole sign-off run of 1.1 with the extra DRC rules (SIGNOFF OPEN in routing; 29 passed; 863 DRC rules clean),1.03,1.03,0.00,0.08,0,0,52.3,951393,release_1_1.rst
