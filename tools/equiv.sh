@@ -38,6 +38,18 @@ cp "$reference_dir/hualpen_tsc.v.boxes" "$work_dir/inputs/reference.v.boxes" || 
 cp "$netlist" "$work_dir/inputs/netlist.v" || setup_fault "cannot copy $netlist"
 cp "$EQUIV_PADS" "$work_dir/inputs/pads.v" || setup_fault "cannot copy $EQUIV_PADS"
 
+# EQUIV_WRAPPER names a file whose module EQUIV_TOP holds the chip, so that a
+# proof can leave out single bits of a bus
+top=hualpen_tsc
+wrapper=""
+if [ -n "${EQUIV_WRAPPER:-}" ]; then
+    [ -n "${EQUIV_TOP:-}" ] || setup_fault "EQUIV_WRAPPER needs EQUIV_TOP"
+    [ -s "$EQUIV_WRAPPER" ] || setup_fault "missing input $EQUIV_WRAPPER"
+    cp "$EQUIV_WRAPPER" "$work_dir/inputs/wrapper.v" || setup_fault "cannot copy $EQUIV_WRAPPER"
+    top=$EQUIV_TOP
+    wrapper=", 'inputs/wrapper.v'"
+fi
+
 libraries=""
 for library in $EQUIV_LIBS; do
     cp "$library" "$work_dir/inputs/" || setup_fault "cannot copy $library"
@@ -53,7 +65,7 @@ fi
 # Job
 # Scan and test mode are held off, so the pads that double as scan outputs
 # carry their functional values and are compared. EQUIV_CONSTANTS frees
-# test mode for a netlist whose scan outputs were taken off. The pads take their logic
+# test mode for a wrapper that leaves out the chain tails. The pads take their logic
 # from equiv_pads.v, so the held pins reach the core. Two clocks and the
 # clock mux need control_rule off, which leaves glitches and crossings to
 # the sign-off.
@@ -63,10 +75,10 @@ if [ -n "${EQUIV_CONSTANTS:-}" ]; then
 fi
 cat > "$work_dir/job.yaml" <<EOF
 input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes', 'inputs/pads.v']
-  - ['inputs/netlist.v', 'inputs/reference.v.boxes', 'inputs/pads.v']
-verilog_design1_top: hualpen_tsc
-verilog_design2_top: hualpen_tsc
+  - ['inputs/reference.v', 'inputs/reference.v.boxes', 'inputs/pads.v'$wrapper]
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes', 'inputs/pads.v'$wrapper]
+verilog_design1_top: $top
+verilog_design2_top: $top
 liberty_files: [$libraries]
 mode: replace
 golden_x: free
