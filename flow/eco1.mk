@@ -68,6 +68,33 @@ $(ECO_PNR)/patch.tcl: $(STAMPS)/eco_patch.sum
 	    $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --ignore ,$(ECO_SCAN_OUTS)) \
 	    --out $@ --report $(ECO_PNR)/patch.txt
 
+# The patch must not depend on Python's string hash seed, which orders its
+# sets: it is worked out again under several seeds and compared with the
+# build's. The comparison must also fail on a patch with one line changed.
+ECO_HASH_SEEDS := 0 1 2 3 17
+ECO_SEED_DIR   := $(ECO_DIR)/seeds
+
+.PHONY: eco-patch-seeds eco-patch-seeds-fault
+eco-patch-seeds: $(ECO_PNR)/patch.tcl
+	@mkdir -p $(ECO_SEED_DIR)
+	@for seed in $(ECO_HASH_SEEDS); do \
+	    ( PYTHONHASHSEED=$$seed python3 flow/eco_patch.py --routed $(ECO_START_V) --new $(ECO_NETLIST) \
+	        $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --ignore ,$(ECO_SCAN_OUTS)) \
+	        --out $(ECO_SEED_DIR)/patch_$$seed.tcl --report $(ECO_SEED_DIR)/patch_$$seed.txt \
+	        > $(ECO_SEED_DIR)/log_$$seed.txt 2>&1 || echo "seed $$seed: the patch step failed" ) & \
+	done; wait
+	@status=0; for seed in $(ECO_HASH_SEEDS); do \
+	    if cmp -s $(ECO_SEED_DIR)/patch_$$seed.tcl $(ECO_PNR)/patch.tcl; then \
+	        echo "hash seed $$seed: the same patch"; \
+	    else echo "hash seed $$seed: another patch"; status=1; fi; \
+	done; exit $$status
+
+eco-patch-seeds-fault: eco-patch-seeds
+	@sed '$$s/^eco_remove .*/eco_remove {unknown}/' $(ECO_SEED_DIR)/patch_0.tcl > $(ECO_SEED_DIR)/patch_bad.tcl
+	@if cmp -s $(ECO_SEED_DIR)/patch_bad.tcl $(ECO_PNR)/patch.tcl; then \
+	    echo "the comparison took a changed patch for the build's"; exit 1; fi
+	@echo "the comparison told a changed patch from the build's, as it must"
+
 ifndef FINAL_GIVEN
 $(eval $(call stamp_rule,eco_layout,$(ECO_START_ODB) $(ECO_PNR)/patch.tcl flow/eco_apply.tcl $(LATE_COMMON) $(SDC_FILES)))
 
@@ -130,35 +157,37 @@ eco-check-floorplan: eco-layout
 
 # Two proofs against the patched RTL. The first holds scan and test mode
 # off, as for 1.0, and compares every output. The second frees test mode,
-# where the change lies, and leaves out the eight outputs that carry the
-# scan chains in test mode.
+# where the change lies, and compares every output but the eight chain tails
+# (rd_sdata[3:0] and host_data[3:0]), which a wrapper leaves out.
 ECO_EQ        := $(ECO_DIR)/eq
+TEST_WRAPPER  := tools/equiv_test_top.v
 
 $(ECO_EQ)/reference/$(TOP).v: $(ECO_SRC)/design.json
 	$(call reference_of,$(ECO_RTL),$@,)
 
-$(ECO_EQ)/reference_test/$(TOP).v: $(ECO_SRC)/design.json
-	$(call reference_of,$(ECO_RTL),$@,$(addprefix --remove-port ,$(ECO_SCAN_OUTS)))
+# $(call functional_proof,NETLIST,WORK) and $(call test_mode_proof,NETLIST,WORK)
+define functional_proof
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	    EQUIV_PADS=tools/equiv_pads.v tools/equiv.sh $(ECO_EQ)/reference $(1) $(ECO_SYNTH)/stages $(2)
+endef
+
+define test_mode_proof
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
+	    EQUIV_PADS=tools/equiv_pads.v EQUIV_CONSTANTS="{scan_en: 0}" \
+	    EQUIV_WRAPPER=$(TEST_WRAPPER) EQUIV_TOP=$(TOP)_test \
+	    tools/equiv.sh $(ECO_EQ)/reference $(1) $(ECO_SYNTH)/stages $(2)
+endef
 
 .PHONY: eco-equiv
-eco-equiv: $(ECO_EQ)/reference/$(TOP).v $(ECO_EQ)/reference_test/$(TOP).v $(ECO_FINAL)/$(TOP).v tools/equiv_pads.v
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
-	    EQUIV_PADS=tools/equiv_pads.v tools/equiv.sh $(ECO_EQ)/reference $(ECO_FINAL)/$(TOP).v \
-	    $(ECO_SYNTH)/stages $(ECO_EQ)/functional
-	python3 flow/remove_ports.py $(ECO_FINAL)/$(TOP).v $(ECO_EQ)/test_mode_netlist.v \
-	    $(addprefix --port ,$(ECO_SCAN_OUTS))
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
-	    EQUIV_PADS=tools/equiv_pads.v EQUIV_CONSTANTS="{scan_en: 0}" tools/equiv.sh $(ECO_EQ)/reference_test \
-	    $(ECO_EQ)/test_mode_netlist.v $(ECO_SYNTH)/stages $(ECO_EQ)/test_mode
+eco-equiv: $(ECO_EQ)/reference/$(TOP).v $(ECO_FINAL)/$(TOP).v tools/equiv_pads.v $(TEST_WRAPPER)
+	$(call functional_proof,$(ECO_FINAL)/$(TOP).v,$(ECO_EQ)/functional)
+	$(call test_mode_proof,$(ECO_FINAL)/$(TOP).v,$(ECO_EQ)/test_mode)
 
 # The test-mode proof must fail on the 1.0 netlist, which accepts a BIST
 # start in test mode
 .PHONY: eco-equiv-fail
-eco-equiv-fail: $(ECO_EQ)/reference_test/$(TOP).v $(ECO_START_V) tools/equiv_pads.v
-	python3 flow/remove_ports.py $(ECO_START_V) $(ECO_EQ)/start_netlist.v $(addprefix --port ,$(ECO_SCAN_OUTS))
-	@if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" \
-	    EQUIV_PADS=tools/equiv_pads.v EQUIV_CONSTANTS="{scan_en: 0}" tools/equiv.sh $(ECO_EQ)/reference_test \
-	    $(ECO_EQ)/start_netlist.v $(ECO_SYNTH)/stages $(ECO_EQ)/start; then \
+eco-equiv-fail: $(ECO_EQ)/reference/$(TOP).v $(ECO_START_V) tools/equiv_pads.v $(TEST_WRAPPER)
+	@if $(call test_mode_proof,$(ECO_START_V),$(ECO_EQ)/start); then \
 	    echo "the test-mode proof passed the 1.0 netlist"; exit 1; \
 	else \
 	    test $$? -eq 1 || { echo "the test-mode proof gave no answer on the 1.0 netlist"; exit 1; }; \
@@ -179,6 +208,6 @@ eco-bench: $(ECO_SRC)/design.json
 # Sign-off of 1.1
 # ==========================================================================
 
-# make signoff runs these after the 1.0 run, on the same clean build
+# make signoff-1.1 runs these on top of the 1.0 stages
 ECO_SIGNOFF_STAGES  := eco-layout eco-handoff
 ECO_SIGNOFF_SCRIPTS := eco-equiv eco-equiv-fail $(addprefix eco-,$(ECO_SCRIPTS)) eco-bist-sim eco-check-floorplan

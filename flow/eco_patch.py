@@ -683,6 +683,27 @@ class Patch:
         self.copied[net] = output
         return output
 
+    def build_cost(self, net, excluded, seen=None):
+        """Gates that build() would copy for a net, without copying them."""
+        if seen is None:
+            seen = set()
+        if net in ('CONST0', 'CONST1') or net in seen:
+            return 0
+        seen.add(net)
+        if net in self.copied and not excluded:
+            return 0
+        if self.matched(net, excluded) is not None:
+            return 0
+        driver = self.new.driver.get(net)
+        if driver is None or driver[0] == 'PORT':
+            return 0
+        instance = self.new.instances[driver[0]]
+        cell = self.cells[instance.master]
+        if cell.sequential or driver[1] not in cell.functions:
+            return 0
+        return 1 + sum(self.build_cost(instance.pins[pin], excluded, seen)
+                       for pin in cell.inputs if pin in instance.pins)
+
     def new_name(self):
         self.count += 1
         return f"{self.prefix}_{self.count}"
@@ -814,11 +835,11 @@ def main():
         routed_cone = patch.cone_nets(routed, targets, set())
         new_targets = [new_sinks[key] for key in remaining]
         new_cone = patch.cone_nets(new, new_targets, set())
-        unmatched = [net for net in new_cone
-                     if net in new_values and digest(new_values[net]) not in patch.by_value]
-        candidates = [net for net in routed_cone
-                      if net in routed.driver and routed.driver[net][0] != 'PORT'
-                      and routed.driver[net][0] in routed_simulator.position]
+        unmatched = sorted(net for net in new_cone
+                           if net in new_values and digest(new_values[net]) not in patch.by_value)
+        candidates = sorted(net for net in routed_cone
+                            if net in routed.driver and routed.driver[net][0] != 'PORT'
+                            and routed.driver[net][0] in routed_simulator.position)
         best = None
         for new_net in unmatched:
             new_value = new_values[new_net]
@@ -850,9 +871,15 @@ def main():
                             mended += 1
                         if before_equal and not now_equal:
                             broken += 1
+                    # Among points that mend as many sinks, the one that adds
+                    # the fewest cells wins, then the nearest value, then
+                    # the names in order, so that the patch never depends on
+                    # the order in which sets are walked
                     if broken == 0 and mended > 0:
-                        score = (mended, -distance)
-                        if best is None or score > best[0]:
+                        copies = patch.build_cost(new_net, set(trial))
+                        added = copies + 1 if inverted or copies == 0 else copies
+                        score = (-mended, added, distance, net, new_net, inverted)
+                        if best is None or score < best[0]:
                             best = (score, net, new_net, inverted, trial)
         if best is None:
             break

@@ -163,13 +163,11 @@ top      = "hualpen_tsc_tb"
 files    = ["build/eco1/src/tb/hualpen_tsc_tb.sv", "build/eco1/src/tb/bist_monitor.sv"]
 plusargs = ["+test=bistfault +bist_bench", "+test=bistfault +seed=2 +bist_bench", "+test=resets +bist_bench"]
 
-# Test mode stays free, so that the proofs reach the refusal of a BIST start
-# in test mode. The outputs that carry the chains in test mode are left out.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["rd_sdata*", "host_data*"]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
 stage  = "layout"
-reason = "scan flops, chain stitching and lockup latches are added in the layout, and in test mode rd_sdata and host_data[3:0] carry the chain tails, which the RTL ties low"
+reason = "scan flops, chain stitching and lockup latches are added in the layout"
 
 # Clock-domain crossings
 
