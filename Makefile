@@ -359,3 +359,4 @@ clean-layout:
 	rm -rf $(PNR_DIR)
 
 include flow/eco1.mk
+include flow/eco2.mk

@@ -128,6 +128,41 @@ def check_scan_map(path, pads, chain_count):
 
 
 # ==========================================================================
+# Scan patterns
+# ==========================================================================
+
+def check_stil(path, scan_rows):
+    with open(path) as source:
+        text = source.read()
+    if not text.startswith("STIL 1.0"):
+        fault("stil", f"{os.path.basename(path)} does not open with STIL 1.0")
+        return
+    chains = re.findall(r'ScanChain\s+"([^"]+)"\s*\{(.*?)\}', text, re.S)
+    if scan_rows is None:
+        fault("stil", "no scan map to compare the scan structures with")
+        return
+    expected = {}
+    for row in scan_rows:
+        if row["tree"] != "lockup":
+            entry = expected.setdefault(row["chain"], [row["scan_in"], row["scan_out"], 0])
+            entry[2] += 1
+    if len(chains) != len(expected):
+        fault("stil", f"{len(chains)} scan chains, the scan map has {len(expected)}")
+    for (name, body), (chain, (scan_in, scan_out, length)) in zip(chains, sorted(expected.items(), key=lambda item: int(item[0]))):
+        found_length = re.search(r'ScanLength\s+(\d+)', body)
+        found_in = re.search(r'ScanIn\s+"([^"]+)"', body)
+        found_out = re.search(r'ScanOut\s+"([^"]+)"', body)
+        if (found_length is None or int(found_length.group(1)) != length or found_in is None
+                or found_in.group(1) != scan_in or found_out is None or found_out.group(1) != scan_out):
+            fault("stil", f"scan chain {name} differs from chain {chain} of the scan map")
+    patterns = len(re.findall(r'"capture"', text))
+    if "Pattern " not in text or patterns < 2:
+        fault("stil", "no pattern block with capture cycles")
+        return
+    passed("stil", f"{len(chains)} scan chains as in the scan map, {patterns - 1} capture calls")
+
+
+# ==========================================================================
 # GDS
 # ==========================================================================
 
@@ -484,6 +519,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--corners", nargs="+", required=True, help="from slow to fast")
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--sdc-dir", required=True)
+parser.add_argument("--patterns", action="store_true", help="the folder holds the scan patterns as STIL")
 args = parser.parse_args()
 
 if not os.path.isdir(args.folder):
@@ -495,6 +531,8 @@ top = args.top
 expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", "scan_map.csv", "pad_map.csv"]
 expected += [f"{top}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
 expected += [f"{top}_{mode}.sdc" for mode in args.modes]
+if args.patterns:
+    expected.append(f"{top}.stil")
 
 
 def located(name):
@@ -514,6 +552,8 @@ if located(f"{top}.lef"):
 check_liberty(args.folder, top, args.corners, ports)
 check_spef(args.folder, top, args.corners)
 check_sdc(args.folder, top, args.modes, args.sdc_dir)
+if args.patterns and located(f"{top}.stil"):
+    check_stil(located(f"{top}.stil"), scan_rows)
 
 print(f"handoff check: {len(faults)} faults in {args.folder}")
 sys.exit(1 if faults else 0)

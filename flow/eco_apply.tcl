@@ -59,6 +59,7 @@ proc find_object {kind name} {
 }
 
 set added     {}
+set held      {}
 set removed   {}
 set touched   [dict create]
 
@@ -103,6 +104,11 @@ proc eco_connect {inst_name pin net_name} {
     set net [find_object Net $net_name]
     $iterm connect $net
     touch $net
+}
+
+# A new cell whose master the repair below must keep, such as a delay cell
+proc eco_hold {inst_name} {
+    lappend ::held $inst_name
 }
 
 proc eco_remove {inst_name} {
@@ -203,7 +209,8 @@ foreach inst $added {
     }
 }
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch [expr {[lsearch -exact $new_names [$inst getName]] < 0}]
+    set name [$inst getName]
+    $inst setDoNotTouch [expr {[lsearch -exact $new_names $name] < 0 || [lsearch -exact $held $name] >= 0}]
 }
 foreach net [$block getNets] {
     $net setDoNotTouch [expr {[lsearch -exact $touched_names [$net getName]] < 0}]

@@ -130,6 +130,18 @@ HANDOFF_FILES := $(TOP).gds $(notdir $(VIEW_FILES)) scan_map.csv pad_map.csv
 HANDOFF_CHECK := $(PYTHON) flow/check_handoff.py --top $(TOP) --corners $(VIEW_CORNERS) \
                  --modes $(VIEW_MODES) --sdc-dir $(SDC_DIR)
 
+# From release 1.2 the folder also holds the scan patterns, written as STIL
+# from the pattern generator's file for the final netlist
+HANDOFF_PATTERNS ?=
+ifneq ($(HANDOFF_PATTERNS),)
+HANDOFF_FILES += $(TOP).stil
+HANDOFF_CHECK += --patterns
+
+$(HANDOFF_DIR)/$(TOP).stil: $(HANDOFF_PATTERNS)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 # $(call compare_map,BUILT,COMMITTED) fails while the committed map differs
 # from the one of the final database
 define compare_map
@@ -203,11 +215,12 @@ views-check-faults: $(PNR_DIR)/place/$(TOP).odb $(HANDOFF_DIR)/manifest.csv
 # Sign-off run
 # ==========================================================================
 
-# Every stage from synthesis to the ECO and the final database, in order,
-# then the hand-off, the sign-off command and the project's own scripts on
-# the netlist that made the GDS, first for 1.0 and then for the 1.1 ECO on
-# the 1.0 database. A target that the Makefile lacks counts as failed and is
-# named.
+# Every stage from synthesis to the final database of a release, then the
+# sign-off command on its configuration, with the project's own scripts on
+# the netlist that made the GDS running beside it. make signoff takes the
+# current release, 1.2, whose layout is the 1.1 database with the scan enable
+# delay; signoff-1.1 and signoff-1.0 take the earlier ones. A target that the
+# Makefile lacks counts as failed and is named.
 SIGNOFF_STAGES  ?= synth floorplan grid scan place cts route eco finish
 SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-sim check-floorplan
 SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
@@ -219,39 +232,43 @@ SIGNOFF_LOG     := $(SIGNOFF_DIR)/make_signoff.log
 # only prints it and never starts the sign-off command
 SUBMAKE         := $(MAKE) --no-print-directory
 
-.PHONY: signoff
-signoff:
+define signoff_release
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_LOG)
-	@status=0; \
-	run() { \
+	@run() { \
 	    target=$$1; shift; \
-	    if ! $(SUBMAKE) -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe.txt \
-	        && grep -q "No rule to make target '$$target'" $(SIGNOFF_DIR)/probe.txt; then \
+	    if ! $(SUBMAKE) -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe_$$target.txt \
+	        && grep -q "No rule to make target '$$target'" $(SIGNOFF_DIR)/probe_$$target.txt; then \
 	        echo "$$target: missing" | tee -a $(SIGNOFF_LOG); return 1; fi; \
 	    start=$$(date +%s); \
 	    if $(SUBMAKE) $$target "$$@"; then result=pass; else result=FAIL; fi; \
 	    echo "$$target: $$result, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
 	    test $$result = pass; \
 	}; \
-	release() { \
-	    config=$$1; stages=$$2; scripts=$$3; shift 3; \
-	    name=$$(basename $$config .toml); \
-	    for stage in $$stages; do \
-	        run $$stage || return 1; \
-	    done; \
-	    outcome=0; start=$$(date +%s); \
-	    $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$name.log 2>&1; \
-	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$name.log | tail -1); \
-	    echo "signoff run $$name: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
-	    [ "$${verdict%% $$name*}" = "SIGNOFF PASS" ] || outcome=1; \
-	    for script in $$scripts; do \
-	        run $$script "$$@" || outcome=1; \
-	    done; \
-	    return $$outcome; \
-	}; \
-	release signoff/$(TOP).toml "$(SIGNOFF_STAGES) handoff" "$(SIGNOFF_SCRIPTS)" \
-	    GATESIM_NETLIST=$(FINAL_NETLIST) || status=1; \
-	release $(ECO_CONFIG) "$(ECO_SIGNOFF_STAGES)" "$(ECO_SIGNOFF_SCRIPTS)" || status=1; \
-	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL ), summary in $(SIGNOFF_LOG)"; \
-	exit $$status
+	config=$(1); name=$$(basename $$config .toml); outcome=0; \
+	for stage in $(2); do \
+	    run $$stage || { echo "make signoff: FAIL at $$stage, summary in $(SIGNOFF_LOG)"; exit 1; }; \
+	done; \
+	start=$$(date +%s); \
+	$(SIGNOFF) run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$name.log 2>&1 & \
+	signoff_pid=$$!; \
+	for script in $(3); do \
+	    run $$script $(4) || outcome=1; \
+	done; \
+	wait $$signoff_pid; \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$name.log | tail -1); \
+	echo "signoff run $$name: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
+	[ "$${verdict%% $$name*}" = "SIGNOFF PASS" ] || outcome=1; \
+	echo "make signoff: $$( [ $$outcome = 0 ] && echo PASS || echo FAIL ), summary in $(SIGNOFF_LOG)"; \
+	exit $$outcome
+endef
+
+.PHONY: signoff signoff-1.1 signoff-1.0
+signoff:
+	$(call signoff_release,$(ECO2_CONFIG),$(SIGNOFF_STAGES) $(ECO2_SIGNOFF_STAGES),$(ECO2_SIGNOFF_SCRIPTS),)
+
+signoff-1.1:
+	$(call signoff_release,$(ECO_CONFIG),$(SIGNOFF_STAGES) $(ECO_SIGNOFF_STAGES),$(ECO_SIGNOFF_SCRIPTS),)
+
+signoff-1.0:
+	$(call signoff_release,signoff/$(TOP).toml,$(SIGNOFF_STAGES) handoff,$(SIGNOFF_SCRIPTS),GATESIM_NETLIST=$(FINAL_NETLIST))

@@ -1,0 +1,110 @@
+# ==========================================================================
+# eco2.mk    Release 1.2 as a scan enable delay ECO on 1.1
+# ==========================================================================
+
+ECO2_PATCH     := eco/scan_en_delay.tcl
+ECO2_DIR       ?= build/eco2
+ECO2_PNR       := $(ECO2_DIR)/pnr
+ECO2_FINAL     := $(ECO2_PNR)/final
+ECO2_NETLIST   := $(ECO2_FINAL)/$(TOP).v
+ECO2_CONFIG    := signoff/$(TOP)_eco2.toml
+SCAN_EN_SDC    := signoff/scan_en.sdc
+
+# The start is the 1.1 final database, which the 1.1 rules build
+ECO2_START_ODB := $(ECO_FINAL)/$(TOP).odb
+
+# ==========================================================================
+# Layout
+# ==========================================================================
+
+ifndef FINAL_GIVEN
+$(eval $(call stamp_rule,eco2_layout,$(ECO2_START_ODB) $(ECO2_PATCH) flow/eco_apply.tcl $(LATE_COMMON) $(SDC_FILES)))
+
+$(ECO2_FINAL)/$(TOP).def $(ECO2_FINAL)/$(TOP).odb $(ECO2_FINAL)/$(TOP).v &: $(STAMPS)/eco2_layout.sum
+	@mkdir -p $(ECO2_FINAL)
+	ECO_START=$(ECO2_START_ODB) ECO_PATCH_TCL=$(ECO2_PATCH) PNR_DIR=$(ECO2_PNR) \
+	    $(ROUTER) -log $(ECO2_PNR)/eco.log flow/eco_apply.tcl > /dev/null \
+	    || { tail -20 $(ECO2_PNR)/eco.log; exit 1; }
+	@grep -E '^ECO' $(ECO2_PNR)/eco.log
+
+$(ECO2_FINAL)/$(TOP).slow.spef $(ECO2_FINAL)/$(TOP).fast.spef &: $(ECO2_FINAL)/$(TOP).odb flow/extract.tcl
+	EXTRACT_STAGE=final PNR_DIR=$(ECO2_PNR) $(OPENROAD) -no_init -exit -threads $(ROUTER_THREADS) flow/extract.tcl \
+	    > $(ECO2_FINAL)/extract.log 2>&1 || { tail -20 $(ECO2_FINAL)/extract.log; exit 1; }
+endif
+
+.PHONY: eco2-layout
+eco2-layout: $(ECO2_FINAL)/$(TOP).def $(ECO2_FINAL)/$(TOP).slow.spef
+
+# ==========================================================================
+# Scan enable timing
+# ==========================================================================
+
+# Slack from the scan_en pad at each corner, with the sign-off constraints
+# of the capture mode. The 1.1 database is timed too, for the record.
+.PHONY: scan-en-timing
+scan-en-timing: eco2-layout
+	@for release in eco1 eco2; do for corner in slow fast; do \
+	    pnr=$(ECO_DIR)/pnr; [ $$release = eco2 ] && pnr=$(ECO2_PNR); \
+	    TIMING_CORNER=$$corner SCAN_EN_SDC=$(SCAN_EN_SDC) PNR_DIR=$$pnr $(ROUTER) \
+	        -log $$pnr/final/scan_en_$$corner.txt flow/scan_en_timing.tcl > /dev/null \
+	        || { tail -20 $$pnr/final/scan_en_$$corner.txt; exit 1; }; \
+	    grep '^SCAN_EN' $$pnr/final/scan_en_$$corner.txt | sed "s/^/$$release /"; \
+	done; done
+
+# ==========================================================================
+# GDS, views, hand-off and checks of 1.2
+# ==========================================================================
+
+ECO2_MAKE = $(SUBMAKE) PNR_DIR=$(ECO2_PNR) GDS_DIR=$(ECO2_DIR)/gds VIEW_DIR=$(ECO2_DIR)/views \
+            HANDOFF_DIR=$(ECO2_DIR)/handoff GATESIM_DIR=$(ECO2_DIR)/gatesim \
+            GATESIM_NETLIST=$(ECO2_NETLIST) FINAL_GIVEN=1 RTL_SOURCES="$(ECO_RTL)"
+
+.PHONY: eco2-gds eco2-handoff
+eco2-gds: eco2-layout
+	$(ECO2_MAKE) gds
+
+eco2-handoff: eco2-layout
+	$(ECO2_MAKE) handoff
+
+.PHONY: $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan
+$(addprefix eco2-,$(ECO_SCRIPTS)): eco2-%: eco2-layout
+	$(ECO2_MAKE) $*
+
+eco2-bist-sim: eco2-layout
+	$(ECO2_MAKE) bist-sim BIST_SIM_RUNS="bist-netlist bist-netlist-fault bist-sim-testmode bist-sim-testmode-fault" \
+	    BIST_TESTMODE_BAD=$(ECO_START_V)
+
+eco2-check-floorplan: eco2-layout
+	@mkdir -p $(ECO2_PNR)/checks
+	@( SDC_DIR=$(SDC_DIR) CHECK_STAGE=final PNR_DIR=$(ECO2_PNR) $(ROUTER) -log $(ECO2_PNR)/checks/floorplan.log \
+	    flow/check_floorplan.tcl > /dev/null; status=$$?; \
+	    grep -E '^(FAULT|CHECK)' $(ECO2_PNR)/checks/floorplan.log; exit $$status )
+
+# ==========================================================================
+# Equivalence of the 1.2 netlist
+# ==========================================================================
+
+# The same two proofs as for 1.1, against the same patched RTL: the delay
+# cells change no function
+ECO2_EQ := $(ECO2_DIR)/eq
+
+.PHONY: eco2-equiv
+eco2-equiv: $(ECO_EQ)/reference/$(TOP).v $(ECO2_NETLIST) tools/equiv_pads.v $(TEST_WRAPPER)
+	$(call functional_proof,$(ECO2_NETLIST),$(ECO2_EQ)/functional)
+	$(call test_mode_proof,$(ECO2_NETLIST),$(ECO2_EQ)/test_mode)
+
+# ==========================================================================
+# Scan patterns of 1.2
+# ==========================================================================
+
+ATPG_NETLIST ?= $(ECO2_NETLIST)
+
+# ==========================================================================
+# Sign-off of 1.2
+# ==========================================================================
+
+# The sign-off command reads the GDS and the final database, so the hand-off
+# folder, with the patterns, is built beside its run
+ECO2_SIGNOFF_STAGES  := eco-layout eco2-layout eco2-gds
+ECO2_SIGNOFF_SCRIPTS := eco2-handoff eco-patch-seeds eco-patch-seeds-fault eco2-equiv eco-equiv-fail scan-en-timing \
+                        $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan
