@@ -5,6 +5,8 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 include tests/tests.mk
+include tests/patterns.mk
+include atpg/atpg.mk
 include flow/handoff.mk
 
 SHELL       := /bin/bash
@@ -348,6 +350,7 @@ ci:
 	$(MAKE) --no-print-directory model-test || status=1; \
 	$(MAKE) --no-print-directory corr-bank-test || status=1; \
 	$(MAKE) --no-print-directory sram-model || status=1; \
+	$(MAKE) --no-print-directory atpg-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory layout-ci || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \

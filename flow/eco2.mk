@@ -55,15 +55,22 @@ scan-en-timing: eco2-layout
 # GDS, views, hand-off and checks of 1.2
 # ==========================================================================
 
+# The scan patterns are made for the 1.2 final netlist, written as STIL into
+# the hand-off folder and simulated on that netlist
+ECO2_PATTERN_VARS = ATPG_NETLIST=$(ECO2_NETLIST) ATPG_DIR=$(ECO2_DIR)/atpg \
+                    PATTERN_FILE=$(ECO2_DIR)/atpg/patterns.txt PATTERN_DIR=$(ECO2_DIR)/patterns \
+                    PATTERN_NETLIST=$(ECO2_NETLIST)
+
 ECO2_MAKE = $(SUBMAKE) PNR_DIR=$(ECO2_PNR) GDS_DIR=$(ECO2_DIR)/gds VIEW_DIR=$(ECO2_DIR)/views \
             HANDOFF_DIR=$(ECO2_DIR)/handoff GATESIM_DIR=$(ECO2_DIR)/gatesim \
-            GATESIM_NETLIST=$(ECO2_NETLIST) FINAL_GIVEN=1 RTL_SOURCES="$(ECO_RTL)"
+            GATESIM_NETLIST=$(ECO2_NETLIST) FINAL_GIVEN=1 RTL_SOURCES="$(ECO_RTL)" \
+            $(ECO2_PATTERN_VARS) HANDOFF_PATTERNS=$(ECO2_DIR)/patterns/$(TOP).stil
 
 .PHONY: eco2-gds eco2-handoff
 eco2-gds: eco2-layout
 	$(ECO2_MAKE) gds
 
-eco2-handoff: eco2-layout
+eco2-handoff: eco2-layout $(ECO2_DIR)/atpg/patterns.txt
 	$(ECO2_MAKE) handoff
 
 .PHONY: $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan
@@ -97,7 +104,25 @@ eco2-equiv: $(ECO_EQ)/reference/$(TOP).v $(ECO2_NETLIST) tools/equiv_pads.v $(TE
 # Scan patterns of 1.2
 # ==========================================================================
 
-ATPG_NETLIST ?= $(ECO2_NETLIST)
+# The generator runs again when the netlist or its own sources change
+ATPG_MIN_TEST_COVERAGE := 95.0
+
+$(ECO2_DIR)/atpg/patterns.txt: $(ECO2_NETLIST) $(wildcard atpg/src/*) atpg/atpg.mk $(SCAN_MAP)
+	$(SUBMAKE) atpg $(ECO2_PATTERN_VARS)
+
+.PHONY: eco2-atpg eco2-pattern-sim eco2-pattern-sim-faults
+eco2-atpg: $(ECO2_DIR)/atpg/patterns.txt
+	@grep -E '^(FAULTS|COVERAGE|CLASS|PATTERNS|SHIFT_CYCLES|TESTER_TIME_MS|RUN_TIME_S)' $(ECO2_DIR)/atpg/report.txt
+	@coverage=$$(sed -n 's/^COVERAGE test \([0-9.]*\) .*/\1/p' $(ECO2_DIR)/atpg/report.txt); \
+	[ -n "$$coverage" ] || { echo "eco2_atpg: no test coverage in the report"; exit 1; }; \
+	if awk -v value=$$coverage -v floor=$(ATPG_MIN_TEST_COVERAGE) 'BEGIN { exit !(value >= floor) }'; then \
+	    echo "eco2_atpg: test coverage $$coverage%, at least $(ATPG_MIN_TEST_COVERAGE)%"; \
+	else \
+	    echo "eco2_atpg: test coverage $$coverage%, under $(ATPG_MIN_TEST_COVERAGE)%"; exit 1; \
+	fi
+
+eco2-pattern-sim eco2-pattern-sim-faults: eco2-%: eco2-layout $(ECO2_DIR)/atpg/patterns.txt
+	$(ECO2_MAKE) $*
 
 # ==========================================================================
 # Sign-off of 1.2
@@ -106,5 +131,6 @@ ATPG_NETLIST ?= $(ECO2_NETLIST)
 # The sign-off command reads the GDS and the final database, so the hand-off
 # folder, with the patterns, is built beside its run
 ECO2_SIGNOFF_STAGES  := eco-layout eco2-layout eco2-gds
-ECO2_SIGNOFF_SCRIPTS := eco2-handoff eco-patch-seeds eco-patch-seeds-fault eco2-equiv eco-equiv-fail scan-en-timing \
+ECO2_SIGNOFF_SCRIPTS := eco2-handoff eco2-atpg eco2-pattern-sim eco2-pattern-sim-faults atpg-bad-inputs \
+                        eco-patch-seeds eco-patch-seeds-fault eco2-equiv eco-equiv-fail scan-en-timing \
                         $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan
