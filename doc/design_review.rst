@@ -12,8 +12,9 @@ Hualpen-TSC design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R13 come from that review, S1 to S4 from a second reading of the plan, F1
-from the first full pass of the layout and sign-off, and B1 from the
-test-mode run of the top-level testbench after release 1.0.
+from the first full pass of the layout and sign-off, B1 from the
+test-mode run of the top-level testbench after release 1.0, and E1 to E3
+from the review of release 1.1.
 Section numbers refer to the Hualpen-TSC design specification. Severity is
 high for a fault that breaks the function or a target in normal use, medium
 for one that needs a corner case, a mode change or a rule of a macro or a
@@ -250,3 +251,46 @@ The findings are listed in the following table.
        ``DONE`` is reported and ``BUSY`` is seen.
        ``A_BIST_EN`` shows at no pin, so the testbench judges the status
        alone. The netlist run also watches ``A_BIST_EN`` at every macro.
+   * - E1
+     - The functional ECO of release 1.1 is worked out again from a clean
+       checkout and can give another patch. The patch step walked sets of
+       net names, whose order follows Python's string hash seed, and kept the
+       first of equally scored rectification points. Hash seeds 2 and 3
+       drive ``net6842`` through three copied gates and keep ``remap6895``,
+       so the 1.1 frozen check fails.
+     - medium
+     - Rectification points are walked in name order and ranked by sinks
+       mended, then cells added, then distance, then name. The patch is the
+       released one under every seed tried.
+     - ``make eco-patch-seeds`` (hash seeds 0, 1, 2, 3 and 17, each compared
+       with the build's patch) in ``make signoff``, and the release 1.2 run
+       (``runs/release_1_2.rst``), whose clean build gave the released 1.1
+       final DEF
+   * - E2
+     - ``scan_en`` is held constant in both scan modes, so its tree is timed
+       nowhere. Changed 0 ns after a ``clk`` edge, it reaches the scan
+       flops' enables 1.6 ns later at the slow corner, while the clock tree
+       takes 2.3 to 2.5 ns, so capture flops can take the shift data at the
+       same edge. On the 1.1 database hold misses by 0.675 ns (slow) and
+       0.404 ns (fast).
+     - high
+     - Release 1.2 adds two ``sg13g2_dlygate4sd3_1`` cells between the
+       ``scan_en`` pad and the three roots of its tree, as an ECO on the 1.1
+       database (``eco/scan_en_delay.tcl``). The sign-off configuration of
+       1.2 releases ``scan_en`` in the capture mode with a delay of 0 to
+       16 ns (``signoff/scan_en.sdc``), which the layout does not read.
+     - slack check of the release 1.2 sign-off run, and ``make
+       scan-en-timing``, which reports the ``scan_en`` slack of 1.1 and 1.2
+       at both corners
+   * - E3
+     - The 1.1 sign-off configuration freed ``test_mode`` and took
+       ``rd_sdata`` and ``host_data`` out of the sign-off equivalence in
+       every mode, so twelve outputs were not compared, four of which
+       (``host_data[7:4]``) carry no chain.
+     - medium
+     - The sign-off configurations hold ``test_mode`` at 0 and compare every
+       port, as 1.0 does. The project's test-mode proof leaves out only the
+       eight chain tails, through a wrapper (``tools/equiv_test_top.v``).
+     - equiv and rtl checks of the release 1.2 sign-off run, and ``make
+       eco2-equiv`` with ``make eco-equiv-fail``, which shows the test-mode
+       proof failing on the 1.0 netlist

@@ -217,7 +217,11 @@ placement and clock tree unchanged, with the four removed gates excepted.
 Its figures were 6 cells added, 4 removed, 0 resized, 0 moved and 22 nets
 rerouted, against the goals of 8, 6, 0 and 24. The new cells take free
 sites, so the base layers changed and 1.1 is not a metal-only change. No
-register was added, and the chains and both clock trees are those of 1.0.
+register was added, and the chains and the clock trees' cells, places and
+sinks are those of 1.0. The clock wires are not: the router moved clock
+wires near the new cells, which put 13 ps on the ``clk_if`` arrival and 14
+ps on the ``clk_scan`` skew (section 3). The ECO stage holds no wire of an
+untouched net, which a later metal-only ECO must do for the clock nets.
 
 Two proofs showed the 1.1 final netlist equal to the patched RTL (``make
 eco-equiv``): one with scan and test mode held at 0 that compares every
@@ -287,7 +291,33 @@ in test mode, which passes on the 1.1 netlist and fails on the 1.0 one.
    CHECK chain lengths 1072 1071 1072 1071 1071 1072 1071 1072
    CHECK FLOORPLAN PASS
 
-7 Not run
+7 Rebuilding the patch
+======================
+
+A clean-checkout ``make signoff`` of commit c64772b wrote another patch
+than the released one in a later run. ``flow/eco_patch.py`` walked Python
+sets of net names, whose order follows the interpreter's string hash seed,
+and kept the first of several rectification points with equal scores. With
+``PYTHONHASHSEED`` 0 and 1 it wrote the released patch (two copied gates,
+``eco1_1`` and ``eco1_2``, and four removed gates), and with 2 and 3 one that
+drives ``net6842`` through three copied gates and removes three, which fails
+the frozen check of ``signoff/hualpen_tsc_eco1.toml``.
+
+The patch step now walks its candidates in name order and takes, among
+points that mend as many sinks, the one that adds the fewest cells, then
+the one with the nearest value, then the first by name. Under hash seeds 0,
+1, 2 and 3 it writes the same patch, and that patch is the released one
+(the same bytes as the patch of the release build). ``make eco-patch-seeds``
+repeats this under seeds 0, 1, 2, 3 and 17 in every ``make signoff``. The
+layout stage run again on that patch gave the released final DEF (sha256
+c1988b0b...).
+
+The released 1.1 database is rebuilt from commit c64772b with the hash seed
+fixed, ``PYTHONHASHSEED=0 make eco-layout``, which writes the released
+patch. From later commits a plain ``make eco-layout`` does the same under
+any seed.
+
+8 Not run
 =========
 
 The release run did not follow the end of ``make signoff``, as section 1
