@@ -28,7 +28,8 @@ database. It holds the files in the following table and a manifest
 (``manifest.csv``) with the size and SHA-256 sum of each. The manifest is
 written only after every view has passed the content checks of
 ``flow/check_handoff.py``. None of the files but the two maps is kept in the
-repository.
+repository. The folders of the later releases are ``build/eco1/handoff``
+(1.1) and ``build/eco2/handoff`` (1.2).
 
 ==================================  ==========  ==================================================
 File                                Format      Content
@@ -44,6 +45,8 @@ File                                Format      Content
                                                 centre of every pad
 ``scan_map.csv``                    CSV         every chain in shift order, with its pins, the
                                                 clock tree of each flop and the lockup latches
+``hualpen_tsc.stil``                STIL        stuck-at scan patterns, from release 1.2
+                                                (section 6.4)
 ==================================  ==========  ==================================================
 
 Both maps are generated files. ``flow/write_maps.tcl`` writes them from the
@@ -374,7 +377,8 @@ writes an SRAM, and ``A_BIST_EN`` is held low throughout test mode. Capture
 cycles can write and read the macros through their functional pins, so the
 tester controls each macro's enables and address through the scan flops of
 its wrapper (Testability Design Rating System: Testability Handbook, section
-10.3). No ATPG patterns are delivered.
+10.3). From release 1.2 the hand-off folder holds stuck-at scan patterns for
+the final netlist (section 6.4).
 
 6.2 Scan timing
 ---------------
@@ -395,10 +399,17 @@ Scan outputs                                       valid from 24 ns after a risi
 ``test_mode``                                      high and static
 =================================================  ===================================================
 
-``scan_en`` is held constant in the constraints of each scan mode, so its own
-paths are not timed. Changed 0 to 16 ns after an edge, it leaves its buffer
-tree at least 24 ns before the next edge, a margin that no run has measured.
-A load takes as many shift cycles as the longest chain has flops, 1,072
+``scan_en`` is held constant in the constraints that the layout and the
+hand-off views use. The sign-off runs of release 1.2 release it in the
+capture mode (``signoff/scan_en.sdc``), changed 0 to 16 ns after a ``clk``
+edge, and time it to every scan flop's enable and every clock gate's test
+enable at each corner. The clock reaches the flops through a tree of about
+2.2 ns, and on the 1.1 layout ``scan_en`` missed hold by 0.675 ns at the slow
+corner and by 0.404 ns at the fast one. Release 1.2 adds two delay cells
+between the ``scan_en`` pad and the roots of its tree, which gives a hold
+slack of +1.133 ns (slow) and +0.277 ns (fast) and a setup slack of
++16.365 ns (slow) (``make scan-en-timing``, run ``scan_en_timing``). A load
+takes as many shift cycles as the longest chain has flops, 1,072
 cycles or 42.9 us.
 
 6.3 Chains
@@ -430,6 +441,105 @@ the scan input, latches included, as in the scan map. A lockup latch
 interface trees. It is transparent while the clock is low and adds no shift
 cycle. A bit applied in one cycle leaves a chain of ``n`` flops ``n`` cycles
 later, not inverted.
+
+6.4 Scan patterns
+-----------------
+
+From release 1.2 the hand-off folder holds ``hualpen_tsc.stil``, stuck-at
+scan patterns for the final netlist in STIL (IEEE 1450). The project's own
+pattern generator (``atpg/``) makes them from the final netlist, the kit's
+Liberty cell functions and the scan map, and ``flow/write_stil.py`` writes
+the STIL file. Both run in ``make handoff`` of 1.2, and the file is listed
+in the manifest with its checksum. The signals are named by their pads, and
+the eight scan structures follow the scan map, with the cells listed from
+scan input to scan output.
+
+The tester cycle is 40 ns. Every input changes at 0 ns, every output is
+strobed at 24 ns, and ``clk`` rises at 28 ns and falls at 38 ns in a cycle
+that pulses it. Inputs therefore change 12 ns after the previous rising
+edge and outputs are strobed 36 ns after it, inside the windows of section
+6.2. The sequence of the file is listed in the following table.
+
+=================  ===================================================================
+Step               Pins
+=================  ===================================================================
+Test setup         four cycles without a clock pulse, ``test_mode`` 1, ``trst_n`` 0,
+                   ``tck`` 0, ``tms`` 0, ``scan_en`` 0, ``rst_n`` 1 but 0 in the
+                   second cycle, which resets every scan flop
+Chain test         a load of 0011 repeated into every chain, then its unload, 1,072
+                   shift cycles each with ``scan_en`` 1 and ``rst_n`` 1
+Load               1,072 shift cycles, overlapped with the unload of the pattern
+                   before
+Capture            one cycle with ``scan_en`` 0, the pattern's values on every input,
+                   the outputs strobed, then one ``clk`` pulse
+Unload             the next load's shift cycles, every chain's scan output strobed
+                   before each edge
+=================  ===================================================================
+
+``rst_n`` is held high while shifting and is an input of the capture cycle.
+A pattern that sets it low resets every scan flop before the strobe and the
+capture edge, which tests the reset pins. The clock gates' test enables
+follow ``scan_en``, so in the capture cycle each gate passes the edge only
+where its functional enable, computed from the loaded state, is high, and
+a flop behind a closed gate keeps its value. The lockup latches are
+transparent while their clock is low, so they add no shift cycle and hold
+no bit of a pattern. The SRAMs are black boxes whose outputs are unknown,
+``tdo`` is disabled with the TAP in reset, and every strobe or unload bit
+that can be unknown is masked.
+
+The fault list holds stuck-at-0 and stuck-at-1 on every pin of every
+standard cell of the final netlist and on every signal port, with none on
+fill, tap, decap and antenna cells, pads or SRAMs. The results on the 1.2
+netlist are listed in the following table (run ``patterns_1_2``, ``make
+eco2-atpg``).
+
+============================================  ===========  ============
+Class                                         Collapsed    Uncollapsed
+============================================  ===========  ============
+Faults                                        233,716      312,106
+Detected by a capture pattern                 172,515      233,371
+Detected by the chain test                    48,908       55,308
+Proved redundant                              936          1,005
+Tied by a constant of the netlist             572          579
+Untestable only because of an SRAM            6,500        15,601
+Untestable under the test-mode constraints    3,072        4,909
+Aborted                                       15           15
+Not detected                                  1,198        1,318
+Test coverage                                 95.36%       92.97%
+Fault coverage                                94.74%       92.49%
+============================================  ===========  ============
+
+Test coverage is the detected faults over all faults but the redundant and
+tied ones. There are 1,884 patterns, which with the chain test take
+2,024,748 tester cycles, 81.0 ms at 25 MHz. Every pattern and the chain test
+were simulated on the final netlist through its pads without a mismatch,
+and each macro's ``A_BIST_EN`` was seen low in every cycle and ``A_MEN`` in
+every shift cycle (``make eco2-pattern-sim``).
+
+The faults left undetected fall in the following groups.
+
+- SRAM wrappers (6,500). The address, data and control registers end at
+  macro inputs, which no pattern observes, and the read data starts at
+  macro outputs, which are unknown. These are the wrappers' own ``A_*``
+  registers and hold buffers, in ``u_samp*``, ``u_img*``, ``u_base*`` and
+  ``u_perm``. RAM-sequential patterns (write, then read through the macro)
+  or a memory bypass in a later revision would cover them (Testability
+  Design Rating System: Testability Handbook, sections 7.2 and 7.3).
+- The TAP (2,796 of the 3,072 faults under the test-mode constraints). It is
+  held in reset by ``trst_n`` during scan test. A separate TAP test
+  (IDCODE and BYPASS through the TAP, as the netlist BIST run does) covers
+  it. The rest of the class lies in the clock divider, bypassed in test mode
+  (the same handbook, section 7.4.2), and in the reset and clock muxes'
+  unselected inputs.
+- Scan enables (1,193 of the 1,198 not detected). ``SCE`` stuck at 0 on a
+  flop, or on a branch of the ``scan_en`` tree, makes the flop capture its
+  functional data in the chain test. Where that data feeds back from the
+  flop itself or from an SRAM, the flush simulation cannot tell its value
+  after the reset (the same handbook, sections 7.1 and 7.4.4), so these are
+  counted as not detected, although a real flush would almost surely fail.
+- Redundant logic (936, each proved by the SAT solver), most of it in
+  ``u_frame_eng`` (the same handbook, section 5.1.5), and 15 faults aborted
+  at the solver's limit of 10,000 conflicts.
 
 7 TAP and memory BIST
 =====================
@@ -517,8 +627,10 @@ The design has the following limitations.
   doubles the decode time and misses the latency limit of 8,340 core cycles.
 - The TAP has no boundary-scan register, so board interconnect cannot be
   tested through it.
-- No ATPG patterns are delivered. Scan and SRAM capture patterns are made by
-  the test team from the netlist and the scan map.
+- The stuck-at patterns do not cover the logic around the SRAMs that only a
+  known macro output or an observed macro input would reach, nor the TAP,
+  which is held in reset during scan test (section 6.4). The memories
+  themselves are covered by BIST.
 - The SPI has no memory window, so images reach the host only through the
   report port.
 - ``CHIP_LEN`` values below 240 are clamped, so the shortest frame is
@@ -560,18 +672,34 @@ that build 1.0 are unchanged. The ECO stage (``flow/eco_patch.py`` and
 ``flow/eco_apply.tcl``) finds the net of the old start condition in the 1.0
 netlist, drives it from two new gates, buffers the changed nets, removes the
 four gates that are left unloaded and reroutes the touched nets. Every other
-cell of 1.0 keeps its master and place, so the clock trees, the scan chains
-and both maps are those of 1.0. New cells were placed in free sites, so 1.1
+cell of 1.0 keeps its master and place, so the clock trees' cells and
+sinks, the scan chains and both maps are those of 1.0. The router moved
+clock wires near the new cells, which added 13 ps to the ``clk_if`` arrival
+and 14 ps to the ``clk_scan`` skew. New cells were placed in free sites, so 1.1
 changes the base layers and is not a metal-only change.
 
 The 1.1 hand-off folder is built by ``make eco-handoff`` into
 ``build/eco1/handoff``, with the same files as section 2.1, and its maps are
 compared with the committed ones.
 
-10 Open items at release
+10 Changes in release 1.2
+=========================
+
+Release 1.2 changes no function. Two ``sg13g2_dlygate4sd3_1`` cells between
+the ``scan_en`` pad and the three roots of its tree delay the scan enable
+past the clock tree's insertion, so that it meets hold at every scan flop
+and clock gate (section 6.2). They were added as an ECO on the routed 1.1
+database (``make eco2-layout``), with no cell moved, removed or resized and
+three nets routed again. Their sites were free, so 1.2 changes the base
+layers and is not a metal-only change, and the router moved wires of other
+nets near them. The hand-off folder of 1.2 adds the STIL patterns (section
+6.4). The timing views and constraints of the folder still hold ``scan_en``
+constant in the scan modes.
+
+11 Open items at release
 ========================
 
-The items that stay open at release 1.1 are listed in the following table
+The items that stay open at release 1.2 are listed in the following table
 with their reasons.
 
 .. list-table::
@@ -582,19 +710,25 @@ with their reasons.
      - Reason
    * - Signal layers at the ports
      - The sign-off command's layer check reports 35 nets above Metal5, in
-       1.0 and in 1.1. Each is a signal port drawn on TopMetal2 at its bond
+       1.0, 1.1 and 1.2. Each is a signal port drawn on TopMetal2 at its bond
        pad. Every signal port of a padded die is its bond pad, which the
        kit's pad and bond pad cells draw on TopMetal2, so the check cannot
        pass on this die. ``make check-wire-layers``, seen to fail once on a
        wire above Metal5, holds every routed signal wire to Metal1 to Metal5
        and stands in for it.
    * - Test-mode gates of the macros
-     - The test-mode run checks the forwarded clocks, the resets, the TAP and
-       SPI access, and in 1.1 the refusal of a BIST start, but ``A_BIST_EN``
-       and ``A_MEN`` held low show at no pin. The netlist scan shift
-       simulation holds them low in every shift cycle, and the netlist BIST
-       run in test mode holds ``A_BIST_EN`` low at every macro. No
-       simulation checks ``A_BIST_EN`` in capture cycles.
+     - The test-mode run of the testbench checks the forwarded clocks, the
+       resets, the TAP and SPI access, and from 1.1 the refusal of a BIST
+       start, but ``A_BIST_EN`` and ``A_MEN`` show at no pin, and neither
+       do the memory contents that a shift must leave unwritten. The netlist
+       simulations check both enables at every macro: the pattern
+       simulation holds ``A_BIST_EN`` low in every cycle and ``A_MEN`` low
+       in every shift cycle of the chain test and all patterns.
+   * - Faults left by the scan patterns
+     - Logic around the SRAMs, the TAP held in reset, and scan enables that
+       the chain test's simulation cannot decide (section 6.4). RAM-sequential
+       patterns, a TAP test and a chain test simulated with the SRAM outputs
+       known would cover most of them.
    * - Recommended pad rules
      - The kit's deck reports Pad.kR (TopVia2 under the opening of the
        platform's bond pad cell, 576 markers) and Pad.d1R (the I/O cells'
