@@ -408,7 +408,8 @@ enable at each corner. The clock reaches the flops through a tree of about
 corner and by 0.404 ns at the fast one. Release 1.2 adds two delay cells
 between the ``scan_en`` pad and the roots of its tree, which gives a hold
 slack of +1.133 ns (slow) and +0.277 ns (fast) and a setup slack of
-+16.365 ns (slow) (``make scan-en-timing``, run ``scan_en_timing``). A load
++16.365 ns (slow) (``make scan-en-timing`` in the ``make signoff`` of run
+``signoff_eco2``). A load
 takes as many shift cycles as the longest chain has flops, 1,072
 cycles or 42.9 us.
 
@@ -490,8 +491,8 @@ that can be unknown is masked.
 The fault list holds stuck-at-0 and stuck-at-1 on every pin of every
 standard cell of the final netlist and on every signal port, with none on
 fill, tap, decap and antenna cells, pads or SRAMs. The results on the 1.2
-netlist are listed in the following table (run ``patterns_1_2``, ``make
-eco2-atpg``).
+netlist are listed in the following table (``make eco2-atpg`` in the
+``make signoff`` of run ``signoff_eco2``).
 
 ============================================  ===========  ============
 Class                                         Collapsed    Uncollapsed
