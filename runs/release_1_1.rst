@@ -284,12 +284,15 @@ in test mode, which passes on the 1.1 netlist and fails on the 1.0 one.
    bist_netlist_testmode: PASS, the start in test mode was refused
    bist_netlist_testmode_fault: the run failed on
        build/pnr/final/hualpen_tsc.v, which accepts the start, as it must
-   equiv.sh: eqcheck exit 0 in .../eco1/eq/functional
-   equiv.sh: eqcheck exit 0 in .../eco1/eq/test_mode
-   equiv.sh: eqcheck exit 1 in .../eco1/eq/start
+   functional proof (scan and test mode at 0): equivalent
+   test-mode proof (test mode free): equivalent
+   test-mode proof on the 1.0 netlist: not equivalent
    the test-mode proof failed on the 1.0 netlist, as it must
    CHECK chain lengths 1072 1071 1072 1071 1071 1072 1071 1072
    CHECK FLOORPLAN PASS
+
+The three proof lines give the equivalence checker's verdicts in short,
+since its own messages are kept with the tools.
 
 7 Rebuilding the patch
 ======================
