@@ -23,14 +23,13 @@ build folder and an empty HOME, beside the project's locked limits, so the
 lock check compared them. A first attempt on commit 6e62129 had passed every
 stage and own script of ``make signoff``, and every check of its sign-off
 run but routing (open on its ``signoff/pending`` row) and drc, whose extra
-rules were still running when the machine was shut down;
-it gave no verdict and is not counted. The commits between 6e62129 and
-dee3450 changed documents, the tool table and the wording of the
-``bench_test_mode`` row of ``signoff/pending`` only. Nothing else ran on
-the machine but a rehearsal of continuous
-integration on another clone of dee3450, which started once the own scripts
-of ``make signoff`` had ended, shared the machine with the sign-off run and
-ended before the release run.
+rules were still running when the machine was shut down. It gave no verdict
+and is not counted. The commits between 6e62129 and dee3450 changed
+documents, the tool table and the wording of the ``bench_test_mode`` row of
+``signoff/pending`` only. Nothing else ran on the machine but a rehearsal of
+continuous integration on another clone of dee3450, which started once the
+own scripts of ``make signoff`` had ended, shared the machine with the
+sign-off run and ended before the release run.
 
 - ``make signoff SIGNOFF_CORES=7`` rebuilt 1.0 from synthesis to its final
   database, 1.1 (the patched synthesis, the ECO patch and the ECO stage) and
