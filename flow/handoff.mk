@@ -108,8 +108,12 @@ $(VIEW_DIR)/model_sdc/func.sdc: $(VIEW_SDC_FILES)
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model_sdc/func.sdc $(VIEW_SCRIPTS)
 	$(call view,lib_$*,VIEW=lib VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model_sdc/func.sdc)
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) $(VIEW_SCRIPTS)
-	$(call view,sdc_$*,VIEW=sdc VIEW_MODE=$*)
+# From release 1.3 the capture mode of the hand-off releases scan_en and times
+# it as the sign-off runs do, while the layout keeps holding it constant
+HANDOFF_SCAN_EN_SDC ?=
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) $(VIEW_SCRIPTS) $(HANDOFF_SCAN_EN_SDC)
+	$(call view,sdc_$*,VIEW=sdc VIEW_MODE=$* VIEW_EXTRA_SDC="$(if $(filter scan_capture,$*),$(HANDOFF_SCAN_EN_SDC))")
 
 VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
@@ -128,7 +132,8 @@ views: $(VIEW_FILES)
 # database, written by the Makefile's map rule.
 HANDOFF_FILES := $(TOP).gds $(notdir $(VIEW_FILES)) scan_map.csv pad_map.csv
 HANDOFF_CHECK := $(PYTHON) flow/check_handoff.py --top $(TOP) --corners $(VIEW_CORNERS) \
-                 --modes $(VIEW_MODES) --sdc-dir $(SDC_DIR)
+                 --modes $(VIEW_MODES) --sdc-dir $(SDC_DIR) \
+                 $(if $(HANDOFF_SCAN_EN_SDC),--capture-sdc $(HANDOFF_SCAN_EN_SDC))
 
 # From release 1.2 the folder also holds the scan patterns, written as STIL
 # from the pattern generator's file for the final netlist
@@ -210,6 +215,25 @@ views-check-faults: $(PNR_DIR)/place/$(TOP).odb $(HANDOFF_DIR)/manifest.csv
 	    grep -q "^FAULT .*$$fault" $(VIEW_DIR)/faults/handoff_check.log \
 	    || { echo "the hand-off check missed: $$fault"; exit 1; }; done
 	@echo "the parasitics and timing views, the map comparison and the hand-off check failed on their bad inputs"
+
+# The capture-mode constraints of a folder that times scan_en must fail the
+# folder check once they hold scan_en constant again. The copy links every
+# other file of the checked folder.
+.PHONY: handoff-scan-en-fault
+handoff-scan-en-fault: $(HANDOFF_DIR)/manifest.csv
+	@test -n "$(HANDOFF_SCAN_EN_SDC)" || { echo "HANDOFF_SCAN_EN_SDC names no file, the folder holds scan_en constant"; exit 1; }
+	@rm -rf $(VIEW_DIR)/faults/scan_en && mkdir -p $(VIEW_DIR)/faults/scan_en
+	@for file in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(VIEW_DIR)/faults/scan_en/$$file; done
+	@rm $(VIEW_DIR)/faults/scan_en/$(TOP)_scan_capture.sdc
+	@{ cat $(HANDOFF_DIR)/$(TOP)_scan_capture.sdc; echo 'set_case_analysis 0 [get_ports {scan_en}]'; } \
+	    > $(VIEW_DIR)/faults/scan_en/$(TOP)_scan_capture.sdc
+	@if $(HANDOFF_CHECK) $(VIEW_DIR)/faults/scan_en > $(VIEW_DIR)/faults/scan_en.log 2>&1; then \
+	    echo "the hand-off check passed a capture mode that holds scan_en constant"; exit 1; fi
+	@grep '^FAULT' $(VIEW_DIR)/faults/scan_en.log
+	@grep -q '^FAULT sdc scan_capture: scan_en is held constant' $(VIEW_DIR)/faults/scan_en.log \
+	    && [ "$$(grep -c '^FAULT' $(VIEW_DIR)/faults/scan_en.log)" -eq 1 ] \
+	    || { echo "the hand-off check did not fail on scan_en alone"; exit 1; }
+	@echo "the hand-off check failed on the capture mode that holds scan_en constant, as it must"
 
 # ==========================================================================
 # Sign-off run
