@@ -148,15 +148,19 @@ def unknown(statement, path, where):
 # Definitions
 # ==========================================================================
 
+def read_statements(path):
+    with open(path) as source:
+        text = source.read()
+    statements, _ = parse_block(tokens_of(text, path), 0, path, False)
+    if not statements or [word.text for word in statements[0].words] != ["STIL", "1.0"] \
+            or statements[0].block is not None:
+        fail(f"{path}: does not begin with 'STIL 1.0;'")
+    return statements
+
+
 class Stil:
-    def __init__(self, path):
+    def __init__(self, path, statements):
         self.path = path
-        with open(path) as source:
-            text = source.read()
-        statements, _ = parse_block(tokens_of(text, path), 0, path, False)
-        if not statements or [word.text for word in statements[0].words] != ["STIL", "1.0"] \
-                or statements[0].block is not None:
-            fail(f"{path}: does not begin with 'STIL 1.0;'")
         self.signals = {}
         self.signal_order = []
         self.groups = {}
@@ -616,20 +620,287 @@ def write_macro_include(netlist, path):
     return names
 
 
+# ==========================================================================
+# Pin patterns
+# ==========================================================================
+
+# A pattern without scan structures is read as plain vectors: one
+# waveform table, V statements and annotations, nothing else.
+PIN_BLOCKS = ("Header", "Signals", "SignalGroups", "Timing", "PatternBurst", "PatternExec", "Pattern")
+
+NRZ_EVENTS     = {"D": "0", "U": "1"}
+COMPARE_EVENTS = {"L": "0", "H": "1", "X": "X", "T": "Z"}
+
+
+def time_text(value):
+    return f"{value:.6f}".rstrip("0").rstrip(".")
+
+
+class PinStil(Stil):
+    def __init__(self, path, statements):
+        self.path = path
+        self.signals = {}
+        self.signal_order = []
+        self.groups = {}
+        self.waveforms = {}
+        self.pattern = None
+        self.notes = []
+        self.period = None
+        self.change = None
+        self.strobe = None
+        self.pulses = {}
+        seen = set()
+        for statement in statements[1:]:
+            head = statement.head()
+            if head not in PIN_BLOCKS or statement.block is None:
+                unknown(statement, path, "a pin pattern file")
+            if head in seen:
+                fail(f"{path}:{statement.line}: a second {head} block")
+            seen.add(head)
+            getattr(self, "read_" + head.lower())(statement)
+        for head in PIN_BLOCKS:
+            if head not in seen:
+                fail(f"{path}: no {head} block")
+
+    def read_timing(self, statement):
+        tables = [item for item in statement.block if item.head() == "WaveformTable"]
+        if len(tables) != 1 or len(statement.block) != 1:
+            fail(f"{self.path}:{statement.line}: Timing must hold exactly one WaveformTable")
+        table = tables[0]
+        if len(table.words) != 2 or table.block is None:
+            unknown(table, self.path, "Timing")
+        self.table = name_of(table.words[1], self.path)
+        waveforms = None
+        for item in table.block:
+            if self.words(item)[:1] == ["Period"] and len(item.words) == 2 and item.block is None \
+                    and self.period is None:
+                self.period = self.time_of(item.words[1])
+            elif self.words(item) == ["Waveforms"] and item.block is not None and waveforms is None:
+                waveforms = item
+            else:
+                unknown(item, self.path, "WaveformTable")
+        if not self.period:
+            fail(f"{self.path}:{table.line}: WaveformTable {self.table} has no period above 0")
+        if waveforms is None:
+            fail(f"{self.path}:{table.line}: WaveformTable {self.table} has no Waveforms")
+        self.read_waveforms(waveforms)
+        for signal in self.signal_order:
+            if not self.waveforms.get(signal):
+                fail(f"{self.path}:{table.line}: signal {signal} has no waveform")
+        if self.change is None:
+            fail(f"{self.path}:{table.line}: no input has a D/U waveform, so there is no input change time")
+        if self.strobe is None:
+            fail(f"{self.path}:{table.line}: no output is strobed")
+
+    def time_of(self, token):
+        time = re.fullmatch(r"'(\d+(?:\.\d+)?)ns'", token.text) if token.kind == "expression" else None
+        if not time:
+            fail(f"{self.path}:{token.line}: time {token.text} is not understood")
+        return float(time.group(1))
+
+    def read_waveforms(self, statement):
+        for item in statement.block:
+            if len(item.words) != 1 or item.block is None:
+                unknown(item, self.path, "Waveforms")
+            target = name_of(item.words[0], self.path)
+            members = self.resolve(target, item.line)
+            for definition in item.block:
+                if len(definition.words) != 1 or definition.block is None:
+                    unknown(definition, self.path, f"the waveforms of {target}")
+                characters = definition.words[0].text
+                events = []
+                for edge in definition.block:
+                    if len(edge.words) != 2 or edge.block:
+                        unknown(edge, self.path, f"waveform {characters} of {target}")
+                    choices = edge.words[1].text.split("/")
+                    if len(choices) not in (1, len(characters)):
+                        fail(f"{self.path}:{edge.line}: {edge.words[1].text} for {len(characters)} characters")
+                    events.append((self.time_of(edge.words[0]), choices))
+                for index, character in enumerate(characters):
+                    shape = tuple((time, choices[index] if len(choices) > 1 else choices[0])
+                                  for time, choices in events)
+                    for signal in members:
+                        if character in self.waveforms.get(signal, {}):
+                            fail(f"{self.path}:{definition.line}: waveform {character} of {signal} "
+                                 f"defined twice")
+                        if self.signals[signal]["direction"] == "In":
+                            value = self.input_shape(signal, character, shape, definition.line)
+                        else:
+                            value = self.output_shape(signal, character, shape, definition.line)
+                        self.waveforms.setdefault(signal, {})[character] = value
+
+    def same(self, attribute, value, what, line):
+        current = getattr(self, attribute)
+        if current is not None and current != value:
+            fail(f"{self.path}:{line}: {what} {time_text(value)}ns, other waveforms have "
+                 f"{time_text(current)}ns; the subset has one")
+        setattr(self, attribute, value)
+
+    # NRZ at the one change time, or a pulse low, high, low within the period
+    def input_shape(self, signal, character, shape, line):
+        if len(shape) == 1 and shape[0][1] in NRZ_EVENTS and shape[0][0] < self.period:
+            self.same("change", shape[0][0], "input change at", line)
+            return NRZ_EVENTS[shape[0][1]]
+        if len(shape) == 3 and [event for _, event in shape] == ["D", "U", "D"] \
+                and 0.0 == shape[0][0] < shape[1][0] < shape[2][0] < self.period:
+            pulse = (shape[1][0], shape[2][0])
+            if self.pulses.get(signal, pulse) != pulse:
+                fail(f"{self.path}:{line}: {signal} has two pulse shapes")
+            self.pulses[signal] = pulse
+            return "P"
+        fail(f"{self.path}:{line}: waveform {character} of {signal} {shape} is neither an NRZ "
+             f"D/U nor a D U D pulse within the period")
+
+    # No compare before the strobe, then one compare event
+    def output_shape(self, signal, character, shape, line):
+        if shape == ((0.0, "X"),):
+            return "X"
+        if len(shape) == 2 and shape[0] == (0.0, "X") and shape[1][1] in COMPARE_EVENTS \
+                and 0.0 < shape[1][0] < self.period:
+            self.same("strobe", shape[1][0], "strobe at", line)
+            return COMPARE_EVENTS[shape[1][1]]
+        fail(f"{self.path}:{line}: waveform {character} of {signal} {shape} is not '0ns' X "
+             f"and one L, H, X or T strobe within the period")
+
+
+class PinRunner:
+    """Walks the V statements and keeps one line per tester cycle."""
+
+    def __init__(self, stil):
+        self.stil = stil
+        self.path = stil.path
+        self.state = {signal: None for signal in stil.signal_order}
+        self.cycles = []
+        self.labels = []
+
+    def assign(self, statement):
+        words = statement.words
+        if len(words) < 3 or words[1].text != "=" or statement.block is not None:
+            unknown(statement, self.path, "a vector")
+        if any(word.kind != "word" for word in words[2:]):
+            fail(f"{self.path}:{statement.line}: vector data is not understood")
+        target = name_of(words[0], self.path)
+        data = "".join(word.text for word in words[2:])
+        members = self.stil.resolve(target, statement.line)
+        if len(data) != len(members):
+            fail(f"{self.path}:{statement.line}: {len(data)} characters for {len(members)} signals of {target}")
+        for signal, character in zip(members, data):
+            if character not in self.stil.waveforms[signal]:
+                fail(f"{self.path}:{statement.line}: {signal} has no waveform {character}")
+            self.state[signal] = self.stil.waveforms[signal][character]
+
+    def run(self):
+        label = "-"
+        table = None
+        for statement in self.stil.pattern:
+            head = statement.head()
+            words = statement.words
+            # An annotation labels the cycles after it. White space in it
+            # becomes an underscore, so a label is one word in the file.
+            if head == "Ann" and len(words) == 2 and statement.block is None:
+                text = words[1].text[2:-2].strip()
+                if not text:
+                    fail(f"{self.path}:{statement.line}: empty annotation")
+                label = re.sub(r"\s+", "_", text)
+                self.labels.append(label)
+            elif head == "W" and len(words) == 2 and statement.block is None:
+                if table is not None or self.cycles:
+                    fail(f"{self.path}:{statement.line}: W must come once, before the first vector")
+                table = name_of(words[1], self.path)
+                if table != self.stil.table:
+                    fail(f"{self.path}:{statement.line}: unknown waveform table {table}")
+            elif head == "V" and len(words) == 1 and statement.block is not None:
+                if table is None:
+                    fail(f"{self.path}:{statement.line}: vector before the waveform table is selected")
+                for assignment in statement.block:
+                    self.assign(assignment)
+                missing = [signal for signal, value in self.state.items() if value is None]
+                if missing:
+                    fail(f"{self.path}:{statement.line}: vector leaves {' '.join(missing)} undefined")
+                self.cycles.append((label, dict(self.state)))
+            else:
+                unknown(statement, self.path, "Pattern")
+        if not self.cycles:
+            fail(f"{self.path}: the pattern has no vector")
+
+
+# Format 2: the header lines stil_vectors 2, source, period, change,
+# pulses (then one pulse line per pulsed input with its rise and fall),
+# strobe, inputs, outputs and cycles, in ns where a time, then one line per
+# cycle (number, label, inputs in 0 1 P, outputs in 0 1 X Z) and end.
+def write_pin_vectors(stil, runner, output):
+    inputs = [signal for signal in stil.signal_order if stil.signals[signal]["direction"] == "In"]
+    outputs = [signal for signal in stil.signal_order if stil.signals[signal]["direction"] == "Out"]
+    compares = 0
+    if os.path.dirname(output):
+        os.makedirs(os.path.dirname(output), exist_ok=True)
+    with open(output + ".partial", "w") as out:
+        out.write("stil_vectors 2\n")
+        out.write(f"source {stil.path} {sha256_of(stil.path)}\n")
+        out.write(f"period {time_text(stil.period)}\n")
+        out.write(f"change {time_text(stil.change)}\n")
+        out.write(f"pulses {len(stil.pulses)}\n")
+        for signal in inputs:
+            if signal in stil.pulses:
+                rise, fall = stil.pulses[signal]
+                out.write(f"pulse {signal} {time_text(rise)} {time_text(fall)}\n")
+        out.write(f"strobe {time_text(stil.strobe)}\n")
+        out.write(f"inputs {len(inputs)} {' '.join(inputs)}\n")
+        out.write(f"outputs {len(outputs)} {' '.join(outputs)}\n")
+        out.write(f"cycles {len(runner.cycles)}\n")
+        for index, (label, state) in enumerate(runner.cycles):
+            applied = "".join(state[signal] for signal in inputs)
+            expected = "".join(state[signal] for signal in outputs)
+            compares += len(expected) - expected.count("X")
+            out.write(f"{index} {label} {applied} {expected}\n")
+        out.write("end\n")
+    os.replace(output + ".partial", output)
+    return compares
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the tester cycles of a STIL file as vector files")
+    parser = argparse.ArgumentParser(
+        description="Write the tester cycles of a STIL file as vector files: scan patterns (with "
+                    "ScanStructures) as slices of format 1 into --output-dir, pin patterns (V "
+                    "statements only) as one file of format 2 at --output")
     parser.add_argument("stil")
-    parser.add_argument("--slices", type=int, default=1)
-    parser.add_argument("--output-dir", required=True)
+    parser.add_argument("--slices", type=int)
+    parser.add_argument("--output-dir")
     parser.add_argument("--netlist", help="fail unless this netlist is the one the header names")
     parser.add_argument("--macro-include", help="write the testbench's macro probes of --netlist here")
+    parser.add_argument("--output", help="vector file of a pin pattern")
     args = parser.parse_args()
+
+    statements = read_statements(args.stil)
+    if not any(statement.head() == "ScanStructures" for statement in statements[1:]):
+        given = [option for option, value in (("--slices", args.slices), ("--output-dir", args.output_dir),
+                                              ("--netlist", args.netlist),
+                                              ("--macro-include", args.macro_include)) if value is not None]
+        if given:
+            fail(f"{args.stil} has no ScanStructures, so it is a pin pattern, which takes --output "
+                 f"and not {' '.join(given)}")
+        if not args.output:
+            fail(f"{args.stil} is a pin pattern and needs --output")
+        stil = PinStil(args.stil, statements)
+        runner = PinRunner(stil)
+        runner.run()
+        compares = write_pin_vectors(stil, runner, args.output)
+        print(f"{args.stil}: {len(runner.cycles)} cycles, {compares} compares, {len(runner.labels)} labels, "
+              f"period {time_text(stil.period)} ns, vectors in {args.output}")
+        return
+
+    if args.output:
+        fail(f"{args.stil} holds scan patterns, which take --output-dir and not --output")
+    if not args.output_dir:
+        fail(f"{args.stil} holds scan patterns and needs --output-dir")
+    if args.slices is None:
+        args.slices = 1
     if args.slices < 1:
         fail("--slices must be at least 1")
     if args.macro_include and os.path.dirname(args.macro_include):
         os.makedirs(os.path.dirname(args.macro_include), exist_ok=True)
 
-    stil = Stil(args.stil)
+    stil = Stil(args.stil, statements)
     os.makedirs(args.output_dir, exist_ok=True)
     if args.netlist:
         named = next((note.split() for note in stil.notes if note.startswith("netlist ")), None)
