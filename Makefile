@@ -7,10 +7,10 @@ include $(TOOLS_MK)
 include tests/tests.mk
 include tests/patterns.mk
 include atpg/atpg.mk
-include flow/handoff.mk
 include tests/tap.mk
 include tests/tap_faults.mk
 include tests/bist_pattern.mk
+include flow/handoff.mk
 include tests/sdf.mk
 
 SHELL       := /bin/bash

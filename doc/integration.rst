@@ -399,11 +399,13 @@ Scan outputs                                       valid from 24 ns after a risi
 ``test_mode``                                      high and static
 =================================================  ===================================================
 
-``scan_en`` is held constant in the constraints that the layout and the
-hand-off views use. The sign-off runs of release 1.2 release it in the
-capture mode (``signoff/scan_en.sdc``), changed 0 to 16 ns after a ``clk``
-edge, and time it to every scan flop's enable and every clock gate's test
-enable at each corner. The clock reaches the flops through a tree of about
+The layout's own constraints hold ``scan_en`` constant in both scan modes.
+The capture-mode constraints of the hand-off folder release it from release
+1.3 on, as the sign-off runs of release 1.2 do (``signoff/scan_en.sdc``). It
+changes 0 to 16 ns after a ``clk`` edge and is timed to every scan flop's
+enable and every clock gate's test enable, so an integrator's timing run of
+the capture mode sees the path. The hand-off check fails on a capture view
+that holds ``scan_en`` constant (``make eco2-handoff-release-faults``). The clock reaches the flops through a tree of about
 2.2 ns, and on the 1.1 layout ``scan_en`` missed hold by 0.675 ns at the slow
 corner and by 0.404 ns at the fast one. Release 1.2 adds two delay cells
 between the ``scan_en`` pad and the roots of its tree, which gives a hold

@@ -162,6 +162,32 @@ def check_stil(path, scan_rows):
     passed("stil", f"{len(chains)} scan chains as in the scan map, {patterns - 1} capture calls")
 
 
+def check_program_stil(path, view, scan_path):
+    """A pin pattern of the test program: STIL with the scan file's signals and vectors only"""
+    with open(path) as source:
+        text = source.read()
+    if not text.startswith("STIL 1.0"):
+        fault(view, f"{os.path.basename(path)} does not open with STIL 1.0")
+        return
+    signals = lambda content: re.search(r"Signals\s*\{(.*?)\}\s*SignalGroups", content, re.S)
+    own = signals(text)
+    if own is None:
+        fault(view, "no Signals block")
+        return
+    pins = lambda block: re.findall(r'"([^"]+)"\s+(In|Out|InOut)\b', block)
+    if scan_path and os.path.isfile(scan_path):
+        scan = signals(open(scan_path).read())
+        if scan is None or pins(scan.group(1)) != pins(own.group(1)):
+            fault(view, "its signals differ from those of the scan patterns")
+    if "ScanStructures" in text or re.search(r"^\s*(Shift|Loop)\b", text, re.M):
+        fault(view, "holds scan structures, shifts or loops, where a pin pattern is expected")
+    vectors = len(re.findall(r"^\s*V\s*\{", text, re.M))
+    if vectors == 0:
+        fault(view, "no vector")
+        return
+    passed(view, f"{vectors} vectors")
+
+
 # ==========================================================================
 # GDS
 # ==========================================================================
@@ -565,6 +591,8 @@ parser.add_argument("--corners", nargs="+", required=True, help="from slow to fa
 parser.add_argument("--modes", nargs="+", required=True)
 parser.add_argument("--sdc-dir", required=True)
 parser.add_argument("--patterns", action="store_true", help="the folder holds the scan patterns as STIL")
+parser.add_argument("--test-program", action="store_true",
+                    help="the folder also holds the TAP test and the memory BIST pattern as STIL")
 parser.add_argument("--capture-sdc", help="file that releases and times pins of the capture mode")
 args = parser.parse_args()
 
@@ -579,6 +607,8 @@ expected += [f"{top}_{corner}.{kind}" for corner in args.corners for kind in ("l
 expected += [f"{top}_{mode}.sdc" for mode in args.modes]
 if args.patterns:
     expected.append(f"{top}.stil")
+if args.test_program:
+    expected += [f"{top}_tap.stil", f"{top}_mbist.stil"]
 
 
 def located(name):
@@ -603,6 +633,10 @@ if args.capture_sdc and not os.path.isfile(args.capture_sdc):
 check_sdc(args.folder, top, args.modes, args.sdc_dir, args.capture_sdc)
 if args.patterns and located(f"{top}.stil"):
     check_stil(located(f"{top}.stil"), scan_rows)
+if args.test_program:
+    for kind in ("tap", "mbist"):
+        if located(f"{top}_{kind}.stil"):
+            check_program_stil(located(f"{top}_{kind}.stil"), f"stil {kind}", located(f"{top}.stil"))
 
 print(f"handoff check: {len(faults)} faults in {args.folder}")
 sys.exit(1 if faults else 0)

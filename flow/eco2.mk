@@ -65,17 +65,18 @@ ECO2_MAKE = $(SUBMAKE) PNR_DIR=$(ECO2_PNR) GDS_DIR=$(ECO2_DIR)/gds VIEW_DIR=$(EC
             HANDOFF_DIR=$(ECO2_DIR)/handoff GATESIM_DIR=$(ECO2_DIR)/gatesim \
             GATESIM_NETLIST=$(ECO2_NETLIST) FINAL_GIVEN=1 RTL_SOURCES="$(ECO_RTL)" \
             $(ECO2_PATTERN_VARS) HANDOFF_PATTERNS=$(ECO2_DIR)/patterns/$(TOP).stil \
-            HANDOFF_SCAN_EN_SDC=$(SCAN_EN_SDC)
+            HANDOFF_SCAN_EN_SDC=$(SCAN_EN_SDC) HANDOFF_TEST_PROGRAM=1 \
+            BIST_PATTERN_NETLIST=$(ECO2_NETLIST) BIST_PATTERN_DIR=$(ECO2_DIR)/bist_pattern
 
-.PHONY: eco2-gds eco2-handoff eco2-handoff-scan-en-fault
+.PHONY: eco2-gds eco2-handoff eco2-handoff-release-faults
 eco2-gds: eco2-layout
 	$(ECO2_MAKE) gds
 
 eco2-handoff: eco2-layout $(ECO2_DIR)/atpg/patterns.txt
 	$(ECO2_MAKE) handoff
 
-eco2-handoff-scan-en-fault: eco2-handoff
-	$(ECO2_MAKE) handoff-scan-en-fault
+eco2-handoff-release-faults: eco2-handoff
+	$(ECO2_MAKE) handoff-release-faults
 
 .PHONY: $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan
 $(addprefix eco2-,$(ECO_SCRIPTS)): eco2-%: eco2-layout
@@ -129,12 +130,23 @@ eco2-pattern-sim eco2-pattern-sim-faults: eco2-%: eco2-layout $(ECO2_DIR)/atpg/p
 	$(ECO2_MAKE) $*
 
 # ==========================================================================
+# TAP test and memory BIST pattern on the 1.2 netlist
+# ==========================================================================
+
+ECO2_PROGRAM_RUNS := tap-sim tap-sim-bad bist-pattern-sim bist-pattern-sim-bad
+
+.PHONY: $(addprefix eco2-,$(ECO2_PROGRAM_RUNS))
+$(addprefix eco2-,$(ECO2_PROGRAM_RUNS)): eco2-%: eco2-layout
+	$(ECO2_MAKE) $*
+
+# ==========================================================================
 # Sign-off of 1.2
 # ==========================================================================
 
 # The sign-off command reads the GDS and the final database, so the hand-off
 # folder, with the patterns, is built beside its run
 ECO2_SIGNOFF_STAGES  := eco-layout eco2-layout eco2-gds
-ECO2_SIGNOFF_SCRIPTS := eco2-handoff eco2-handoff-scan-en-fault eco2-atpg eco2-pattern-sim eco2-pattern-sim-faults atpg-bad-inputs \
+ECO2_SIGNOFF_SCRIPTS := eco2-handoff eco2-handoff-release-faults eco2-atpg eco2-pattern-sim eco2-pattern-sim-faults atpg-bad-inputs \
                         eco-patch-seeds eco-patch-seeds-fault eco2-equiv eco-equiv-fail scan-en-timing \
-                        $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan
+                        $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan \
+                        $(addprefix eco2-,$(ECO2_PROGRAM_RUNS))

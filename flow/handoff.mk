@@ -147,6 +147,22 @@ $(HANDOFF_DIR)/$(TOP).stil: $(HANDOFF_PATTERNS)
 	cp $< $@
 endif
 
+# From release 1.3 it holds the rest of the tester program too: the TAP test
+# and the memory BIST pattern, which depend on the pad and scan maps alone
+HANDOFF_TEST_PROGRAM ?=
+ifneq ($(HANDOFF_TEST_PROGRAM),)
+HANDOFF_FILES += $(TOP)_tap.stil $(TOP)_mbist.stil
+HANDOFF_CHECK += --test-program
+
+$(HANDOFF_DIR)/$(TOP)_tap.stil: $(TAP_STIL)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_mbist.stil: $(BIST_PATTERN_STIL)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 # $(call compare_map,BUILT,COMMITTED) fails while the committed map differs
 # from the one of the final database
 define compare_map
@@ -216,24 +232,35 @@ views-check-faults: $(PNR_DIR)/place/$(TOP).odb $(HANDOFF_DIR)/manifest.csv
 	    || { echo "the hand-off check missed: $$fault"; exit 1; }; done
 	@echo "the parasitics and timing views, the map comparison and the hand-off check failed on their bad inputs"
 
-# The capture-mode constraints of a folder that times scan_en must fail the
-# folder check once they hold scan_en constant again. The copy links every
-# other file of the checked folder.
-.PHONY: handoff-scan-en-fault
-handoff-scan-en-fault: $(HANDOFF_DIR)/manifest.csv
-	@test -n "$(HANDOFF_SCAN_EN_SDC)" || { echo "HANDOFF_SCAN_EN_SDC names no file, the folder holds scan_en constant"; exit 1; }
-	@rm -rf $(VIEW_DIR)/faults/scan_en && mkdir -p $(VIEW_DIR)/faults/scan_en
-	@for file in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(VIEW_DIR)/faults/scan_en/$$file; done
-	@rm $(VIEW_DIR)/faults/scan_en/$(TOP)_scan_capture.sdc
+# A copy of a 1.3 folder with the capture mode holding scan_en constant
+# again, a TAP test with a loop and a BIST pattern whose tdo is an input must
+# fail the folder check with exactly these three faults. The copy links
+# every other file of the checked folder.
+HANDOFF_RELEASE_FAULTS := 'sdc scan_capture: scan_en is held constant' \
+                          'stil tap: holds scan structures, shifts or loops' \
+                          'stil mbist: its signals differ from those of the scan patterns'
+
+.PHONY: handoff-release-faults
+handoff-release-faults: $(HANDOFF_DIR)/manifest.csv
+	@test -n "$(HANDOFF_SCAN_EN_SDC)" -a -n "$(HANDOFF_TEST_PROGRAM)" \
+	    || { echo "HANDOFF_SCAN_EN_SDC or HANDOFF_TEST_PROGRAM is not set, the folder is not one of 1.3"; exit 1; }
+	@rm -rf $(VIEW_DIR)/faults/release && mkdir -p $(VIEW_DIR)/faults/release
+	@for file in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(VIEW_DIR)/faults/release/$$file; done
+	@rm $(VIEW_DIR)/faults/release/$(TOP)_scan_capture.sdc $(VIEW_DIR)/faults/release/$(TOP)_tap.stil \
+	    $(VIEW_DIR)/faults/release/$(TOP)_mbist.stil
 	@{ cat $(HANDOFF_DIR)/$(TOP)_scan_capture.sdc; echo 'set_case_analysis 0 [get_ports {scan_en}]'; } \
-	    > $(VIEW_DIR)/faults/scan_en/$(TOP)_scan_capture.sdc
-	@if $(HANDOFF_CHECK) $(VIEW_DIR)/faults/scan_en > $(VIEW_DIR)/faults/scan_en.log 2>&1; then \
-	    echo "the hand-off check passed a capture mode that holds scan_en constant"; exit 1; fi
-	@grep '^FAULT' $(VIEW_DIR)/faults/scan_en.log
-	@grep -q '^FAULT sdc scan_capture: scan_en is held constant' $(VIEW_DIR)/faults/scan_en.log \
-	    && [ "$$(grep -c '^FAULT' $(VIEW_DIR)/faults/scan_en.log)" -eq 1 ] \
-	    || { echo "the hand-off check did not fail on scan_en alone"; exit 1; }
-	@echo "the hand-off check failed on the capture mode that holds scan_en constant, as it must"
+	    > $(VIEW_DIR)/faults/release/$(TOP)_scan_capture.sdc
+	@sed '0,/^  V {/s//  Loop 2 { V { } }\n  V {/' $(HANDOFF_DIR)/$(TOP)_tap.stil > $(VIEW_DIR)/faults/release/$(TOP)_tap.stil
+	@sed 's/"tdo" Out;/"tdo" In;/' $(HANDOFF_DIR)/$(TOP)_mbist.stil > $(VIEW_DIR)/faults/release/$(TOP)_mbist.stil
+	@if $(HANDOFF_CHECK) $(VIEW_DIR)/faults/release > $(VIEW_DIR)/faults/release.log 2>&1; then \
+	    echo "the hand-off check passed a faulty 1.3 folder"; exit 1; fi
+	@grep '^FAULT' $(VIEW_DIR)/faults/release.log
+	@for fault in $(HANDOFF_RELEASE_FAULTS); do \
+	    grep -q "^FAULT $$fault" $(VIEW_DIR)/faults/release.log \
+	    || { echo "the hand-off check missed: $$fault"; exit 1; }; done
+	@[ "$$(grep -c '^FAULT' $(VIEW_DIR)/faults/release.log)" -eq 3 ] \
+	    || { echo "the hand-off check found other faults than the three planted"; exit 1; }
+	@echo "the hand-off check failed on the three planted faults of the 1.3 folder, as it must"
 
 # ==========================================================================
 # Sign-off run
