@@ -2,7 +2,9 @@
 # bist_pattern.mk    Memory BIST tester pattern and its runs
 # ==========================================================================
 
-# The pass runs read the kit's SRAM models. Only the project's own models,
+# The simulator may add report lines after the testbench's last line, so a
+# run is judged by its one line that starts with PINS. The pass runs read
+# the kit's SRAM models. Only the project's own models,
 # which read as the kit's (make sram-model), can plant the stuck cell.
 BIST_PATTERN_DIR          ?= build/bist_pattern
 BIST_PATTERN_STIL         ?= $(BIST_PATTERN_DIR)/hualpen_tsc_mbist.stil
@@ -73,8 +75,9 @@ bist-pattern-sim: $(CELL_MODELS) $(BIST_PATTERN_VECTORS)
 	for change in $(BIST_PATTERN_TCK_CHANGES); do \
 	    log=$(BIST_PATTERN_DIR)/tck_$$change.log; \
 	    read -r code seconds < $(BIST_PATTERN_DIR)/tck_$$change.status; \
-	    last_line=$$(tail -1 $$log); \
-	    if [ -z "$$cycles" ] || [ "$$code" != 0 ] || [[ "$$last_line" != "PINS PASS $$cycles cycles "* ]]; then \
+	    last_line=$$(grep '^PINS ' $$log | tail -1); \
+	    if [ -z "$$cycles" ] || [ "$$code" != 0 ] || [[ "$$last_line" != "PINS PASS $$cycles cycles "* ]] \
+	            || [ "$$(grep -c '^PINS ' $$log)" -ne 1 ] || grep -q MISMATCH $$log; then \
 	        grep -E '^(MISMATCH|ERROR|FATAL|Error|error)' $$log | head -10; \
 	        echo "tck change $$change ns: FAIL (exit $$code), $$last_line, log $$log"; status=1; \
 	    else \
