@@ -71,3 +71,77 @@ atpg-bad-inputs: $(ATPG)
 	    || { cat $(ATPG_BAD_DIR)/liberty.log; echo "atpg-bad-inputs: no line named for the bad Liberty"; exit 1; }
 	@cat $(ATPG_BAD_DIR)/netlist.log $(ATPG_BAD_DIR)/liberty.log
 	@echo "atpg-bad-inputs: 2 passed, 0 failed"
+
+# ==========================================================================
+# Fault simulation of the TAP test
+# ==========================================================================
+
+# The vector file is that of the TAP test, made by its own rule in the
+# recipe, because tests/tap.mk is read after this file
+TAP_FSIM_NETLIST ?= $(ATPG_NETLIST)
+TAP_FSIM_FAULTS  ?= $(ATPG_DIR)/faults.txt
+TAP_FSIM_REPORT  ?= $(dir $(TAP_FSIM_FAULTS))report.txt
+TAP_FSIM_VECTORS ?= $(TAP_VECTORS)
+TAP_FSIM_DIR     ?= build/atpg/tap_faultsim
+TAP_FSIM_THREADS ?= 3
+TAP_FSIM_UNIT    ?= u_core/u_jtag_tap
+TAP_FSIM_PINS    ?= tck,tms,tdi,trst_n,tdo
+TAP_FSIM_BAD_DIR := $(TAP_FSIM_DIR)/bad
+TAP_FSIM_CASES   := python3 tests/cases/tap_vectors_bad.py
+
+# $(call tap_faultsim,VECTORS,OUT_DIR,FAULTS) runs the fault simulation mode
+tap_faultsim = $(ATPG) --netlist $(TAP_FSIM_NETLIST) $(ATPG_LIBS) --scan-map $(ATPG_SCAN_MAP) \
+               --faults $(3) --scan-report $(TAP_FSIM_REPORT) --vectors $(1) --out $(2) \
+               --threads $(TAP_FSIM_THREADS) --unit $(TAP_FSIM_UNIT) --pins $(TAP_FSIM_PINS)
+
+.PHONY: tap-faultsim tap-faultsim-bad
+tap-faultsim: $(ATPG)
+	@test -n "$(TAP_FSIM_VECTORS)" || { echo "tap_faultsim: no vector file named"; exit 1; }
+	@$(MAKE) --no-print-directory $(TAP_FSIM_VECTORS)
+	@mkdir -p $(TAP_FSIM_DIR)
+	@echo "TAP test $(TAP_FSIM_VECTORS) on $(TAP_FSIM_NETLIST), faults of $(TAP_FSIM_FAULTS)"
+	@$(call tap_faultsim,$(TAP_FSIM_VECTORS),$(TAP_FSIM_DIR),$(TAP_FSIM_FAULTS)) 2> $(TAP_FSIM_DIR)/faultsim.log \
+	    || { tail -25 $(TAP_FSIM_DIR)/faultsim.log; echo "tap_faultsim: FAIL, log $(TAP_FSIM_DIR)/faultsim.log"; exit 1; }
+	@grep -E '^(VECTORS|SIMULATED|UNDETECTED_UNIT)' $(TAP_FSIM_DIR)/report.txt | head -12
+	@echo "tap_faultsim: report $(TAP_FSIM_DIR)/report.txt, faults $(TAP_FSIM_DIR)/faults.txt"
+
+# One expected IDCODE bit flipped must fail the good machine at that cycle
+# and pin alone. A vector file cut short, a garbled cycle line and a fault
+# list that lacks a fault must each be refused with a message.
+tap-faultsim-bad: $(ATPG)
+	@$(MAKE) --no-print-directory $(TAP_FSIM_VECTORS)
+	@mkdir -p $(TAP_FSIM_BAD_DIR)
+	@$(TAP_FSIM_CASES) flip $(TAP_FSIM_VECTORS) $(TAP_FSIM_BAD_DIR)/flipped.vec | tee $(TAP_FSIM_BAD_DIR)/flip.txt
+	@read -r cycle label port expected seen < <(sed -n \
+	    's/^flipped cycle \([0-9]*\) (\(\S*\)) port \(\S*\) expected \([01]\) was \([01]\)$$/\1 \2 \3 \4 \5/p' \
+	    $(TAP_FSIM_BAD_DIR)/flip.txt); \
+	[ -n "$$cycle" ] || { echo "tap_faultsim_bad: no flipped bit"; exit 1; }; \
+	if $(call tap_faultsim,$(TAP_FSIM_BAD_DIR)/flipped.vec,$(TAP_FSIM_BAD_DIR)/flipped,$(TAP_FSIM_FAULTS)) \
+	        > $(TAP_FSIM_BAD_DIR)/flipped.log 2>&1; then \
+	    echo "tap_faultsim_bad: the flipped bit passed the good machine"; exit 1; fi; \
+	if [ "$$(grep -c '^MISMATCH' $(TAP_FSIM_BAD_DIR)/flipped.log)" -ne 1 ] \
+	        || ! grep -qx "MISMATCH cycle $$cycle ($$label) port $$port expected $$expected seen $$seen" \
+	            $(TAP_FSIM_BAD_DIR)/flipped.log \
+	        || ! grep -q '^GOOD MACHINE FAIL 1 of ' $(TAP_FSIM_BAD_DIR)/flipped.log; then \
+	    tail -5 $(TAP_FSIM_BAD_DIR)/flipped.log; \
+	    echo "tap_faultsim_bad: the flipped bit was not rejected at its cycle and pin alone"; exit 1; \
+	fi; \
+	grep -E '^(MISMATCH|GOOD)' $(TAP_FSIM_BAD_DIR)/flipped.log
+	@$(TAP_FSIM_CASES) cut $(TAP_FSIM_VECTORS) $(TAP_FSIM_BAD_DIR)/cut.vec
+	@$(TAP_FSIM_CASES) garble $(TAP_FSIM_VECTORS) $(TAP_FSIM_BAD_DIR)/garbled.vec | tee $(TAP_FSIM_BAD_DIR)/garble.txt
+	@$(TAP_FSIM_CASES) drop-fault $(TAP_FSIM_FAULTS) $(TAP_FSIM_BAD_DIR)/faults_short.txt | tee $(TAP_FSIM_BAD_DIR)/drop.txt
+	@line=$$(sed -n 's/^garbled line \([0-9]*\) .*/\1/p' $(TAP_FSIM_BAD_DIR)/garble.txt); \
+	left=$$(sed -n 's/.*, \([0-9]*\) faults left$$/\1/p' $(TAP_FSIM_BAD_DIR)/drop.txt); \
+	for case in "cut.vec:no end line, the file is cut short" \
+	            "garbled.vec:garbled.vec:$$line: output character 'Q'" \
+	            "faults_short.txt:faults_short.txt: $$left faults, the netlist has"; do \
+	    file=$${case%%:*}; message=$${case#*:}; \
+	    vectors=$(TAP_FSIM_VECTORS); faults=$(TAP_FSIM_FAULTS); \
+	    [ $$file = faults_short.txt ] && faults=$(TAP_FSIM_BAD_DIR)/$$file || vectors=$(TAP_FSIM_BAD_DIR)/$$file; \
+	    if $(call tap_faultsim,$$vectors,$(TAP_FSIM_BAD_DIR)/$${file%.*},$$faults) \
+	            > $(TAP_FSIM_BAD_DIR)/$${file%.*}.log 2>&1; then \
+	        echo "tap_faultsim_bad: $$file was accepted"; exit 1; fi; \
+	    grep -F "$$message" $(TAP_FSIM_BAD_DIR)/$${file%.*}.log \
+	        || { tail -3 $(TAP_FSIM_BAD_DIR)/$${file%.*}.log; echo "tap_faultsim_bad: $$file failed without its message"; exit 1; }; \
+	done
+	@echo "tap_faultsim_bad: 4 passed, 0 failed"

@@ -66,7 +66,8 @@ ECO2_MAKE = $(SUBMAKE) PNR_DIR=$(ECO2_PNR) GDS_DIR=$(ECO2_DIR)/gds VIEW_DIR=$(EC
             GATESIM_NETLIST=$(ECO2_NETLIST) FINAL_GIVEN=1 RTL_SOURCES="$(ECO_RTL)" \
             $(ECO2_PATTERN_VARS) HANDOFF_PATTERNS=$(ECO2_DIR)/patterns/$(TOP).stil \
             HANDOFF_SCAN_EN_SDC=$(SCAN_EN_SDC) HANDOFF_TEST_PROGRAM=1 \
-            BIST_PATTERN_NETLIST=$(ECO2_NETLIST) BIST_PATTERN_DIR=$(ECO2_DIR)/bist_pattern
+            BIST_PATTERN_NETLIST=$(ECO2_NETLIST) BIST_PATTERN_DIR=$(ECO2_DIR)/bist_pattern \
+            TAP_FSIM_DIR=$(ECO2_DIR)/tap_faultsim
 
 .PHONY: eco2-gds eco2-handoff eco2-handoff-release-faults
 eco2-gds: eco2-layout
@@ -133,11 +134,16 @@ eco2-pattern-sim eco2-pattern-sim-faults: eco2-%: eco2-layout $(ECO2_DIR)/atpg/p
 # TAP test and memory BIST pattern on the 1.2 netlist
 # ==========================================================================
 
-ECO2_PROGRAM_RUNS := tap-sim tap-sim-bad bist-pattern-sim bist-pattern-sim-bad
+# The fault simulation of the TAP test reads the scan run's fault list, so
+# the TAP coverage adds to that of the scan patterns
+ECO2_TAP_FAULT_RUNS := tap-faultsim tap-faultsim-bad tap-sim-faults tap-sim-faults-bad
+ECO2_PROGRAM_RUNS   := tap-sim tap-sim-bad $(ECO2_TAP_FAULT_RUNS) bist-pattern-sim bist-pattern-sim-bad
 
 .PHONY: $(addprefix eco2-,$(ECO2_PROGRAM_RUNS))
 $(addprefix eco2-,$(ECO2_PROGRAM_RUNS)): eco2-%: eco2-layout
 	$(ECO2_MAKE) $*
+
+$(addprefix eco2-,$(ECO2_TAP_FAULT_RUNS)): $(ECO2_DIR)/atpg/patterns.txt
 
 # ==========================================================================
 # Sign-off of 1.2

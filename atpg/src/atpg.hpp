@@ -103,6 +103,7 @@ struct CellType {
     // sequential state: variables beyond the pins are state (IQ) and inverse (IQN)
     int state_var = -1, state_inv_var = -1;
     ExprPtr clear, preset, clocked_on, next_state, enable, data_in;
+    char clear_preset_var1 = 'X', clear_preset_var2 = 'X';  // IQ and IQN with clear and preset active
     int cg_enable = -1, cg_test = -1, cg_clock = -1, cg_out = -1;
     std::map<std::string, std::vector<std::string>> buses;
     int find_pin(const std::string &n) const {

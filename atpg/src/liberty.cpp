@@ -611,7 +611,14 @@ const CellType &Library::model(const std::string &cell, const std::string &nfile
         c.kind = has_ff ? CellKind::FF : CellKind::LATCH;
         c.clear = parse(*seq, "clear");
         c.preset = parse(*seq, "preset");
-        if (c.preset) fail_at(seq->file, seq->attr_line("preset"), cell + ": preset is not modelled");
+        for (int k = 1; k <= 2; k++) {
+            std::string name = "clear_preset_var" + std::to_string(k);
+            const std::string *v = seq->attr(name);
+            if (!v) continue;
+            if (*v != "L" && *v != "H" && *v != "X")
+                fail_at(seq->file, seq->attr_line(name), cell + ": " + name + " " + *v + " is not modelled");
+            (k == 1 ? c.clear_preset_var1 : c.clear_preset_var2) = (*v)[0];
+        }
         if (has_ff) {
             c.clocked_on = parse(*seq, "clocked_on");
             c.next_state = parse(*seq, "next_state");

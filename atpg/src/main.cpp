@@ -4,6 +4,7 @@
 
 #include "atpg.hpp"
 #include "sat.hpp"
+#include "seqfault.hpp"
 #include "sim.hpp"
 
 #include <algorithm>
@@ -23,6 +24,7 @@ namespace {
 
 struct Options {
     std::string netlist, scan_map, out_dir, check_site, patterns;
+    std::string vectors, faults, scan_report, unit = "u_core/u_jtag_tap", pins = "tck,tms,tdi,trst_n,tdo";
     std::vector<std::string> libs, macro_libs;
     int threads = 8;
     uint64_t seed = 1;
@@ -40,7 +42,9 @@ struct Options {
               << "usage: atpg --netlist FILE --lib FILE... [--macro-lib FILE...] --scan-map FILE --out DIR\n"
               << "            [--threads N] [--seed N] [--conflicts N] [--random-min N]\n"
               << "       atpg ... --parse-only\n"
-              << "       atpg ... --patterns FILE --check-fault SITE VALUE\n";
+              << "       atpg ... --patterns FILE --check-fault SITE VALUE\n"
+              << "       atpg ... --vectors FILE --faults FILE --out DIR [--scan-report FILE]\n"
+              << "            [--unit NAME] [--pins PORT,...]\n";
     exit(2);
 }
 
@@ -70,6 +74,11 @@ Options parse_args(int argc, char **argv) {
         else if (a == "--random-min") o.random_min = (int)number();
         else if (a == "--parse-only") o.parse_only = true;
         else if (a == "--patterns") o.patterns = value();
+        else if (a == "--vectors") o.vectors = value();
+        else if (a == "--faults") o.faults = value();
+        else if (a == "--scan-report") o.scan_report = value();
+        else if (a == "--unit") o.unit = value();
+        else if (a == "--pins") o.pins = value();
         else if (a == "--check-fault") {
             o.check_site = value();
             o.check_value = (int)number();
@@ -811,6 +820,21 @@ int main(int argc, char **argv) {
 
         if (opt.out_dir.empty()) usage("--out is required");
         mkdir(opt.out_dir.c_str(), 0755);
+        if (!opt.vectors.empty()) {
+            if (opt.faults.empty()) usage("--vectors needs --faults");
+            SeqFaultOptions so;
+            so.vectors = opt.vectors;
+            so.faults = opt.faults;
+            so.scan_report = opt.scan_report;
+            so.out_dir = opt.out_dir;
+            so.unit = opt.unit;
+            so.pins.clear();
+            std::stringstream pins(opt.pins);
+            for (std::string pin; std::getline(pins, pin, ',');)
+                if (!pin.empty()) so.pins.push_back(pin);
+            so.threads = opt.threads;
+            return run_sequential_faults(so, lib, nl, m);
+        }
         Run run(opt, m);
         int status = generate(run);
         double seconds = seconds_since(start);

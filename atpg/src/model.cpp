@@ -293,6 +293,7 @@ struct Builder {
         for (size_t i = 0; i < nl.instances.size(); i++) {
             const CellType &c = *m.cell_type[i];
             if (c.kind == CellKind::PHYSICAL) continue;
+            if (c.preset) fail_inst((int)i, c.name + ": preset is not modelled in the capture frame");
             if (c.kind == CellKind::FF) {
                 const FlopInfo &f = analyse_flop(c, (int)i);
                 if (scan_of_inst[i] >= 0) {
