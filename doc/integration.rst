@@ -513,7 +513,10 @@ Fault coverage                                94.74%       92.49%
 ============================================  ===========  ============
 
 Test coverage is the detected faults over all faults but the redundant and
-tied ones. There are 1,884 patterns, which with the chain test take
+tied ones. With the faults that the TAP test detects (section 6.6), the
+test coverage of the scan patterns and the TAP test together is 96.14%
+collapsed and 93.93% uncollapsed, and the fault coverage 95.52% and
+93.46%. There are 1,884 patterns, which with the chain test take
 2,024,748 tester cycles, 81.0 ms at 25 MHz. Every pattern and the chain test
 were simulated on the final netlist through its pads without a mismatch,
 and each macro's ``A_BIST_EN`` was seen low in every cycle and ``A_MEN`` in
@@ -529,20 +532,90 @@ The faults left undetected fall in the following groups.
   or a memory bypass in a later revision would cover them (Testability
   Design Rating System: Testability Handbook, sections 7.2 and 7.3).
 - The TAP (2,796 of the 3,072 faults under the test-mode constraints). It is
-  held in reset by ``trst_n`` during scan test. A separate TAP test
-  (IDCODE and BYPASS through the TAP, as the netlist BIST run does) covers
-  it. The rest of the class lies in the clock divider, bypassed in test mode
-  (the same handbook, section 7.4.2), and in the reset and clock muxes'
-  unselected inputs.
+  held in reset by ``trst_n`` during scan test. From release 1.3 the TAP
+  test of section 6.6 is fault-simulated over the same fault list
+  (``make eco2-tap-faultsim``). It detects 1,809 of the TAP's 2,801
+  collapsed faults, a test coverage of 64.68% for ``u_jtag_tap``, and 7
+  more at the TAP's ports. The largest groups it leaves are the capture of
+  the BIST status word (396), which is 0 with the core in reset, the hold
+  path of the data register (335), and resets of registers that a capture
+  overwrites before they can be seen (156). The rest of the class lies in
+  the clock divider, bypassed in test mode (the same handbook, section
+  7.4.2), and in the reset and clock muxes' unselected inputs.
 - Scan enables (1,193 of the 1,198 not detected). ``SCE`` stuck at 0 on a
   flop, or on a branch of the ``scan_en`` tree, makes the flop capture its
   functional data in the chain test. Where that data feeds back from the
   flop itself or from an SRAM, the flush simulation cannot tell its value
   after the reset (the same handbook, sections 7.1 and 7.4.4), so these are
-  counted as not detected, although a real flush would almost surely fail.
+  counted as not detected. No run shows whether the chain test on silicon
+  would find them.
 - Redundant logic (936, each proved by the SAT solver), most of it in
   ``u_frame_eng`` (the same handbook, section 5.1.5), and 15 faults aborted
   at the solver's limit of 10,000 conflicts.
+
+6.5 Tester program
+------------------
+
+From release 1.3 the hand-off folder holds the whole tester program of the
+die as three STIL files, which the tester runs after its own parametric and
+continuity tests. The program is listed in the following table in the order
+of its steps. Tester times are those of the listed cycles at the listed
+rates.
+
+=====  ==========================  ============================  ============================  =========  ===========
+Step   Test                        File                          Clocks                        Cycles     Tester time
+=====  ==========================  ============================  ============================  =========  ===========
+1      parametric and continuity   the tester's own              none                          none       tester's
+2      TAP test (section 6.6)      ``hualpen_tsc_tap.stil``      ``tck`` 10 MHz, ``clk``       421        42.1 us
+                                                                 stopped
+3      chain test (section 6.4)    ``hualpen_tsc.stil``          ``clk`` 25 MHz                2,144      85.8 us
+4      scan patterns (6.4)         ``hualpen_tsc.stil``          ``clk`` 25 MHz                2,022,604  80.9 ms
+5      memory BIST (section 7.3)   ``hualpen_tsc_mbist.stil``    ``clk`` 103 MHz, ``tck``      13,376     129.9 us
+                                                                 9.36 MHz
+=====  ==========================  ============================  ============================  =========  ===========
+
+The TAP test comes first, because every later step relies on the TAP
+either being held in reset or working. The chain test and the scan patterns
+are one file, with the chain test first. Memory BIST comes last, since it
+runs with ``test_mode`` low after a full reset and leaves the memories
+undefined. The whole program takes about 81.2 ms of tester time at these
+rates, nearly all of it in the scan patterns' shift cycles.
+
+6.6 TAP test
+------------
+
+``hualpen_tsc_tap.stil`` tests the TAP alone through its pins. Each tester
+cycle is 100 ns (10 MHz). ``tms``, ``tdi`` and ``trst_n`` change at 0 ns,
+40 ns after the rising ``tck`` edge of the cycle before, ``tck`` rises at
+60 ns and falls at 95 ns, and ``tdo`` is strobed at 5 ns, 10 ns after the
+falling edge, which is what the 40 ns budget of section 7.1 leaves at a
+50% duty cycle. ``clk`` is stopped and ``rst_n`` is held low, so the core
+stays in reset and the test is free of any ``tck`` to ``clk`` phase.
+``test_mode`` and ``scan_en`` are 0, ``spi_cs_n`` is 1 and the other inputs
+are 0. The steps are listed in the following table, each named by the
+annotation ahead of its vectors.
+
+======================  ======================================================================
+Annotation              Content
+======================  ======================================================================
+``trst_reset``          ``trst_n`` low for 300 ns
+``idcode_1``            IDCODE shifted out of Test-Logic-Reset, 0x175C0001 and a trailing
+                        pattern eight bits later
+``ir_capture``          an 8-bit instruction scan that shows the capture value 0101
+``bypass``              16 bits (0110100111000101) through BYPASS, one cycle late
+``bypass_0011``,        the unlisted codes 0011 and 1011, each selecting BYPASS
+``bypass_1011``
+``mbist_ctrl``          the capture value 0 of ``MBIST_CTRL``, with 0 shifted in, so no
+                        start is requested
+``mbist_stat``          all 103 bits of ``MBIST_STAT`` at 0, the value after ``rst_n``
+``tms_reset``           five ``tms`` ones from Shift-DR, then ``idcode_2``
+``trst_reset_2``        ``trst_n`` low from Pause-DR with BYPASS loaded, then ``idcode_3``
+======================  ======================================================================
+
+``tdo`` is compared in 420 of the 421 cycles: high impedance in 97 cycles
+outside Shift-IR and Shift-DR, and a driven level in 323. The first cycle is
+not compared, since the TAP state before ``trst_n`` is unknown. Its
+stuck-at coverage, found by fault simulation, is given in section 6.4.
 
 7 TAP and memory BIST
 =====================
@@ -621,6 +694,68 @@ next acquisition builds its tables afresh and needs a new capture frame. The
 sequence and its timing are given in the Hualpen-TSC interface
 specification, sections 7 and 8.
 
+7.3 Memory BIST pattern
+-----------------------
+
+The hand-off folder holds the run of section 7.2 as a tester pattern,
+``hualpen_tsc_mbist.stil``. Every vector is one ``clk`` period of 9.708 ns,
+with ``clk`` pulsed high from 2.427 ns to 7.281 ns, the inputs changed at
+0 ns and the outputs strobed at 8 ns. ``tck`` is driven as data, low for 7
+vectors and high for 4 (106.79 ns, 9.36 MHz), so ``tms`` and ``tdi`` change
+with each falling ``tck`` edge, 38.83 ns after the rising one. ``tdo`` is
+compared in the last vector before each rising edge. ``spi_sclk`` is low and
+high for 10 vectors each (194.16 ns, 5.15 MHz, ``clk`` / 20). Only ``tdo``
+and ``spi_miso`` are compared, and every other output is masked.
+
+The steps of the pattern are listed in the following table. Each step is
+named by the annotation ahead of its vectors, so a mismatch reported by a
+tester names its step, and in ``MBIST_STAT`` its field (``fail_u_samp2``,
+``fail_addr_u_perm``).
+
+=================================  =======  ==============================================
+Annotation                         Vectors  Content
+=================================  =======  ==============================================
+``reset``                          32       ``rst_n`` low for 24 cycles, ``trst_n`` low
+                                            for 25 (242.7 ns)
+``spi_idle``                       1,343    ``CTRL`` written with 0, ``STATUS`` read as
+                                            0x0001 (``IDLE``), TAP in Test-Logic-Reset
+``mbist_start``                    176      ``MBIST_CTRL`` loaded, 1 shifted, Update-DR
+``wait``                           10,516   Run-Test/Idle, see below
+``mbist_stat``                     143      ``MBIST_STAT`` loaded, Capture-DR
+``done`` to ``fail_addr_u_perm``   1,133    one ``tck`` cycle for each of the 103 bits
+``mbist_stat``, ``end``            33       Update-DR, Run-Test/Idle
+Total                              13,376   129.85 us
+=================================  =======  ==============================================
+
+The pattern expects the passing values of section 7.2 and every
+``FAIL_ADDR`` field at 0. The comparators clear ``FAIL_ADDR`` at an accepted
+start and load it only at the first miscompare, so a passing run leaves it
+at 0, and a failing macro shows its first failing address as mismatches in
+its own ``FAIL_ADDR`` field.
+
+The wait is counted in ``clk`` cycles from the falling ``tck`` edge in
+Update-DR of ``MBIST_CTRL``, which requests the start, to the first falling
+edge of the ``MBIST_STAT`` instruction load. Its parts are listed in the
+following table.
+
+=====================================================  ==========  ==================================
+Part                                                   clk cycles  Source
+=====================================================  ==========  ==================================
+Request taken by the sequencer, edge within setup      6           interface specification, section 7
+Sequencer start (PREPARE and RISE)                     3           RTL of the BIST sequencer
+March C-, 10 operations per word on 1,024 words        10,240      interface specification, section 8
+Sequencer end (FALL, LOWER, DRAIN, FINISH), DONE set   9           RTL of the BIST sequencer
+Sum                                                    10,258
+Margin, 2.5% of the run rounded up to a ``tck`` cycle  258
+Wait, 956 ``tck`` cycles (102.09 us)                   10,516
+=====================================================  ==========  ==================================
+
+The instruction load and Capture-DR of ``MBIST_STAT`` take 12 more ``tck``
+cycles, in which ``DONE`` passes the two-stage ``tck`` synchronizer of the
+TAP. Its first stage samples 117 ``clk`` cycles after the wait ends. On the
+1.2 final netlist a wait cut to 922 ``tck`` cycles (10,142 ``clk`` cycles)
+still reads ``DONE`` at 1 and one of 921 reads it at 0, as the sum predicts.
+
 8 Known limitations
 ===================
 
@@ -632,8 +767,9 @@ The design has the following limitations.
   tested through it.
 - The stuck-at patterns do not cover the logic around the SRAMs that only a
   known macro output or an observed macro input would reach, nor the TAP,
-  which is held in reset during scan test (section 6.4). The memories
-  themselves are covered by BIST.
+  which is held in reset during scan test (section 6.4). The TAP test
+  detects 64.68% of the TAP's faults. The memories themselves are tested by
+  BIST, whose pattern is not fault-simulated.
 - The SPI has no memory window, so images reach the host only through the
   report port.
 - ``CHIP_LEN`` values below 240 are clamped, so the shortest frame is
