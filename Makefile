@@ -342,24 +342,115 @@ layout-ci: place
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	exit $$status
 
+# Parallel runs of the early check, every core when empty
+EARLY_JOBS ?=
+
 .PHONY: early
 early: $(PNR_DIR)/place/$(TOP).odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR_DIR)/place/$(TOP).def --out build/signoff-early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR_DIR)/place/$(TOP).def --out build/signoff-early \
+	    $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
+# --------------------------------------------------------------------------
+# Steps side by side
+# --------------------------------------------------------------------------
+
+# Laid out for CI's 15 cores. The two bench runs take six each (their own
+# -j 6) and the other steps share three make slots at one thread each. The
+# layout stages still take the eight threads of flow/settings.tcl.
+CI_DIR         := build/ci
+CI_MAKE         = $(MAKE) --no-print-directory --output-sync=target
+CI_FLOW_JOBS   ?= 3
+CI_NETLIST     := $(PNR_DIR)/place/$(TOP).v
+CI_FLOW_VARS   := SYNTH_THREADS=1 SIM_THREADS=1 EQUIV_THREADS=1 EARLY_JOBS=1
+CI_STEPS       := bench eco-bench place early layout-ci equiv gatesim corr-bank-test sram-model \
+                  atpg-bad-inputs model-test
+
+# Steps after placement take its database as it is (make -o), so that two
+# of them never rewrite its stamps at the same time
+CI_PLACED      := -o $(PNR_DIR)/place/$(TOP).odb
+
+# $(call ci_step,NAME,COMMAND,NEEDS) runs one step into $(CI_DIR)/NAME.log
+# and writes its result and wall time to NAME.status, or blocks it when the
+# step NEEDS did not pass. The recipe never fails, so that make still starts
+# every other step, and make ci judges the status files.
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@if [ -n "$(3)" ] && ! grep -qw pass $(CI_DIR)/$(3).status 2>/dev/null; then \
+	    echo "$(1) blocked -" > $(CI_DIR)/$(1).status; \
+	    echo "$(1): blocked, $(3) did not pass" | tee $(CI_DIR)/$(1).log; \
+	    exit 0; \
+	fi; \
+	echo "$(1): started"; \
+	start=$$(date +%s); \
+	$(2) > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	result=pass; [ $$status -eq 0 ] || result=FAIL; \
+	echo "$(1) $$result $$seconds" > $(CI_DIR)/$(1).status; \
+	echo "$(1): $$result, $$seconds s"
+endef
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+ci-bench:
+	$(call ci_step,bench,$(CI_MAKE) bench)
+
+ci-eco-bench:
+	$(call ci_step,eco-bench,$(CI_MAKE) eco-bench)
+
+ci-place:
+	$(call ci_step,place,$(CI_MAKE) place $(CI_FLOW_VARS))
+
+ci-early: ci-place
+	$(call ci_step,early,$(CI_MAKE) $(CI_PLACED) early $(CI_FLOW_VARS),place)
+
+ci-layout-ci: ci-place
+	$(call ci_step,layout-ci,$(CI_MAKE) $(CI_PLACED) layout-ci $(CI_FLOW_VARS),place)
+
+ci-equiv: ci-place
+	$(call ci_step,equiv,$(CI_MAKE) equiv EQUIV_NETLIST=$(CI_NETLIST) $(CI_FLOW_VARS),place)
+
+ci-gatesim: ci-place
+	$(call ci_step,gatesim,$(CI_MAKE) scan-shift reset-x GATESIM_NETLIST=$(CI_NETLIST) $(CI_FLOW_VARS),place)
+
+ci-corr-bank-test:
+	$(call ci_step,corr-bank-test,$(CI_MAKE) corr-bank-test)
+
+ci-sram-model:
+	$(call ci_step,sram-model,$(CI_MAKE) sram-model $(CI_FLOW_VARS))
+
+# The steps that need only sources wait for placement, so that the early
+# run, the longest in the three slots, takes the first one free after it
+ci-atpg-bad-inputs: | ci-place
+	$(call ci_step,atpg-bad-inputs,$(CI_MAKE) atpg-bad-inputs)
+
+ci-model-test: | ci-place
+	$(call ci_step,model-test,$(CI_MAKE) model-test)
+
+# --------------------------------------------------------------------------
+# make ci
+# --------------------------------------------------------------------------
+
+# A blocked step, and one that left no status, counts as failed
 .PHONY: ci
 ci:
-	@status=0; \
-	$(MAKE) --no-print-directory bench || status=1; \
-	$(MAKE) --no-print-directory eco-bench || status=1; \
-	$(MAKE) --no-print-directory model-test || status=1; \
-	$(MAKE) --no-print-directory corr-bank-test || status=1; \
-	$(MAKE) --no-print-directory sram-model || status=1; \
-	$(MAKE) --no-print-directory atpg-bad-inputs || status=1; \
-	$(MAKE) --no-print-directory layout-ci || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory early || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-x GATESIM_NETLIST=$(PNR_DIR)/place/$(TOP).v || status=1; \
-	exit $$status
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@date +%s > $(CI_DIR)/start
+	@$(MAKE) --no-print-directory -j $$(( $(CI_FLOW_JOBS) + 2 )) $(addprefix ci-,$(CI_STEPS)) \
+	    || echo "ci: make stopped early"
+	@for step in $(CI_STEPS); do \
+	    echo; echo "==== $$step"; \
+	    cat $(CI_DIR)/$$step.log 2>/dev/null || echo "no log"; \
+	done
+	@passed=0; failed=0; echo; \
+	printf '%-16s %-8s %8s\n' Step Result Seconds; \
+	for step in $(CI_STEPS); do \
+	    result="no result"; seconds=-; \
+	    [ -f $(CI_DIR)/$$step.status ] && read -r name result seconds < $(CI_DIR)/$$step.status; \
+	    printf '%-16s %-8s %8s\n' $$step "$$result" $$seconds; \
+	    if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "make ci took $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 .PHONY: clean-layout
 clean-layout:
