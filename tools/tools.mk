@@ -15,6 +15,11 @@
 #   VERILATE           Verilator build through the simulator
 #   SIM_THREADS        threads of a simulation run          2
 #   WRITE_CELL_MODELS  writes cell and pad models from Liberty: $(WRITE_CELL_MODELS) FILE
+#   TIMED_MODELS       kit models of the SDF runs, before the netlist
+#   timed_options      $(call timed_options,SCOPE,SDF,CORNER,CHECKS) annotates a run
+#   timed_summary      $(call timed_summary,LOG) annotation and check counts of a run
+#   timed_violations   $(call timed_violations,CHECKS,SCOPE) one line per failed check
+#   timed_stop         $(call timed_stop,N) ends a run at its Nth failed check
 #   EQUIV_DIR          equivalence folder                   build/eq
 #   EQUIV_NETLIST      netlist that equiv proves             the CI flow's last netlist
 #   equivalence        $(call equivalence,NETLIST,FOLDER) proves NETLIST against the RTL
@@ -89,6 +94,46 @@ VERILATE        = poppy verilate
 
 # Cell and pad models for netlist simulation, written from Liberty
 WRITE_CELL_MODELS = gatesyn models --lib $(CELL_LIB_SLOW) --lib $(PAD_LIB_SLOW) -o
+
+# --------------------------------------------------------------------------
+# Timed simulation
+# --------------------------------------------------------------------------
+
+# The kit's models with SDF. The SRAMs are read without their specify
+# blocks and timed at their pins (-sdf_macro). The slow corner takes the
+# late values of the SDF and the fast corner the early ones.
+TIMED_MODELS    = -f tests/kit_models.f
+TIMED_SHELLS   := RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# A failed check sets the cell's notifier (-tchk_xgen), so the flop goes
+# unknown. The simulator's exit code does not count failed checks, and
+# those of the SRAM pins set no notifier, so every run is judged on its
+# check report as well.
+timed_options   = -sdf $(if $(filter fast,$(3)),min,max):$(1)=$(2) -sdf_macro $(TIMED_SHELLS) \
+                  +neg_tchk -tchk_xgen -tchk_report $(4)
+
+# $(call timed_stop,N) ends a run in the time step of its Nth failed check
+timed_stop      = -tchk_report_limit $(1)
+
+# KEY name=value lines from the simulator's annotation and check reports
+timed_summary   = sed -n \
+    -e '/^\[sdf\] /{h' \
+    -e 's/.*: cells \([0-9]*\)\/\([0-9]*\) matched (\([0-9]*\) not found, \([0-9]*\) CELLTYPE mismatch);.*/SDF_CELLS matched=\1 total=\2 missing=\3 mismatched=\4/p;g' \
+    -e 's/.*; IOPATH \([0-9]*\) (\([0-9]*\) applied);.*/SDF_IOPATH total=\1 applied=\2/p;g' \
+    -e 's/.*; INTERCONNECT\/PORT \([0-9]*\) (\([0-9]*\) applied, \([0-9]*\) unresolved);.*/SDF_INTERCONNECT total=\1 applied=\2 unresolved=\3/p;g' \
+    -e 's/.*; TIMINGCHECK \([0-9]*\) (\([0-9]*\) applied);.*/SDF_TIMINGCHECK total=\1 applied=\2/p;g' \
+    -e 's/.*; skipped constructs \([0-9]*\); parse errors \([0-9]*\);.*/SDF_ERRORS skipped=\1 parse=\2/p;g' \
+    -e 's/.*; coverage: \([0-9]*\) of \([0-9]*\) annotatable instances fully annotated (\([0-9]*\) partial, \([0-9]*\) not, \([0-9]*\) path rows at default).*/SDF_COVERAGE annotatable=\2 full=\1 partial=\3 none=\4 default_rows=\5/p;g' \
+    -e 's/.*; macro shells: \([0-9]*\)\/\([0-9]*\) matched (IOPATH [0-9]* applied, TIMINGCHECK \([0-9]*\),.*/SDF_SHELLS matched=\1 total=\2 checks=\3/p' \
+    -e '}' \
+    -e 's/^\[tchk\] timing checks (.*unit 1ps): \([0-9]*\) violation(s) on \([0-9]*\) instance(s)$$/TCHK violations=\1 instances=\2/p' $(1)
+
+# VIOLATION time instance cell check reference event limit short_by, in ps,
+# from the check report; a report of another form fails
+timed_violations = awk -F'\t' -v scope='$(2).' \
+    'NR == 1 { if ($$0 != "t\tinstance\tcell\tcheck\tt_ref\tt_event\tlimit\tshort_by") exit 1; next } \
+     { if (index($$2, scope) == 1) $$2 = substr($$2, length(scope) + 1); \
+       print "VIOLATION", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8 }' $(1)
 
 # --------------------------------------------------------------------------
 # Equivalence
