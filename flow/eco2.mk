@@ -146,6 +146,21 @@ $(addprefix eco2-,$(ECO2_PROGRAM_RUNS)): eco2-%: eco2-layout
 $(addprefix eco2-,$(ECO2_TAP_FAULT_RUNS)): $(ECO2_DIR)/atpg/patterns.txt
 
 # ==========================================================================
+# Timed runs of the tester program
+# ==========================================================================
+
+# SDF of the 1.2 final database from the parasitics of the sign-off run of
+# the 1.2 configuration, and the chain test with a sample of the scan
+# patterns, the TAP test and the BIST pattern at both corners. The 1.1
+# netlist with its own final parasitics must fail at the fast corner.
+ECO2_SDF_VARS = SDF_DIR=$(ECO2_DIR)/sdf SDF_NETLIST=$(ECO2_NETLIST) \
+                SDF_PATTERN_FILE=$(ECO2_DIR)/atpg/patterns.txt SDF_BAD_NETLIST=$(ECO_FINAL)/$(TOP).v
+
+.PHONY: eco2-sdf-sim
+eco2-sdf-sim: eco2-layout $(ECO2_DIR)/atpg/patterns.txt
+	$(ECO2_MAKE) sdf-sim $(ECO2_SDF_VARS)
+
+# ==========================================================================
 # Sign-off of 1.2
 # ==========================================================================
 
@@ -155,4 +170,8 @@ ECO2_SIGNOFF_STAGES  := eco-layout eco2-layout eco2-gds
 ECO2_SIGNOFF_SCRIPTS := eco2-handoff eco2-handoff-release-faults eco2-atpg eco2-pattern-sim eco2-pattern-sim-faults atpg-bad-inputs \
                         eco-patch-seeds eco-patch-seeds-fault eco2-equiv eco-equiv-fail scan-en-timing \
                         $(addprefix eco2-,$(ECO_SCRIPTS)) eco2-bist-sim eco2-check-floorplan \
-                        $(addprefix eco2-,$(ECO2_PROGRAM_RUNS))
+                        $(addprefix eco2-,$(ECO2_PROGRAM_RUNS)) eco2-sdf-sim
+
+# The timed runs come last and wait for the parasitics that the sign-off run
+# beside them writes after make signoff started
+ECO2_SIGNOFF_VARS    := SDF_SPEF_WAIT=5400 SDF_SPEF_AFTER=$(SIGNOFF_LOG) SDF_JOBS=8

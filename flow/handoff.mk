@@ -316,7 +316,7 @@ endef
 
 .PHONY: signoff signoff-1.1 signoff-1.0
 signoff:
-	$(call signoff_release,$(ECO2_CONFIG),$(SIGNOFF_STAGES) $(ECO2_SIGNOFF_STAGES),$(ECO2_SIGNOFF_SCRIPTS),)
+	$(call signoff_release,$(ECO2_CONFIG),$(SIGNOFF_STAGES) $(ECO2_SIGNOFF_STAGES),$(ECO2_SIGNOFF_SCRIPTS),$(ECO2_SIGNOFF_VARS))
 
 signoff-1.1:
 	$(call signoff_release,$(ECO_CONFIG),$(SIGNOFF_STAGES) $(ECO_SIGNOFF_STAGES),$(ECO_SIGNOFF_SCRIPTS),)

@@ -307,11 +307,14 @@ def write_stil(out, chains, pads, content):
 
     write("STIL 1.0;\n\n")
     write("Header {\n")
-    write(f'  Title "{DESIGN} stuck-at scan patterns";\n')
+    title = "stuck-at scan patterns" + (", sample" if content.get("sample") else "")
+    write(f'  Title "{DESIGN} {title}";\n')
     write(f'  Source "{content["path"]}";\n')
     write(f"  Ann {{* pattern_file {content['path']} sha256 {content['sha256']} *}}\n")
     write(f"  Ann {{* netlist {content['netlist'][0]} sha256 {content['netlist'][1]} *}}\n")
     write(f"  Ann {{* patterns {len(patterns)} *}}\n")
+    if content.get("sample"):
+        write(f"  Ann {{* sample of {content['pattern_count']} patterns: {content['sample']} *}}\n")
     write("}\n\n")
 
     # Signals in pad map order
@@ -409,6 +412,8 @@ def write_stil(out, chains, pads, content):
                 "chain test unload" + (", load of pattern 0" if patterns else ""))
     for pattern in patterns:
         number = pattern["number"]
+        if pattern.get("source", number) != number:
+            write(f"  Ann {{* pattern file number {pattern['source']} *}}\n")
         write(f"  Ann {{* pattern {number} *}}\n")
         write('  Call "capture" {\n')
         write(f'    "all_inputs" = {pattern["capture"]};\n')
@@ -425,12 +430,40 @@ def write_stil(out, chains, pads, content):
     write("}\n")
 
 
+# ==========================================================================
+# Sample
+# ==========================================================================
+
+# FIRST,STEP keeps the first FIRST patterns, then every STEP-th and the
+# last one, numbered again from 0. Each pattern keeps its own load and
+# capture, so a sample is simulated like the whole set.
+def sample_patterns(content, text):
+    try:
+        first, step = (int(value) for value in text.split(","))
+    except ValueError:
+        fail(f"--sample {text} is not FIRST,STEP")
+    if first < 0 or step < 1:
+        fail(f"--sample {text}: FIRST must be at least 0 and STEP at least 1")
+    patterns = content["patterns"]
+    kept = [pattern for pattern in patterns
+            if pattern["number"] < first or pattern["number"] % step == 0
+            or pattern["number"] == len(patterns) - 1]
+    for index, pattern in enumerate(kept):
+        pattern["source"] = pattern["number"]
+        pattern["number"] = index
+    content["pattern_count"] = len(patterns)
+    content["sample"] = f"the first {first}, then one in {step} and the last"
+    content["patterns"] = kept
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the STIL file of a scan pattern file")
     parser.add_argument("patterns")
     parser.add_argument("--scan-map", default="doc/scan_map.csv")
     parser.add_argument("--pad-map", default="doc/pad_map.csv")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--sample", metavar="FIRST,STEP",
+                        help="write the first FIRST patterns, then every STEP-th and the last")
     args = parser.parse_args()
 
     chains = read_scan_map(args.scan_map)
@@ -442,6 +475,8 @@ def main():
     content = read_patterns(args.patterns, chains, pads)
     content["path"] = args.patterns
     content["sha256"] = sha256_of(args.patterns)
+    if args.sample:
+        sample_patterns(content, args.sample)
     for port in list(SETUP_VALUES) + list(CAPTURE_VALUES):
         if port not in content["inputs"]:
             fail(f"{args.patterns} has no input {port}")

@@ -221,27 +221,82 @@ module scan_patterns_tb;
   // Cycles
   // ========================================================================
 
-  int     mismatches;
-  longint compared;
-
-  function automatic string pattern_text(input int pattern);
-    return pattern < 0 ? "chain test" : $sformatf("pattern %0d", pattern);
-  endfunction
-
-  initial begin
-    string  path;
-    int     cycles;
-    int     patterns;
-    int     stop_after;
-    int     progress;
+  typedef struct {
     longint cycle;
     string  kind;
     int     pattern;
     int     shift;
     string  applied;
     string  expected;
-    bit     pulse;
-    byte    want;
+  } tester_cycle_t;
+
+  int     mismatches;
+  longint compared;
+  real    cycle_start;
+  bit     clock_high;
+
+  function automatic string pattern_text(input int pattern);
+    return pattern < 0 ? "chain test" : $sformatf("pattern %0d", pattern);
+  endfunction
+
+  task automatic read_cycle(input int index, input int cycles, output tester_cycle_t row);
+    if ($fscanf(vectors, "%d %s %d %d %s %s", row.cycle, row.kind, row.pattern, row.shift, row.applied,
+                row.expected) != 6) begin
+      $fatal(1, "vector file ends or breaks at line %0d of %0d", index, cycles);
+    end
+    if (row.applied.len() != INPUTS || row.expected.len() != OUTPUTS) begin
+      $fatal(1, "cycle %0d has %0d inputs and %0d outputs", row.cycle, row.applied.len(), row.expected.len());
+    end
+    if (row.kind != "setup" && row.kind != "shift" && row.kind != "capture") begin
+      $fatal(1, "cycle %0d has the unknown kind %s", row.cycle, row.kind);
+    end
+  endtask
+
+  // Drives the inputs of one cycle and tells whether it pulses clk. clk is
+  // left alone while a pulse of the cycle before is still high.
+  function automatic bit apply_inputs(input tester_cycle_t row);
+    bit pulse = 1'b0;
+    for (int pin = 0; pin < INPUTS; pin++) begin
+      case (row.applied[input_column[pin]])
+        "0": drive[pin] = 1'b0;
+        "1": drive[pin] = 1'b1;
+        "P": begin
+          if (pin != 0) begin
+            $fatal(1, "cycle %0d pulses %s", row.cycle, INPUT_NAME[pin]);
+          end
+          drive[pin] = 1'b0;
+          pulse      = 1'b1;
+        end
+        default: $fatal(1, "cycle %0d puts %s on %s", row.cycle,
+                        row.applied.substr(input_column[pin], input_column[pin]), INPUT_NAME[pin]);
+      endcase
+    end
+    if (!clock_high) begin
+      clk = drive[0];
+    end
+    return pulse;
+  endfunction
+
+  task automatic wait_until(input real offset);
+    if (cycle_start + offset > $realtime) begin
+      #(cycle_start + offset - $realtime);
+    end
+  endtask
+
+  initial begin
+    string         path;
+    int            cycles;
+    int            patterns;
+    int            stop_after;
+    int            progress;
+    real           change;
+    bit            early;
+    tester_cycle_t current;
+    tester_cycle_t next;
+    bit            pulse;
+    bit            next_pulse;
+    bit            next_applied;
+    byte           want;
 
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=FILE");
@@ -252,68 +307,65 @@ module scan_patterns_tb;
     if (!$value$plusargs("progress=%d", progress)) begin
       progress = 0;
     end
+
+    // The inputs change at +change=NS in the cycle, 0 by default. A time
+    // before 0 applies them in the cycle before, after its clk rise: -12
+    // changes them at the rising edge, the start of the tester's window.
+    if (!$value$plusargs("change=%f", change)) begin
+      change = 0.0;
+    end
+    if (change < CLOCK_RISE - PERIOD || change >= STROBE) begin
+      $fatal(1, "+change=%0.3f is outside %0.0f to %0.0f ns", change, CLOCK_RISE - PERIOD, STROBE);
+    end
+    early = change < 0.0;
+
     vectors = $fopen(path, "r");
     if (vectors == 0) begin
       $fatal(1, "vector file %s cannot be opened", path);
     end
     read_header(cycles, patterns);
     $display("%s: %s, %0d cycles, %0d macros watched", path, slice_text, cycles, MACROS);
+    if (change != 0.0) begin
+      $display("inputs change at %0.3f ns of each cycle", change);
+    end
 
-    drive = '0;
-    clk   = 1'b0;
+    drive      = '0;
+    clk        = 1'b0;
+    clock_high = 1'b0;
+    pulse      = 1'b0;
 
     for (int index = 0; index < cycles; index++) begin
-      if ($fscanf(vectors, "%d %s %d %d %s %s", cycle, kind, pattern, shift, applied, expected) != 6) begin
-        $fatal(1, "vector file ends or breaks at line %0d of %0d", index, cycles);
-      end
-      if (applied.len() != INPUTS || expected.len() != OUTPUTS) begin
-        $fatal(1, "cycle %0d has %0d inputs and %0d outputs", cycle, applied.len(), expected.len());
-      end
-      if (kind != "setup" && kind != "shift" && kind != "capture") begin
-        $fatal(1, "cycle %0d has the unknown kind %s", cycle, kind);
+      cycle_start  = index * PERIOD;
+      next_applied = 1'b0;
+
+      // Inputs, in this cycle or already in the one before
+      if (!early || index == 0) begin
+        read_cycle(index, cycles, current);
+        wait_until(early ? 0.0 : change);
+        pulse = apply_inputs(current);
       end
 
       if (progress > 0 && index % progress == 0) begin
-        $display("at cycle %0d, %0d mismatches", cycle, mismatches);
+        $display("at cycle %0d, %0d mismatches", current.cycle, mismatches);
       end
-
-      // Inputs at 0 ns
-      pulse = 1'b0;
-      for (int pin = 0; pin < INPUTS; pin++) begin
-        case (applied[input_column[pin]])
-          "0": drive[pin] = 1'b0;
-          "1": drive[pin] = 1'b1;
-          "P": begin
-            if (pin != 0) begin
-              $fatal(1, "cycle %0d pulses %s", cycle, INPUT_NAME[pin]);
-            end
-            drive[pin] = 1'b0;
-            pulse      = 1'b1;
-          end
-          default: $fatal(1, "cycle %0d puts %s on %s", cycle, applied.substr(input_column[pin],
-                                                                               input_column[pin]),
-                          INPUT_NAME[pin]);
-        endcase
-      end
-      clk = drive[0];
 
       // Strobe
-      #(STROBE);
-      check_macros(cycle, kind, "strobe");
+      wait_until(STROBE);
+      check_macros(current.cycle, current.kind, "strobe");
       for (int pin = 0; pin < OUTPUTS; pin++) begin
-        want = expected[output_column[pin]];
+        want = current.expected[output_column[pin]];
         if (want == "X") begin
           continue;
         end
         if (want != "0" && want != "1") begin
-          $fatal(1, "cycle %0d expects %c on %s", cycle, want, OUTPUT_NAME[pin]);
+          $fatal(1, "cycle %0d expects %c on %s", current.cycle, want, OUTPUT_NAME[pin]);
         end
         compared++;
         if (seen[pin] !== (want == "1")) begin
           mismatches++;
           if (mismatches <= REPORTED) begin
-            $error("MISMATCH cycle %0d (%s %0d, %s) port %s expected %c seen %b", cycle, kind, shift,
-                   pattern_text(pattern), OUTPUT_NAME[pin], want, seen[pin]);
+            $error("MISMATCH cycle %0d (%s %0d, %s) port %s expected %c seen %b", current.cycle, current.kind,
+                   current.shift, pattern_text(current.pattern), OUTPUT_NAME[pin], want, seen[pin]);
           end
         end
       end
@@ -323,15 +375,44 @@ module scan_patterns_tb;
       end
 
       // Capture or shift edge
-      #(CLOCK_RISE - STROBE);
+      wait_until(CLOCK_RISE);
       if (pulse) begin
-        clk = 1'b1;
+        clk        = 1'b1;
+        clock_high = 1'b1;
       end
-      #(CLOCK_FALL - CLOCK_RISE);
-      clk = 1'b0;
-      #(AFTER_EDGE - CLOCK_FALL);
-      check_macros(cycle, kind, "after the edge");
-      #(PERIOD - AFTER_EDGE);
+      if (early && index + 1 < cycles) begin
+        read_cycle(index + 1, cycles, next);
+        if (PERIOD + change < CLOCK_FALL) begin
+          wait_until(PERIOD + change);
+          next_pulse   = apply_inputs(next);
+          next_applied = 1'b1;
+        end
+      end
+      wait_until(CLOCK_FALL);
+      clk        = 1'b0;
+      clock_high = 1'b0;
+
+      // The check after the edge is left out where the next cycle's inputs
+      // come first. The strobe of that cycle checks the macros again.
+      if (early && index + 1 < cycles && !next_applied && PERIOD + change < AFTER_EDGE) begin
+        wait_until(PERIOD + change);
+        next_pulse   = apply_inputs(next);
+        next_applied = 1'b1;
+      end
+      if (!next_applied) begin
+        wait_until(AFTER_EDGE);
+        check_macros(current.cycle, current.kind, "after the edge");
+      end
+      if (early && index + 1 < cycles && !next_applied) begin
+        wait_until(PERIOD + change);
+        next_pulse   = apply_inputs(next);
+        next_applied = 1'b1;
+      end
+      wait_until(PERIOD);
+      if (next_applied) begin
+        current = next;
+        pulse   = next_pulse;
+      end
     end
 
     if (mismatches == 0 && stop_after == 0) begin
