@@ -174,4 +174,4 @@ ECO2_SIGNOFF_SCRIPTS := eco2-handoff eco2-handoff-release-faults eco2-atpg eco2-
 
 # The timed runs come last and wait for the parasitics that the sign-off run
 # beside them writes after make signoff started
-ECO2_SIGNOFF_VARS    := SDF_SPEF_WAIT=5400 SDF_SPEF_AFTER=$(SIGNOFF_LOG) SDF_JOBS=8
+ECO2_SIGNOFF_VARS    := SDF_SPEF_WAIT=5400 SDF_SPEF_AFTER=$(SIGNOFF_START) SDF_JOBS=8

@@ -278,6 +278,9 @@ SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
 # A whole run from make signoff writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS   ?= --record
 SIGNOFF_LOG     := $(SIGNOFF_DIR)/make_signoff.log
+# Written once as make signoff starts, unlike the summary, which every step
+# appends to
+SIGNOFF_START   := $(SIGNOFF_DIR)/make_signoff.start
 
 # The recipe calls make through a copy of its name, so that 'make -n signoff'
 # only prints it and never starts the sign-off command
@@ -286,6 +289,7 @@ SUBMAKE         := $(MAKE) --no-print-directory
 define signoff_release
 	@mkdir -p $(SIGNOFF_DIR)
 	@: > $(SIGNOFF_LOG)
+	@date -u > $(SIGNOFF_START)
 	@run() { \
 	    target=$$1; shift; \
 	    if ! $(SUBMAKE) -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe_$$target.txt \
