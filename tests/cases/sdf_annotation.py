@@ -124,9 +124,9 @@ def read_summary(path):
 
 # The simulator applies no conditional check of a cell timed at its pins,
 # so the conditions of those cells' checks are taken off and each check
-# holds on every edge, as in the timer. The data checks of the synchronizer
-# first stages are taken out, because their input changes at any time
-# against their clock by design.
+# holds on every edge, which is stricter than the macro. The data checks of
+# the synchronizer first stages are taken out, because their input changes
+# at any time against their clock by design.
 def prepare(args):
     with open(args.sdf) as source:
         blocks = split_cells(source.read(), args.sdf)
