@@ -291,7 +291,7 @@ define signoff_release
 	@: > $(SIGNOFF_LOG)
 	@date -u > $(SIGNOFF_START)
 	@run() { \
-	    target=$$1; shift; \
+	    local target=$$1 start result; shift; \
 	    if ! $(SUBMAKE) -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe_$$target.txt \
 	        && grep -q "No rule to make target '$$target'" $(SIGNOFF_DIR)/probe_$$target.txt; then \
 	        echo "$$target: missing" | tee -a $(SIGNOFF_LOG); return 1; fi; \
