@@ -29,7 +29,7 @@ database. It holds the files in the following table and a manifest
 written only after every view has passed the content checks of
 ``flow/check_handoff.py``. None of the files but the two maps is kept in the
 repository. The folders of the later releases are ``build/eco1/handoff``
-(1.1) and ``build/eco2/handoff`` (1.2).
+(1.1) and ``build/eco2/handoff`` (1.2, and 1.3 on the same layout).
 
 ==================================  ==========  ==================================================
 File                                Format      Content
@@ -40,13 +40,17 @@ File                                Format      Content
 ``hualpen_tsc_CORNER.lib``          Liberty     timing model of the die, one for each corner
 ``hualpen_tsc_CORNER.spef``         SPEF        extracted parasitics, one for each corner
 ``hualpen_tsc_MODE.sdc``            SDC         constraints of ``func``, ``mbist``,
-                                                ``scan_shift`` and ``scan_capture``
+                                                ``scan_shift`` and ``scan_capture``, the last
+                                                timing ``scan_en`` from 1.3 (section 6.2)
 ``pad_map.csv``                     CSV         side, order, cell, port or supply and bond pad
                                                 centre of every pad
 ``scan_map.csv``                    CSV         every chain in shift order, with its pins, the
                                                 clock tree of each flop and the lockup latches
 ``hualpen_tsc.stil``                STIL        stuck-at scan patterns, from release 1.2
                                                 (section 6.4)
+``hualpen_tsc_tap.stil``            STIL        TAP test, from release 1.3 (section 6.6)
+``hualpen_tsc_mbist.stil``          STIL        memory BIST pattern, from release 1.3
+                                                (section 7.3)
 ==================================  ==========  ==================================================
 
 Both maps are generated files. ``flow/write_maps.tcl`` writes them from the
@@ -832,13 +836,23 @@ database (``make eco2-layout``), with no cell moved, removed or resized and
 three nets routed again. Their sites were free, so 1.2 changes the base
 layers and is not a metal-only change, and the router moved wires of other
 nets near them. The hand-off folder of 1.2 adds the STIL patterns (section
-6.4). The timing views and constraints of the folder still hold ``scan_en``
-constant in the scan modes.
+6.4). The timing views and constraints of the 1.2 folder still hold
+``scan_en`` constant in the scan modes.
 
-11 Open items at release
+11 Changes in release 1.3
+=========================
+
+Release 1.3 changes neither function nor layout. Its hand-off folder is
+that of 1.2 with the capture-mode constraints timing ``scan_en`` (section
+6.2), and with the TAP test and the memory BIST pattern beside the scan
+patterns, which together make the tester program of section 6.5. The
+project's own scripts fault-simulate the TAP test (section 6.4) and run the
+program with SDF at the slow and fast corners.
+
+12 Open items at release
 ========================
 
-The items that stay open at release 1.2 are listed in the following table
+The items that stay open at release 1.3 are listed in the following table
 with their reasons.
 
 .. list-table::
@@ -849,7 +863,7 @@ with their reasons.
      - Reason
    * - Signal layers at the ports
      - The sign-off command's layer check reports 35 nets above Metal5, in
-       1.0, 1.1 and 1.2. Each is a signal port drawn on TopMetal2 at its bond
+       1.0, 1.1, 1.2 and 1.3. Each is a signal port drawn on TopMetal2 at its bond
        pad. Every signal port of a padded die is its bond pad, which the
        kit's pad and bond pad cells draw on TopMetal2, so the check cannot
        pass on this die. ``make check-wire-layers``, seen to fail once on a
@@ -863,11 +877,14 @@ with their reasons.
        simulations check both enables at every macro: the pattern
        simulation holds ``A_BIST_EN`` low in every cycle and ``A_MEN`` low
        in every shift cycle of the chain test and all patterns.
-   * - Faults left by the scan patterns
-     - Logic around the SRAMs, the TAP held in reset, and scan enables that
-       the chain test's simulation cannot decide (section 6.4). RAM-sequential
-       patterns, a TAP test and a chain test simulated with the SRAM outputs
-       known would cover most of them.
+   * - Faults left by the test program
+     - Logic around the SRAMs, the parts of the TAP that the TAP test cannot
+       reach with the core in reset, and scan enables that the chain test's
+       simulation cannot decide (section 6.4). RAM-sequential patterns, a
+       chain test simulated with the SRAM outputs known and a TAP test with
+       a BIST status other than 0 would cover most of them. No
+       transition-delay patterns are made, and the BIST pattern is not
+       fault-simulated.
    * - Recommended pad rules
      - The kit's deck reports Pad.kR (TopVia2 under the opening of the
        platform's bond pad cell, 576 markers) and Pad.d1R (the I/O cells'
@@ -877,4 +894,7 @@ with their reasons.
        marker of either rule on 1.1, whose pad ring is that of 1.0 (run
        ``signoff_eco1``). Clearing them needs a bond pad drawn without
        TopVia2 under its opening and about 3.1 um more between the opening
-       and the I/O cell, which changes the pad ring.
+       and the I/O cell, which changes the pad ring. The sign-off command
+       also notes 750 markers of the recommended rule Pad.fR, where each
+       bond pad meets its I/O cell, and counts none, since they lie inside
+       the same black boxes.

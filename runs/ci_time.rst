@@ -130,6 +130,38 @@ On 4 cores the 15-core layout ran with 13.4 threads runnable on average (at
 most 33), and ``make ci`` took 1,953 s against 2,200 s for the old steps in
 series.
 
+4.1 Rehearsals on 15 cores
+--------------------------
+
+Two rehearsals then ran ``.ci/run`` on fresh clones of main with an empty
+HOME and an empty build folder, on all 15 cores of a machine of the same
+kind that was not free of other work. Both passed every step. The step
+times are listed in the following table.
+
+===============  ===========================  ===========================
+Step             ``ci_rehearsal_1`` s         ``ci_rehearsal_2`` s
+===============  ===========================  ===========================
+bench            662                          848
+eco-bench        667                          864
+place            64                           59
+early            415                          567
+layout-ci        15                           11
+equiv            25                           24
+gatesim          29                           38
+corr-bank-test   114                          142
+sram-model       62                           66
+atpg-bad-inputs  48                           54
+model-test       3                            3
+make ci          667                          864
+``.ci/run``      667 s, 11 min 7 s in all     864 s, 14 min 24 s in all
+===============  ===========================  ===========================
+
+``ci_rehearsal_1`` ran on commit e9eeaf5 beside four single-thread
+simulations of other work. ``ci_rehearsal_2`` ran on commit e8115b9 beside
+a sign-off run at the release bars, which held several cores, and is the
+slower for it. Each is within the aim of about 20 minutes, and the first
+matches the expected 11 to 12 minutes.
+
 5 Not sped up
 =============
 
@@ -143,4 +175,5 @@ series.
   ``ROUTER_THREADS`` does not reach them. They run for about 30 s.
 - ``corr-bank-test`` builds its two widths one after the other at
   Verilator's -j 2, set in its own target.
-- The 15-core time is derived, not measured, since only 4 cores were free.
+- The 15-core time of section 4 is derived. The rehearsals of section 4.1
+  measured it on machines that were not idle.
