@@ -158,8 +158,8 @@ make ci          667                          864
 
 ``ci_rehearsal_1`` ran on commit e9eeaf5 beside four single-thread
 simulations of other work. ``ci_rehearsal_2`` ran on commit e8115b9 beside
-a sign-off run at the release bars, which held several cores, and is the
-slower for it. Each is within the aim of about 20 minutes, and the first
+the last DRC step of one sign-off run and the start of another, at the
+release bars, which held several cores, and is the slower for it. Each is within the aim of about 20 minutes, and the first
 matches the expected 11 to 12 minutes.
 
 5 Not sped up

@@ -33,3 +33,5 @@ release_1_1,make signoff build of 13589e9 (1.1 ECO database),sign-off run with t
 signoff_eco1,make signoff from a clean checkout of 13589e9 (1.1 configuration),whole sign-off run of 1.1 with the extra DRC rules (SIGNOFF OPEN in routing; 29 passed; 863 DRC rules clean),1.03,1.03,0.00,0.08,0,0,52.3,951393,release_1_1.rst
 signoff_eco2,make signoff from a clean checkout of dee3450 (1.2 configuration),whole sign-off run of 1.2 with the extra DRC rules and scan_en timed in capture (SIGNOFF OPEN in routing; 29 passed; 863 DRC rules clean),1.03,1.03,0.00,0.08,0,0,52.3,951426,release_1_2.rst
 release_1_2,make signoff build of dee3450 (1.2 ECO database),sign-off run with the release bars (SIGNOFF FAIL in routing only; 30 passed; record 18 of 18),1.03,1.03,0.00,0.08,0,0,52.3,951426,release_1_2.rst
+signoff_1_3,make signoff from a clean checkout of 8698ae4 (1.2 configuration; timed runs by hand at 42b6248),whole sign-off run of 1.2 with the extra DRC rules beside the 1.3 test program runs (SIGNOFF OPEN in routing; 29 passed; DRC clean),1.03,1.03,0.00,0.08,0,0,52.3,951426,release_1_3.rst
+release_1_3,make signoff build of 8698ae4 (1.2 ECO database),sign-off run with the release bars (SIGNOFF FAIL in routing only; 30 passed; record 18 of 18),1.03,1.03,0.00,0.08,0,0,52.3,951426,release_1_3.rst
