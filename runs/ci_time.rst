@@ -133,34 +133,36 @@ series.
 4.1 Rehearsals on 15 cores
 --------------------------
 
-Two rehearsals then ran ``.ci/run`` on fresh clones of main with an empty
+Three rehearsals then ran ``.ci/run`` on fresh clones of main with an empty
 HOME and an empty build folder, on all 15 cores of a machine of the same
-kind that was not free of other work. Both passed every step. The step
+kind. All three passed every step. The step
 times are listed in the following table.
 
-===============  ===========================  ===========================
-Step             ``ci_rehearsal_1`` s         ``ci_rehearsal_2`` s
-===============  ===========================  ===========================
-bench            662                          848
-eco-bench        667                          864
-place            64                           59
-early            415                          567
-layout-ci        15                           11
-equiv            25                           24
-gatesim          29                           38
-corr-bank-test   114                          142
-sram-model       62                           66
-atpg-bad-inputs  48                           54
-model-test       3                            3
-make ci          667                          864
-``.ci/run``      667 s, 11 min 7 s in all     864 s, 14 min 24 s in all
-===============  ===========================  ===========================
+==================  ====================  ====================  ====================
+Step                ``ci_rehearsal_1`` s  ``ci_rehearsal_2`` s  ``ci_rehearsal_3`` s
+==================  ====================  ====================  ====================
+bench               662                   848                   705
+eco-bench           667                   864                   743
+place               64                    59                    68
+early               415                   567                   469
+layout-ci           15                    11                    14
+equiv               25                    24                    23
+gatesim             29                    38                    36
+corr-bank-test      114                   142                   141
+sram-model          62                    66                    73
+atpg-bad-inputs     48                    54                    44
+model-test          3                     3                     3
+make ci             667                   864                   743
+``.ci/run`` in all  11 min 7 s            14 min 24 s           12 min 23 s
+==================  ====================  ====================  ====================
 
 ``ci_rehearsal_1`` ran on commit e9eeaf5 beside four single-thread
 simulations of other work. ``ci_rehearsal_2`` ran on commit e8115b9 beside
 the last DRC step of one sign-off run and the start of another, at the
-release bars, which held several cores, and is the slower for it. Each is within the aim of about 20 minutes, and the first
-matches the expected 11 to 12 minutes.
+release bars, which held several cores, and is the slower for it.
+``ci_rehearsal_3`` ran on commit adf7b2e with nothing else on the machine
+and took 743 s. Each is within the aim of about 20 minutes, near the
+expected 11 to 12 minutes.
 
 5 Not sped up
 =============

@@ -381,12 +381,14 @@ mismatches.
 9 Continuous integration
 ========================
 
-The steps of ``make ci`` now run side by side (``runs/ci_time.rst``). Two
+The steps of ``make ci`` now run side by side (``runs/ci_time.rst``). Three
 rehearsals ran ``.ci/run`` on fresh clones with an empty HOME on 15 cores.
 ``ci_rehearsal_1`` (commit e9eeaf5, beside four single-thread simulations)
 took 667 s and ``ci_rehearsal_2`` (commit e8115b9, beside the end of
 ``signoff_1_3`` and the start of ``release_1_3``) took 864 s, against 1,410 s for the CI of the 1.2
-landing. Both passed all 11 steps. The bench runs, six cores each, set the
+landing. ``ci_rehearsal_3`` on the record commit adf7b2e, with nothing else
+on the machine, took 743 s (12 min 23 s for ``.ci/run``). Each passed all
+11 steps. The bench runs, six cores each, set the
 time, and every check of the earlier ``make ci`` still runs.
 
 10 Before and after
@@ -414,7 +416,7 @@ BIST pattern on the netlist                 not made            pass at 3 phases
 Timed runs with SDF                         not made            pass at both corners
 1.1 netlist in the timed scan run           not made            fails at fast
 Tester time of the program                  81.0 ms (scan)      81.2 ms
-``make ci`` wall time                       1,410 s (landing)   667 s and 864 s   
+``make ci`` wall time                       1,410 s (landing)   743 s (idle)      
 ==========================================  ==================  ==================
 
 
