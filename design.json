@@ -7,6 +7,7 @@
     "rtl/cell_clkmux.sv",
     "rtl/cell_delay.sv",
     "rtl/cell_icg.sv",
+    "rtl/cell_rev.sv",
     "rtl/cell_scanmux.sv",
     "rtl/cell_sync.sv",
     "rtl/clk_rst.sv",

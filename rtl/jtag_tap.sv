@@ -16,10 +16,11 @@ module jtag_tap (
   input  logic        stat_refused,
   input  logic        stat_aborted,
   input  logic [8:0]  stat_fail,
-  input  logic [89:0] stat_fail_addr
+  input  logic [89:0] stat_fail_addr,
+  input  logic [3:0]  version
 );
 
-  import tsc_pkg::IDCODE_VALUE;
+  import tsc_pkg::IDCODE_BASE;
 
   // ------------------------------------------------------------------------
   // Controller states
@@ -184,7 +185,7 @@ module jtag_tap (
       if (select_stat) begin
         dr_shift <= stat_word;
       end else if (select_idcode) begin
-        dr_shift[31:0] <= IDCODE_VALUE;
+        dr_shift[31:0] <= {version, IDCODE_BASE};
       end else begin
         dr_shift[0] <= 1'b0;
       end

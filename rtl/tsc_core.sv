@@ -72,6 +72,13 @@ module tsc_core
   logic        stat_aborted;
   logic [8:0]  stat_fail;
   logic [89:0] stat_fail_addr;
+  logic [3:0]  version;
+
+  // Revision cells, one per IDCODE version bit, which a Metal2 change sets
+  cell_rev #(.VALUE(IDCODE_VERSION[0])) u_rev28 (.q(version[0]));
+  cell_rev #(.VALUE(IDCODE_VERSION[1])) u_rev29 (.q(version[1]));
+  cell_rev #(.VALUE(IDCODE_VERSION[2])) u_rev30 (.q(version[2]));
+  cell_rev #(.VALUE(IDCODE_VERSION[3])) u_rev31 (.q(version[3]));
 
   jtag_tap u_jtag_tap (
     .tck            (tck),
@@ -87,7 +94,8 @@ module tsc_core
     .stat_refused   (stat_refused),
     .stat_aborted   (stat_aborted),
     .stat_fail      (stat_fail),
-    .stat_fail_addr (stat_fail_addr)
+    .stat_fail_addr (stat_fail_addr),
+    .version        (version)
   );
 
   logic        idle;
@@ -169,8 +177,9 @@ module tsc_core
     .seed            (seed)
   );
 
-  // A BIST start is refused in the cycle that an enable write lands
-  assign enable_block = ctrl_enable | enable_commit;
+  // A BIST start is refused in the cycle that an enable write lands, and
+  // in test mode, where A_BIST_EN is held low and no macro would be tested
+  assign enable_block = ctrl_enable | enable_commit | test_mode;
 
   // ------------------------------------------------------------------------
   // Acquisition

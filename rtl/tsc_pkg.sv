@@ -30,7 +30,11 @@ package tsc_pkg;
 
   localparam logic [15:0] ID_VALUE     = 16'h75C1;
   localparam logic [15:0] SEED_RST     = 16'hACE1;
-  localparam logic [31:0] IDCODE_VALUE = 32'h175C0001;
+
+  // IDCODE: version from the revision cells, part number and maker below
+  localparam logic [3:0]  IDCODE_VERSION = 4'h2;
+  localparam logic [27:0] IDCODE_BASE    = 28'h75C0001;
+  localparam logic [31:0] IDCODE_VALUE   = {IDCODE_VERSION, IDCODE_BASE};
 
   // Macro order for BIST status
   localparam int MACROS = 9;

@@ -84,7 +84,7 @@ module hualpen_tsc_tb;
   localparam logic [3:0]  IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STAT = 4'b1001;
   localparam logic [3:0]  IR_BYPASS     = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE  = 32'h175C0001;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h275C0001;
   localparam int          STAT_BITS     = 103;
   localparam real         TCK_HALF      = 50.0;
 
@@ -2066,6 +2066,7 @@ module hualpen_tsc_tb;
   task automatic test_testmode();
     logic [127:0] dout;
     bit           shifting;
+    longint       start;
 
     // Normal mode first, for comparison
     select_over_reset();
@@ -2097,6 +2098,18 @@ module hualpen_tsc_tb;
     tap_dr(32, '0, dout);
     if (dout[31:0] !== IDCODE_VALUE) fail($sformatf("test mode: IDCODE %08h", dout[31:0]));
     check_stat_reset("test mode");
+
+    // A BIST start is refused. A_BIST_EN shows at no pin, so the start is
+    // judged by MBIST_STAT, REFUSED alone, and by BIST_BUSY in STATUS reads
+    // that span the length of a run.
+    tap_bist_start();
+    start = cycle;
+    fork
+      check_stat(4'b0100, "test mode, BIST start");
+      while (cycle - start < 11000)
+        check_reg(ADDR_STATUS, 16'(ST_IDLE), 16'hFFFF, "test mode, STATUS after a BIST start");
+    join
+    check_stat(4'b0100, "test mode, a run's length after a BIST start");
     tap_ir(IR_IDCODE);
 
     // Shift with scan_en toggled. On the netlist every scanned register then
