@@ -3,6 +3,23 @@
 # ==========================================================================
 
 TOOLS_MK ?= tools/tools.mk
+
+# ==========================================================================
+# Release 2.0
+# ==========================================================================
+
+# The final database and netlist of the flow make the GDS, and every test
+# of the tester program reads them
+SIGNOFF_CONFIG       := signoff/hualpen_tsc_2.toml
+RELEASE_NETLIST      := build/pnr/final/hualpen_tsc.v
+ATPG_NETLIST         ?= $(RELEASE_NETLIST)
+BIST_PATTERN_NETLIST ?= $(RELEASE_NETLIST)
+SDF_NETLIST          ?= $(RELEASE_NETLIST)
+SDF_SPEF_DIR         ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics
+SDF_PATTERN_FILE     ?= build/atpg/run/patterns.txt
+HANDOFF_PATTERNS     ?= build/patsim/hualpen_tsc.stil
+HANDOFF_TEST_PROGRAM ?= 1
+
 include $(TOOLS_MK)
 include tests/tests.mk
 include tests/patterns.mk
@@ -224,7 +241,7 @@ SIGNOFF_CI     := lock,design,bench,coverage,mutants
 
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI) --out $(SIGNOFF_CI_OUT) -j 6
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) --out $(SIGNOFF_CI_OUT) -j 6
 
 # ==========================================================================
 # Clock tree and routing
@@ -251,13 +268,9 @@ $(PNR_DIR)/route/$(TOP).odb: $(STAMPS)/route.sum
 $(PNR_DIR)/eco/$(TOP).odb: $(STAMPS)/eco.sum
 	$(call layout,eco,flow/eco.tcl)
 
-# The final stage writes the DEF, database and netlist that sign-off reads.
-# A make that FINAL_GIVEN points at another release's final files takes
-# them as they are.
-ifndef FINAL_GIVEN
+# The final stage writes the DEF, database and netlist that sign-off reads
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v &: $(STAMPS)/final.sum
 	$(call layout,final,flow/finish.tcl)
-endif
 
 # Parasitics of a routed stage come from the open extractor, because the
 # router's own extraction puts about 1.5 pF of pad metal on every pad pin
@@ -347,7 +360,7 @@ EARLY_JOBS ?=
 
 .PHONY: early
 early: $(PNR_DIR)/place/$(TOP).odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PNR_DIR)/place/$(TOP).def --out build/signoff-early \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place/$(TOP).def --out build/signoff-early \
 	    $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
 
 # --------------------------------------------------------------------------
@@ -362,7 +375,7 @@ CI_MAKE         = $(MAKE) --no-print-directory --output-sync=target
 CI_FLOW_JOBS   ?= 3
 CI_NETLIST     := $(PNR_DIR)/place/$(TOP).v
 CI_FLOW_VARS   := SYNTH_THREADS=1 SIM_THREADS=1 EQUIV_THREADS=1 EARLY_JOBS=1
-CI_STEPS       := bench eco-bench place early layout-ci equiv gatesim corr-bank-test sram-model \
+CI_STEPS       := bench place early layout-ci equiv gatesim corr-bank-test sram-model \
                   atpg-bad-inputs model-test
 
 # Steps after placement take its database as it is (make -o), so that two
@@ -392,9 +405,6 @@ endef
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 ci-bench:
 	$(call ci_step,bench,$(CI_MAKE) bench)
-
-ci-eco-bench:
-	$(call ci_step,eco-bench,$(CI_MAKE) eco-bench)
 
 ci-place:
 	$(call ci_step,place,$(CI_MAKE) place $(CI_FLOW_VARS))
@@ -456,5 +466,4 @@ ci:
 clean-layout:
 	rm -rf $(PNR_DIR)
 
-include flow/eco1.mk
-include flow/eco2.mk
+include flow/release.mk

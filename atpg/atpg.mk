@@ -2,7 +2,7 @@
 # atpg.mk    Stuck-at pattern generator: build, run and input checks
 # ==========================================================================
 
-ATPG_NETLIST   ?= build/eco2/pnr/final/hualpen_tsc.v
+ATPG_NETLIST   ?= build/pnr/final/hualpen_tsc.v
 ATPG_DIR       ?= build/atpg/run
 ATPG_BIN_DIR   ?= build/atpg/bin
 ATPG_THREADS   ?= 8

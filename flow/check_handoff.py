@@ -530,42 +530,14 @@ def input_delays(text):
     return delays
 
 
-def check_capture_timing(path, view, release_sdc):
-    """The capture view must release the pins that the release's file releases and time them as it does"""
-    release = open(release_sdc).read()
-    text = open(path).read()
-    written_cases = {port.strip() for _, port in
-                     re.findall(r"set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]}]+?)\}?\]", text)}
-    released = [port.strip() for port in
-                re.findall(r"unset_case_analysis\s+\[get_ports\s+\{?([^\]}]+?)\}?\]", release)]
-    if not released:
-        fault(view, f"{os.path.basename(release_sdc)} releases no pin")
-        return
-    for port in released:
-        if port in written_cases:
-            fault(view, f"{port} is held constant, where {os.path.basename(release_sdc)} times it")
-    wanted = input_delays(release)
-    if not wanted:
-        fault(view, f"{os.path.basename(release_sdc)} holds no input delay")
-    written = input_delays(text)
-    for port, clock, bound, delay in sorted(wanted):
-        if not any(abs(w[3] - delay) < 1e-6 for w in written if w[:3] == (port, clock, bound)):
-            fault(view, f"{port} has no input delay {bound} {delay} against {clock}")
-    passed(view, f"{', '.join(released)} released and timed with {len(wanted)} input delays")
-
-
-def check_sdc(folder, top, modes, sdc_dir, capture_sdc=None):
+def check_sdc(folder, top, modes, sdc_dir):
     for mode in modes:
         path = os.path.join(folder, f"{top}_{mode}.sdc")
         if not os.path.isfile(path):
             continue
         view = f"sdc {mode}"
-        clocks, cases = source_constraints(os.path.join(sdc_dir, f"{mode}.sdc"))
-        if mode == "scan_capture" and capture_sdc:
-            released = re.findall(r"unset_case_analysis\s+\[get_ports\s+\{?([^\]}]+?)\}?\]", open(capture_sdc).read())
-            for port in released:
-                cases.pop(port.strip(), None)
-            check_capture_timing(path, view, capture_sdc)
+        source = os.path.join(sdc_dir, f"{mode}.sdc")
+        clocks, cases = source_constraints(source)
         text = open(path).read()
         written_clocks = set(re.findall(r"create_(?:generated_)?clock\s+-name\s+(\S+)", text))
         written_cases = {port.strip(): value for value, port in
@@ -577,6 +549,15 @@ def check_sdc(folder, top, modes, sdc_dir, capture_sdc=None):
         for port, value in sorted(cases.items()):
             if written_cases.get(port) != value:
                 fault(view, f"{port} is held at {written_cases.get(port, 'no value')}, the source holds {value}")
+        for port in sorted(set(written_cases) - set(cases)):
+            fault(view, f"{port} is held at {written_cases[port]}, the source holds it at no value")
+
+        # Input delays written on a named port in the mode's own file, such
+        # as scan_en's in capture, must reach the view as they are
+        written = input_delays(text)
+        for port, clock, bound, delay in sorted(input_delays(open(source).read())):
+            if not any(abs(w[3] - delay) < 1e-6 for w in written if w[:3] == (port, clock, bound)):
+                fault(view, f"{port} has no input delay {bound} {delay} against {clock}")
         passed(view, f"{len(written_clocks)} clocks, case analysis on {', '.join(sorted(written_cases))}")
 
 
@@ -593,7 +574,6 @@ parser.add_argument("--sdc-dir", required=True)
 parser.add_argument("--patterns", action="store_true", help="the folder holds the scan patterns as STIL")
 parser.add_argument("--test-program", action="store_true",
                     help="the folder also holds the TAP test and the memory BIST pattern as STIL")
-parser.add_argument("--capture-sdc", help="file that releases and times pins of the capture mode")
 args = parser.parse_args()
 
 if not os.path.isdir(args.folder):
@@ -627,10 +607,7 @@ if located(f"{top}.lef"):
     check_lef(located(f"{top}.lef"), top, pads, ports, gds_size)
 check_liberty(args.folder, top, args.corners, ports)
 check_spef(args.folder, top, args.corners)
-if args.capture_sdc and not os.path.isfile(args.capture_sdc):
-    fault("sdc scan_capture", f"{args.capture_sdc} is missing")
-    args.capture_sdc = None
-check_sdc(args.folder, top, args.modes, args.sdc_dir, args.capture_sdc)
+check_sdc(args.folder, top, args.modes, args.sdc_dir)
 if args.patterns and located(f"{top}.stil"):
     check_stil(located(f"{top}.stil"), scan_rows)
 if args.test_program:

@@ -108,12 +108,8 @@ $(VIEW_DIR)/model_sdc/func.sdc: $(VIEW_SDC_FILES)
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/model_sdc/func.sdc $(VIEW_SCRIPTS)
 	$(call view,lib_$*,VIEW=lib VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/model_sdc/func.sdc)
 
-# From release 1.3 the capture mode of the hand-off releases scan_en and times
-# it as the sign-off runs do, while the layout keeps holding it constant
-HANDOFF_SCAN_EN_SDC ?=
-
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) $(VIEW_SCRIPTS) $(HANDOFF_SCAN_EN_SDC)
-	$(call view,sdc_$*,VIEW=sdc VIEW_MODE=$* VIEW_EXTRA_SDC="$(if $(filter scan_capture,$*),$(HANDOFF_SCAN_EN_SDC))")
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SDC_FILES) $(VIEW_SCRIPTS)
+	$(call view,sdc_$*,VIEW=sdc VIEW_MODE=$*)
 
 VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
@@ -132,8 +128,7 @@ views: $(VIEW_FILES)
 # database, written by the Makefile's map rule.
 HANDOFF_FILES := $(TOP).gds $(notdir $(VIEW_FILES)) scan_map.csv pad_map.csv
 HANDOFF_CHECK := $(PYTHON) flow/check_handoff.py --top $(TOP) --corners $(VIEW_CORNERS) \
-                 --modes $(VIEW_MODES) --sdc-dir $(SDC_DIR) \
-                 $(if $(HANDOFF_SCAN_EN_SDC),--capture-sdc $(HANDOFF_SCAN_EN_SDC))
+                 --modes $(VIEW_MODES) --sdc-dir $(SDC_DIR)
 
 # From release 1.2 the folder also holds the scan patterns, written as STIL
 # from the pattern generator's file for the final netlist
@@ -232,18 +227,18 @@ views-check-faults: $(PNR_DIR)/place/$(TOP).odb $(HANDOFF_DIR)/manifest.csv
 	    || { echo "the hand-off check missed: $$fault"; exit 1; }; done
 	@echo "the parasitics and timing views, the map comparison and the hand-off check failed on their bad inputs"
 
-# A copy of a 1.3 folder with the capture mode holding scan_en constant
-# again, a TAP test with a loop and a BIST pattern whose tdo is an input must
-# fail the folder check with exactly these three faults. The copy links
-# every other file of the checked folder.
-HANDOFF_RELEASE_FAULTS := 'sdc scan_capture: scan_en is held constant' \
+# A copy of the folder with the capture mode holding scan_en constant, a
+# TAP test with a loop and a BIST pattern whose tdo is an input must fail
+# the folder check with exactly these three faults. The copy links every
+# other file of the checked folder.
+HANDOFF_RELEASE_FAULTS := 'sdc scan_capture: scan_en is held at 0, the source holds it at no value' \
                           'stil tap: holds scan structures, shifts or loops' \
                           'stil mbist: its signals differ from those of the scan patterns'
 
 .PHONY: handoff-release-faults
 handoff-release-faults: $(HANDOFF_DIR)/manifest.csv
-	@test -n "$(HANDOFF_SCAN_EN_SDC)" -a -n "$(HANDOFF_TEST_PROGRAM)" \
-	    || { echo "HANDOFF_SCAN_EN_SDC or HANDOFF_TEST_PROGRAM is not set, the folder is not one of 1.3"; exit 1; }
+	@test -n "$(HANDOFF_TEST_PROGRAM)" \
+	    || { echo "HANDOFF_TEST_PROGRAM is not set, the folder holds no test program"; exit 1; }
 	@rm -rf $(VIEW_DIR)/faults/release && mkdir -p $(VIEW_DIR)/faults/release
 	@for file in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(VIEW_DIR)/faults/release/$$file; done
 	@rm $(VIEW_DIR)/faults/release/$(TOP)_scan_capture.sdc $(VIEW_DIR)/faults/release/$(TOP)_tap.stil \
@@ -253,77 +248,11 @@ handoff-release-faults: $(HANDOFF_DIR)/manifest.csv
 	@sed '0,/^  V {/s//  Loop 2 { V { } }\n  V {/' $(HANDOFF_DIR)/$(TOP)_tap.stil > $(VIEW_DIR)/faults/release/$(TOP)_tap.stil
 	@sed 's/"tdo" Out;/"tdo" In;/' $(HANDOFF_DIR)/$(TOP)_mbist.stil > $(VIEW_DIR)/faults/release/$(TOP)_mbist.stil
 	@if $(HANDOFF_CHECK) $(VIEW_DIR)/faults/release > $(VIEW_DIR)/faults/release.log 2>&1; then \
-	    echo "the hand-off check passed a faulty 1.3 folder"; exit 1; fi
+	    echo "the hand-off check passed a faulty folder"; exit 1; fi
 	@grep '^FAULT' $(VIEW_DIR)/faults/release.log
 	@for fault in $(HANDOFF_RELEASE_FAULTS); do \
 	    grep -q "^FAULT $$fault" $(VIEW_DIR)/faults/release.log \
 	    || { echo "the hand-off check missed: $$fault"; exit 1; }; done
 	@[ "$$(grep -c '^FAULT' $(VIEW_DIR)/faults/release.log)" -eq 3 ] \
 	    || { echo "the hand-off check found other faults than the three planted"; exit 1; }
-	@echo "the hand-off check failed on the three planted faults of the 1.3 folder, as it must"
-
-# ==========================================================================
-# Sign-off run
-# ==========================================================================
-
-# Every stage from synthesis to the final database of a release, then the
-# sign-off command on its configuration, with the project's own scripts on
-# the netlist that made the GDS running beside it. make signoff takes the
-# current release, 1.2, whose layout is the 1.1 database with the scan enable
-# delay; signoff-1.1 and signoff-1.0 take the earlier ones. A target that the
-# Makefile lacks counts as failed and is named.
-SIGNOFF_STAGES  ?= synth floorplan grid scan place cts route eco finish
-SIGNOFF_SCRIPTS ?= check-clocks check-wire-layers scan-shift reset-x bist-sim check-floorplan
-SIGNOFF_CORES   ?= $(HANDOFF_THREADS)
-# A whole run from make signoff writes its figures to runs/signoff.csv
-SIGNOFF_FLAGS   ?= --record
-SIGNOFF_LOG     := $(SIGNOFF_DIR)/make_signoff.log
-# Written once as make signoff starts, unlike the summary, which every step
-# appends to
-SIGNOFF_START   := $(SIGNOFF_DIR)/make_signoff.start
-
-# The recipe calls make through a copy of its name, so that 'make -n signoff'
-# only prints it and never starts the sign-off command
-SUBMAKE         := $(MAKE) --no-print-directory
-
-define signoff_release
-	@mkdir -p $(SIGNOFF_DIR)
-	@: > $(SIGNOFF_LOG)
-	@date -u > $(SIGNOFF_START)
-	@run() { \
-	    local target=$$1 start result; shift; \
-	    if ! $(SUBMAKE) -n $$target "$$@" > /dev/null 2> $(SIGNOFF_DIR)/probe_$$target.txt \
-	        && grep -q "No rule to make target '$$target'" $(SIGNOFF_DIR)/probe_$$target.txt; then \
-	        echo "$$target: missing" | tee -a $(SIGNOFF_LOG); return 1; fi; \
-	    start=$$(date +%s); \
-	    if $(SUBMAKE) $$target "$$@"; then result=pass; else result=FAIL; fi; \
-	    echo "$$target: $$result, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
-	    test $$result = pass; \
-	}; \
-	config=$(1); name=$$(basename $$config .toml); outcome=0; \
-	for stage in $(2); do \
-	    run $$stage || { echo "make signoff: FAIL at $$stage, summary in $(SIGNOFF_LOG)"; exit 1; }; \
-	done; \
-	start=$$(date +%s); \
-	$(SIGNOFF) run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$$name.log 2>&1 & \
-	signoff_pid=$$!; \
-	for script in $(3); do \
-	    run $$script $(4) || outcome=1; \
-	done; \
-	wait $$signoff_pid; \
-	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$name.log | tail -1); \
-	echo "signoff run $$name: $${verdict:-no verdict}, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG); \
-	[ "$${verdict%% $$name*}" = "SIGNOFF PASS" ] || outcome=1; \
-	echo "make signoff: $$( [ $$outcome = 0 ] && echo PASS || echo FAIL ), summary in $(SIGNOFF_LOG)"; \
-	exit $$outcome
-endef
-
-.PHONY: signoff signoff-1.1 signoff-1.0
-signoff:
-	$(call signoff_release,$(ECO2_CONFIG),$(SIGNOFF_STAGES) $(ECO2_SIGNOFF_STAGES),$(ECO2_SIGNOFF_SCRIPTS),$(ECO2_SIGNOFF_VARS))
-
-signoff-1.1:
-	$(call signoff_release,$(ECO_CONFIG),$(SIGNOFF_STAGES) $(ECO_SIGNOFF_STAGES),$(ECO_SIGNOFF_SCRIPTS),)
-
-signoff-1.0:
-	$(call signoff_release,signoff/$(TOP).toml,$(SIGNOFF_STAGES) handoff,$(SIGNOFF_SCRIPTS),GATESIM_NETLIST=$(FINAL_NETLIST))
+	@echo "the hand-off check failed on the three planted faults of the folder, as it must"

@@ -1,29 +1,99 @@
 # ==========================================================================
-# scan_en_timing.tcl    Slack of the scan enable tree at one corner
+# scan_en_timing.tcl    Scan enable endpoints of the capture hold report
 # ==========================================================================
 
 source [file join [file dirname [info script]] session.tcl]
 
-set corner $::env(TIMING_CORNER)
-
-foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] {
+set corner fast
+foreach lib $fast_libs {
     read_liberty $lib
 }
 read_db [file join $::env(PNR_DIR) final $design_top.odb]
 set ::clock_tree_built 1
 read_sdc [file join $::env(SDC_DIR) scan_capture.sdc]
-read_sdc $::env(SCAN_EN_SDC)
+if {[info exists ::env(SCAN_EN_EXTRA_SDC)] && $::env(SCAN_EN_EXTRA_SDC) ne ""} {
+    read_sdc $::env(SCAN_EN_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 read_spef [file join $::env(PNR_DIR) final $design_top.$corner.spef]
 
-foreach {kind delay} {setup max hold min} {
-    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -sort_by_slack -group_path_count 1]
-    if {[llength $paths] == 0} {
-        fail "no $kind path starts at scan_en"
+# ==========================================================================
+# Expected endpoints
+# ==========================================================================
+
+# The scan enable of every chained scan flop and the test enable of every
+# clock gate. Spare flops have theirs tied and are left out.
+set expected [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    if {[string match spare_* $name]} {
+        continue
     }
-    set path [lindex $paths 0]
-    puts [format "SCAN_EN %s %s %.3f ns to %s" $corner $kind [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]]]
+    set master [[$inst getMaster] getName]
+    if {[is_scan_flop $inst] || [string match sg13g2_slgcp_* $master]} {
+        dict set expected $name/SCE 0
+    }
 }
-report_checks -from [get_ports scan_en] -path_delay min -group_path_count 3 -digits 3
-report_checks -from [get_ports scan_en] -path_delay max -group_path_count 1 -digits 3
+if {[dict size $expected] == 0} {
+    fail "no scan flop or clock gate found"
+}
+
+# ==========================================================================
+# Hold report from the pad
+# ==========================================================================
+
+set report [file join $::env(PNR_DIR) final scan_en_hold_$corner.rpt]
+report_checks -from [get_ports scan_en] -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -format end -digits 3 > $report
+
+# Lines of the end format: endpoint, required, arrival, slack
+set worst ""
+set extra 0
+set file [open $report]
+while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*\(?(MET|VIOLATED)?\)?} $line -> pin required arrival slack]} {
+        continue
+    }
+    if {![string match */* $pin]} {
+        continue
+    }
+    if {[dict exists $expected $pin]} {
+        dict incr expected $pin
+    } else {
+        incr extra
+    }
+    if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin $pin
+    }
+}
+close $file
+
+set missing 0
+set repeated 0
+dict for {pin count} $expected {
+    if {$count == 0} {
+        incr missing
+        if {$missing <= 5} {
+            puts "FAULT $pin has no scan_en path in the hold report"
+        }
+    } elseif {$count > 1} {
+        incr repeated
+        puts "FAULT $pin is listed $count times"
+    }
+}
+if {$missing > 5} {
+    puts "FAULT [expr {$missing - 5}] more endpoints without a scan_en path"
+}
+set found [expr {[dict size $expected] - $missing}]
+puts [format "CHECK scan_en %s hold: %d of %d scan flop and clock gate endpoints, %d other endpoints" \
+    $corner $found [dict size $expected] $extra]
+if {$worst ne ""} {
+    puts [format "CHECK scan_en %s hold: worst slack %.3f ns at %s" $corner $worst $worst_pin]
+    if {$worst < 0} {
+        puts "FAULT scan_en misses hold at $worst_pin"
+    }
+}
+if {$missing > 0 || $repeated > 0 || $worst eq "" || $worst < 0} {
+    exit 1
+}

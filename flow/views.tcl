@@ -199,12 +199,6 @@ if {$view eq "sdc"} {
     set ::clock_tree_built 1
     read_sdc [file join $::env(SDC_DIR) $mode.sdc]
 
-    # A release may time a pin that the layout's constraints hold constant
-    if {[info exists ::env(VIEW_EXTRA_SDC)]} {
-        foreach extra $::env(VIEW_EXTRA_SDC) {
-            read_sdc $extra
-        }
-    }
     set file [file join $view_dir ${design_top}_$mode.sdc]
     write_sdc -no_timestamp $file
 }

@@ -1,14 +1,12 @@
 # ----------------------------------------------------------------------------
-# hualpen_tsc.toml    Sign-off configuration of the chip
+# hualpen_tsc_2.toml    Sign-off configuration of the base revision
 # ----------------------------------------------------------------------------
 
 include = "signoff/hualpen_tsc.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The kit's main rules and density, as at a release of a block this size
-[decks]
-extra_rules = false
+# The kit's extra rules run too (the default)
 
 [vars]
 pnr = "build/pnr"

@@ -1,229 +1,0 @@
-# ----------------------------------------------------------------------------
-# hualpen_tsc_eco1.toml    Sign-off configuration of release 1.1
-# ----------------------------------------------------------------------------
-
-include = "signoff/hualpen_tsc.limits.toml"
-design  = "build/eco1/src/design.json"
-patience = 3
-
-# The kit's extra rules run too (the default), on the 1.1 GDS
-
-[vars]
-pnr = "build/eco1/pnr"
-
-[files]
-synth = "build/eco1/synth/hualpen_tsc.v"
-def   = "$pnr/final/hualpen_tsc.def"
-gds   = "$pnr/final/hualpen_tsc.gds"
-
-# The ECO starts from the 1.0 final database. Ports, pins, outline, every
-# placed cell and both clock trees stay. Logic and netlist change by design:
-# a BIST start in test mode is refused.
-[frozen]
-start  = "build/pnr/final/hualpen_tsc.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["remap6893", "remap6894", "remap6895", "u_core.u_mbist_ctrl._0415_"]
-reason = "release 1.1 is a functional ECO on the routed 1.0 database that changes only the gates of the BIST start condition; the four excepted gates computed the old condition and are removed once the two new gates drive its net"
-
-# Targets of the ECO. The patch synthesizes to two gates, which replace
-# the gates of the old start condition. The margin on added cells is six
-# buffers, which the changed nets may need where a removed gate drove a long
-# wire, and the margin on removed cells is four gates. Each added cell and
-# each net of a removed cell is routed again.
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 8
-
-[[goal]]
-figure = "cells_removed"
-max    = 6
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 24
-
-# Macros, simulated with the project's models, which match the kit's
-# and can plant faulty cells by plusarg
-
-[[macro]]
-name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-# Pad ring cells, with the views the layout was made with
-
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["tb/pad_models.sv"]
-
-[[macro]]
-name = "sg13g2_IOPadOut16mA"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["tb/pad_models.sv"]
-
-[[macro]]
-name = "sg13g2_IOPadTriOut16mA"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["tb/pad_models.sv"]
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["tb/pad_models.sv"]
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["tb/pad_models.sv"]
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["tb/pad_models.sv"]
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["tb/pad_models.sv"]
-
-[[macro]]
-name = "sg13g2_Corner"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "sg13g2_Filler10000"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "sg13g2_Filler4000"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "sg13g2_Filler2000"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "sg13g2_Filler1000"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "sg13g2_Filler400"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "sg13g2_Filler200"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-lib  = "signoff/views/bondpad_70x70.lib"
-model = ["tb/pad_models.sv"]
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/scan_shift.sdc"]
-
-[[mode]]
-name = "scan_capture"
-sdc  = ["constraints/scan_capture.sdc"]
-
-# Scan
-
-# BIST bench: the top-level testbench with a monitor of the March C- order
-# at every macro's BIST pins and stuck cells written into the macro models.
-# It reaches inside the design, which the main bench may not.
-[[extra_bench]]
-top      = "hualpen_tsc_tb"
-files    = ["build/eco1/src/tb/hualpen_tsc_tb.sv", "build/eco1/src/tb/bist_monitor.sv"]
-plusargs = ["+test=bistfault +bist_bench", "+test=bistfault +seed=2 +bist_bench", "+test=resets +bist_bench"]
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = []
-stage  = "layout"
-reason = "scan flops, chain stitching and lockup latches are added in the layout"
-
-# Clock-domain crossings
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
-modes  = ["func", "mbist"]
-reason = "SPI pins are asynchronous to clk_core and enter through two-stage synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func", "mbist"]
-reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset clears the TAP directly and reaches no other domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core/u_jtag_tap/start_tgl*", "u_core/u_jtag_tap/tap_reset*"]
-reason = "the BIST start toggle and the TAP reset level enter the core through two-stage synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core/u_mbist_ctrl/stat_done*", "u_core/u_mbist_ctrl/stat_busy*", "u_core/u_mbist_ctrl/stat_refused*", "u_core/u_mbist_ctrl/stat_aborted*"]
-reason = "the BIST status flags enter the tck domain through two-stage synchronizers"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_core/u_mbist_ctrl/stat_fail*"]
-reason = "fail flags and first failing addresses change only while BUSY is set, and the TAP reads them after DONE"
-
-[[crossing]]
-scheme = "other"
-from   = ["tdi"]
-modes  = ["scan_shift", "scan_capture"]
-reason = "in test mode tdi is also scan_in[7], driven by the tester against clk_scan; the tester runs tck from the same time base"
-
-# Structure
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes between the clk_core and clk_if trees"
-
-# Output pads
-
-[[timing.macro_pin]]
-name   = ["u_pad_afe_sclk/pad", "u_pad_afe_conv/pad", "u_pad_rd_sclk/pad", "u_pad_rd_latch/pad", "u_pad_rd_sdata0/pad", "u_pad_rd_sdata1/pad", "u_pad_rd_sdata2/pad", "u_pad_rd_sdata3/pad", "u_pad_host_clk/pad", "u_pad_host_valid/pad", "u_pad_host_data0/pad", "u_pad_host_data1/pad", "u_pad_host_data2/pad", "u_pad_host_data3/pad", "u_pad_host_data4/pad", "u_pad_host_data5/pad", "u_pad_host_data6/pad", "u_pad_host_data7/pad", "u_pad_tdo/pad", "u_pad_spi_miso/pad"]
-reason = "the board loads exceed the output pads' Liberty max_capacitance (2.1 pF) but lie inside their delay tables: 10 pF on the two-state pads, whose tables reach 15 pF, and 8 pF on the three-state pads of tdo and spi_miso, whose tables end at 10 pF with the bond pad's metal included"
-
-# Clock generation
-
-[[timing.offset]]
-name   = ["u_core/u_clk_rst/u_divider0", "u_core/u_clk_rst/u_divider1"]
-reason = "the clock divider is clocked from the root buffer beside the clock pad, ahead of the core tree, as the clocking plan places it; it is left out of balancing and reaches a port only through the test-mode reset path"
