@@ -16,7 +16,7 @@ scan-en-endpoints: $(FINAL_ODB) $(FINAL_DIR)/$(TOP).fast.spef
 
 scan-en-endpoints-fault: $(FINAL_ODB) $(FINAL_DIR)/$(TOP).fast.spef
 	@mkdir -p $(PNR_DIR)/checks
-	@if $(call check,scan_en_held,flow/scan_en_timing.tcl,SCAN_EN_EXTRA_SDC=tests/cases/scan_en_held.sdc); then \
+	@if $(call check,scan_en_held,flow/scan_en_timing.tcl,SCAN_EN_EXTRA_SDC=tests/cases/scan_en_held.sdc SCAN_EN_REPORT=$(PNR_DIR)/checks/scan_en_held.rpt); then \
 	    echo "the scan_en check passed with scan_en held constant"; exit 1; fi
 	@grep -q 'has no scan_en path' $(PNR_DIR)/checks/scan_en_held.log \
 	    || { echo "the scan_en check missed the held scan_en"; exit 1; }

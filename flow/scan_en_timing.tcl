@@ -21,19 +21,40 @@ read_spef [file join $::env(PNR_DIR) final $design_top.$corner.spef]
 # Expected endpoints
 # ==========================================================================
 
-# The scan enable of every chained scan flop and the test enable of every
-# clock gate. Spare flops have theirs tied and are left out.
+# The scan enable of every scan flop and the test enable of every clock
+# gate, but those tied by design: the spare flops and the gates of the
+# forwarded clocks, which stay off in test mode
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return 1
+    }
+    return [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
 set expected [dict create]
+set tied_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    set name [plain_name $inst]
-    if {[string match spare_* $name]} {
+    set master [[$inst getMaster] getName]
+    if {![is_scan_flop $inst] && ![string match sg13g2_slgcp_* $master]} {
         continue
     }
-    set master [[$inst getMaster] getName]
-    if {[is_scan_flop $inst] || [string match sg13g2_slgcp_* $master]} {
-        dict set expected $name/SCE 0
+    set pin [plain_name $inst]/SCE
+    if {[tied [$inst findITerm SCE]]} {
+        lappend tied_pins $pin
+    } else {
+        dict set expected $pin 0
     }
 }
+set tied_units [dict create]
+foreach pin $tied_pins {
+    if {[string match spare_* $pin]} {
+        dict incr tied_units spare
+    } else {
+        dict incr tied_units [join [lrange [split $pin /] 0 1] /]
+    }
+}
+puts "CHECK scan_en: [llength $tied_pins] enables tied by design ([join [lmap {unit count} $tied_units {string cat "$unit $count"}] {, }])"
 if {[dict size $expected] == 0} {
     fail "no scan flop or clock gate found"
 }
@@ -43,18 +64,26 @@ if {[dict size $expected] == 0} {
 # ==========================================================================
 
 set report [file join $::env(PNR_DIR) final scan_en_hold_$corner.rpt]
+if {[info exists ::env(SCAN_EN_REPORT)]} {
+    set report $::env(SCAN_EN_REPORT)
+}
 report_checks -from [get_ports scan_en] -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -format end -digits 3 > $report
 
-# Lines of the end format: endpoint, required, arrival, slack
+# Lines of the end format: endpoint, its cell, required, arrival, slack.
+# A line with a verdict that does not read so fails the check.
 set worst ""
 set extra 0
+set unread 0
 set file [open $report]
 while {[gets $file line] >= 0} {
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*\(?(MET|VIOLATED)?\)?} $line -> pin required arrival slack]} {
+    if {![regexp {\((MET|VIOLATED)\)\s*$} $line]} {
         continue
     }
-    if {![string match */* $pin]} {
+    if {![regexp {^(\S+)\s+(?:\(\S+\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line \
+            -> pin required arrival slack]} {
+        incr unread
+        puts "FAULT unread report line: $line"
         continue
     }
     if {[dict exists $expected $pin]} {
@@ -94,6 +123,6 @@ if {$worst ne ""} {
         puts "FAULT scan_en misses hold at $worst_pin"
     }
 }
-if {$missing > 0 || $repeated > 0 || $worst eq "" || $worst < 0} {
+if {$missing > 0 || $repeated > 0 || $unread > 0 || $worst eq "" || $worst < 0} {
     exit 1
 }
