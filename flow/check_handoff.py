@@ -131,6 +131,55 @@ def check_scan_map(path, pads, chain_count):
 # Scan patterns
 # ==========================================================================
 
+# Every input is driven in the first vector with both clocks stopped and
+# both resets low, and the first clock edge comes no sooner than START_NS
+START_CLOCKS = ("clk", "tck")
+START_RESETS = ("rst_n", "trst_n")
+START_NS     = 100.0
+
+
+def check_start(text, view):
+    group = re.search(r'"all_inputs"\s*=\s*\'([^\']*)\'', text)
+    period = re.search(r"Period\s+'(\d+(?:\.\d+)?)ns'", text)
+    if group is None or period is None:
+        fault(view, "no all_inputs group or no period, so the start-up cannot be checked")
+        return
+    inputs = re.findall(r'"([^"]+)"', group.group(1))
+    missing = [name for name in START_CLOCKS + START_RESETS if name not in inputs]
+    if missing:
+        fault(view, f"no input {' '.join(missing)} in all_inputs, so the start-up cannot be checked")
+        return
+
+    # The scan file starts with its setup macro, and its first shift pulses
+    # clk. A pin pattern starts with the first vectors of its Pattern block.
+    if "ScanStructures" in text:
+        setup = re.search(r'"test_setup"\s*\{(.*?)\n  \}', text, re.S)
+        body = setup.group(1) if setup else ""
+    else:
+        body = text[text.find('\nPattern "'):] if '\nPattern "' in text else ""
+    vectors = re.findall(r'^\s*V\s*\{\s*"all_inputs"\s*=\s*([^;]+);', body, re.M)
+    if not vectors:
+        fault(view, "no vector of all_inputs at the start")
+        return
+    vectors = [vector.replace(" ", "") for vector in vectors]
+    if any(len(vector) != len(inputs) for vector in vectors):
+        fault(view, "a start vector does not give every input of all_inputs")
+        return
+    levels = [dict(zip(inputs, vector)) for vector in vectors]
+    wrong = [f"{name} {levels[0][name]}" for name in START_CLOCKS + START_RESETS if levels[0][name] != "0"]
+    if wrong or set(vectors[0]) - set("01"):
+        fault(view, f"the first vector drives {', '.join(wrong) or 'an input to neither 0 nor 1'}, "
+                    f"where every input is driven, clk and tck stopped and rst_n and trst_n low")
+        return
+    stopped = next((index for index, level in enumerate(levels)
+                    if any(level[clock] != "0" for clock in START_CLOCKS)), len(levels))
+    start_ns = stopped * float(period.group(1))
+    if start_ns < START_NS:
+        fault(view, f"the first clock edge comes {start_ns:g} ns from the start, sooner than {START_NS:g} ns")
+        return
+    passed(view, f"starts with clk and tck stopped for {start_ns:g} ns, rst_n and trst_n low")
+
+
 def check_stil(path, scan_rows):
     with open(path) as source:
         text = source.read()
@@ -160,6 +209,7 @@ def check_stil(path, scan_rows):
         fault("stil", "no pattern block with capture cycles")
         return
     passed("stil", f"{len(chains)} scan chains as in the scan map, {patterns - 1} capture calls")
+    check_start(text, "stil")
 
 
 def check_program_stil(path, view, scan_path):
@@ -186,6 +236,7 @@ def check_program_stil(path, view, scan_path):
         fault(view, "no vector")
         return
     passed(view, f"{vectors} vectors")
+    check_start(text, view)
 
 
 # ==========================================================================
@@ -324,7 +375,9 @@ def check_netlist(path, top, scan_rows, scan_cell, lockup_cell):
     for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M):
         instances[name.lstrip("\\")] = cell
     scan_pattern = re.compile(rf"^{re.escape(re.sub(r'_[0-9]+$', '', scan_cell))}_\d+$")
-    scan_flops = sum(bool(scan_pattern.match(cell)) for cell in instances.values())
+    scan_flops = sum(bool(scan_pattern.match(cell)) for name, cell in instances.items()
+                     if not name.startswith("spare_"))
+    netlist_instances.update(instances)
     lockups = sum(cell == lockup_cell for cell in instances.values())
     if scan_rows is not None:
         mapped_lockups = sum(row["tree"] == "lockup" for row in scan_rows)
@@ -338,6 +391,44 @@ def check_netlist(path, top, scan_rows, scan_cell, lockup_cell):
     passed("netlist", f"module {top}, {len(ports)} ports, {len(instances)} instances, "
                       f"{scan_flops} scan flops, {lockups} lockups")
     return ports
+
+
+SPARE_MAP_HEADER = ["instance", "cell", "group", "x", "y"]
+REVISION_MAP_HEADER = ["bit", "tiehi", "tiehi_x_um", "tiehi_y_um", "tielo", "tielo_x_um", "tielo_y_um",
+                       "link", "link_x_um", "link_y_um", "used_tie", "value"]
+
+
+def check_spare_map(path, instances):
+    rows = read_csv(path, SPARE_MAP_HEADER, "spare map")
+    if rows is None:
+        return
+    if not rows:
+        fault("spare map", "holds no spare")
+        return
+    for row in rows:
+        if instances and instances.get(row["instance"]) != row["cell"]:
+            fault("spare map", f"{row['instance']} ({row['cell']}) is not in the netlist as such")
+            break
+    groups = {row["group"] for row in rows}
+    passed("spare map", f"{len(rows)} spares in {len(groups)} groups")
+
+
+def check_revision_map(path, instances):
+    rows = read_csv(path, REVISION_MAP_HEADER, "revision map")
+    if rows is None:
+        return
+    if sorted(row["bit"] for row in rows) != ["28", "29", "30", "31"]:
+        fault("revision map", "does not hold bits 28 to 31 once each")
+        return
+    version = 0
+    for row in rows:
+        for role in ("tiehi", "tielo", "link"):
+            if instances and row[role] not in instances:
+                fault("revision map", f"{row[role]} is not in the netlist")
+        if row["value"] not in ("0", "1") or row["used_tie"] != row["tiehi" if row["value"] == "1" else "tielo"]:
+            fault("revision map", f"bit {row['bit']} names {row['used_tie']} for value {row['value']}")
+        version |= int(row["value"] == "1") << (int(row["bit"]) - 28)
+    passed("revision map", f"four revision cells, version {version}")
 
 
 # ==========================================================================
@@ -582,7 +673,8 @@ if not os.path.isdir(args.folder):
 
 settings = layout_settings()
 top = args.top
-expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", "scan_map.csv", "pad_map.csv"]
+expected = [f"{top}.gds", f"{top}.lef", f"{top}.v", "scan_map.csv", "pad_map.csv", "spare_map.csv",
+            "revision_map.csv"]
 expected += [f"{top}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
 expected += [f"{top}_{mode}.sdc" for mode in args.modes]
 if args.patterns:
@@ -596,6 +688,7 @@ def located(name):
     return path if os.path.isfile(path) else None
 
 
+netlist_instances = {}
 check_files(args.folder, expected)
 pads = check_pad_map(located("pad_map.csv")) if located("pad_map.csv") else None
 scan_rows = (check_scan_map(located("scan_map.csv"), pads, int(settings["scan_chain_count"]))
@@ -605,6 +698,10 @@ ports = (check_netlist(located(f"{top}.v"), top, scan_rows, settings["scan_cell"
          if located(f"{top}.v") else None)
 if located(f"{top}.lef"):
     check_lef(located(f"{top}.lef"), top, pads, ports, gds_size)
+if located("spare_map.csv"):
+    check_spare_map(located("spare_map.csv"), netlist_instances)
+if located("revision_map.csv"):
+    check_revision_map(located("revision_map.csv"), netlist_instances)
 check_liberty(args.folder, top, args.corners, ports)
 check_spef(args.folder, top, args.corners)
 check_sdc(args.folder, top, args.modes, args.sdc_dir)

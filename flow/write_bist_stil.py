@@ -29,6 +29,9 @@ SPI_MIN_PHASE     = 8
 SPI_MISO_RELEASE  = 3
 SPI_BITS          = 32
 
+# Opening vectors with clk stopped, 106.8 ns
+START_VECTORS = 11
+
 # Defaults of the pattern
 TCK_CYCLE     = 11
 TCK_HIGH      = 4
@@ -205,6 +208,15 @@ class Vectors:
     def name(self, first, last, label):
         self.label[first:last] = [label] * (last - first)
 
+    # Copies of the first vector with clk stopped, ahead of the rest
+    def open(self, count, label):
+        for port, levels in self.level.items():
+            levels[:0] = ["0" if port == "clk" else levels[0]] * count
+        for levels in self.expect.values():
+            levels[:0] = ["X"] * count
+        self.label[:0] = [label] * count
+        self.count += count
+
 
 def spi_length(phase):
     return (2 * SPI_BITS + 1) * phase
@@ -273,9 +285,12 @@ def build(args):
     vectors.hold("rst_n", args.reset_cycles, vectors.count, "1")
     vectors.hold("trst_n", trst_release, vectors.count, "1")
     vectors.hold("spi_cs_n", 0, vectors.count, "1")
+    # tck stays stopped until trst_n is released. The steps before hold
+    # tms high in Test-Logic-Reset, so they change nothing without it.
     for index, step in enumerate(steps):
         first = index * cycle
-        vectors.hold("tck", first + low, first + cycle, "1")
+        if first + low > trst_release:
+            vectors.hold("tck", first + low, first + cycle, "1")
         vectors.hold("tms", first, first + cycle, step["tms"])
         vectors.hold("tdi", first, first + cycle, step["tdi"])
     start = spi_start
@@ -298,11 +313,19 @@ def build(args):
     for index in range(tap_first, len(steps)):
         vectors.name(index * cycle, (index + 1) * cycle, steps[index]["label"])
 
+    # Every input leaves its unknown start value with clk and tck stopped
+    # and both resets low. rst_n then needs clk edges, because the divider
+    # clears only at a clk edge while the core reset is low and the core
+    # synchronizer releases only on clk, so clk starts with rst_n still low.
+    # trst_n is released with tck stopped.
+    vectors.open(START_VECTORS, "start")
+
     summary = {
         "tck_cycle": cycle, "tck_high": high, "spi_phase": args.spi_phase, "run": run,
         "crossing": CROSSING_CYCLES, "margin": args.margin, "wait_steps": wait_steps,
-        "wait_cycles": wait_steps * cycle, "request": requests[0] * cycle, "vectors": vectors.count,
-        "trst_release": trst_release,
+        "wait_cycles": wait_steps * cycle, "request": START_VECTORS + requests[0] * cycle,
+        "vectors": vectors.count, "trst_release": START_VECTORS + trst_release, "start": START_VECTORS,
+        "reset_cycles": args.reset_cycles,
     }
     return vectors, summary
 
@@ -341,6 +364,8 @@ def write_stil(out, chains, pads, vectors, summary):
           f"({summary['tck_high']} high), spi_sclk {2 * summary['spi_phase']} clk cycles *}}\n")
     write(f"  Ann {{* wait {summary['wait_cycles']} clk cycles: crossing {summary['crossing']}, "
           f"run {summary['run']}, margin {summary['wait_cycles'] - summary['crossing'] - summary['run']} *}}\n")
+    write(f"  Ann {{* start {summary['start']} vectors with clk stopped, rst_n low to vector "
+          f"{summary['start'] + summary['reset_cycles']}, trst_n low to vector {summary['trst_release']} *}}\n")
     write(f"  Ann {{* vectors {summary['vectors']} *}}\n")
     write("}\n\n")
 

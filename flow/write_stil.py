@@ -17,6 +17,7 @@ STROBE_NS     = 24
 CLOCK_RISE_NS = 28
 CLOCK_FALL_NS = 38
 SETUP_CYCLES  = 4
+RESET_CYCLES  = 2
 FLUSH         = "0011"
 
 SUPPLY_CELLS = ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss")
@@ -386,15 +387,19 @@ def write_stil(out, chains, pads, content):
     write("  }\n")
     write("}\n\n")
 
-    # The second setup cycle holds rst_n low with the clock stopped, so the
-    # chain test starts with every scan flop at its reset value
+    # Every input leaves its unknown start value in the first setup cycle,
+    # with clk and tck stopped and rst_n and trst_n low, so test_mode rises
+    # in reset. rst_n is released with clk still stopped, which test mode
+    # allows because it bypasses the reset synchronizers, and the chain
+    # test starts with every scan flop at its reset value. trst_n stays low
+    # throughout, so the TAP ignores the scan data on tdi.
     setup_inputs = vector_string(inputs, SETUP_VALUES)
     reset_inputs = vector_string(inputs, dict(SETUP_VALUES, rst_n="0"))
     write("MacroDefs {\n")
     write('  "test_setup" {\n')
     write(f'    W "{TABLE}";\n')
     for cycle in range(SETUP_CYCLES):
-        values = reset_inputs if cycle == 1 else setup_inputs
+        values = reset_inputs if cycle < RESET_CYCLES else setup_inputs
         write(f'    V {{ "all_inputs" = {values}; "all_outputs" = {"X" * len(outputs)}; }}\n')
     write("  }\n")
     write("}\n\n")

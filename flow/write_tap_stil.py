@@ -29,7 +29,7 @@ TCK_FALL_NS = 95
 STROBE_NS   = 5
 
 # Hualpen-TSC interface specification, section 7
-IDCODE_VALUE  = 0x175C0001
+IDCODE_VALUE  = 0x275C0001
 IR_BITS       = 4
 IR_CAPTURE    = 0b0101
 IR_IDCODE     = 0b0001
@@ -65,6 +65,10 @@ HELD = {"clk": "0", "rst_n": "0", "test_mode": "0", "scan_en": "0",
         "spi_sclk": "0", "spi_cs_n": "1", "spi_mosi": "0"}
 TAP_INPUTS = ("tck", "tms", "tdi", "trst_n")
 
+# Opening vectors with tck stopped and trst_n low, 200 ns, then one with
+# trst_n released and tck still stopped
+START_VECTORS = 2
+
 # Shifted in behind the data registers, so that they come out after exactly
 # the register's length
 BYPASS_DATA = "0110100111000101"
@@ -75,6 +79,13 @@ EXPECT_CHARACTER = {"0": "L", "1": "H", "X": "X", "Z": "T"}
 
 def fail(message):
     sys.exit(f"write_tap_stil.py: {message}")
+
+
+def hex_value(text):
+    try:
+        return int(text, 16)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not a hexadecimal number")
 
 
 def bits_of(value, count):
@@ -115,7 +126,8 @@ class Tap:
     call of cycle() is one tester cycle: inputs at 0 ns, the strobe, the
     rising and the falling tck edge."""
 
-    def __init__(self):
+    def __init__(self, idcode):
+        self.idcode = idcode
         self.state = None
         self.instruction = None
         self.ir_shift = None
@@ -124,15 +136,16 @@ class Tap:
 
     def captured(self):
         if self.instruction == IR_IDCODE:
-            return bits_of(IDCODE_VALUE, 32)
+            return bits_of(self.idcode, 32)
         if self.instruction == IR_MBIST_STAT:
             return STAT_VALUE
         # BYPASS, MBIST_CTRL and every unlisted code capture 0 into one bit
         return "0"
 
     # The first trst_n cycle compares nothing: the state before it is
-    # unknown and no delay from trst_n to tdo is specified.
-    def cycle(self, trst_n, tms, tdi):
+    # unknown and no delay from trst_n to tdo is specified. A cycle with
+    # tck stopped changes nothing but through trst_n.
+    def cycle(self, trst_n, tms, tdi, clocked=True):
         if trst_n == "0":
             expected = "X" if self.state is None else "Z"
             self.state = "test_logic_reset"
@@ -142,6 +155,8 @@ class Tap:
         expected = self.tdo
         if self.state is None:
             fail("the TAP is driven before any reset")
+        if not clocked:
+            return expected
 
         # Rising edge
         if self.state == "capture_ir":
@@ -173,10 +188,11 @@ class Tap:
 # ==========================================================================
 
 class TapTest:
-    def __init__(self, inputs, outputs):
+    def __init__(self, inputs, outputs, idcode):
         self.inputs = inputs
         self.outputs = outputs
-        self.tap = Tap()
+        self.idcode = idcode
+        self.tap = Tap(idcode)
         self.items = []
 
     def label(self, name):
@@ -185,9 +201,9 @@ class TapTest:
     def note(self, text):
         self.items.append(("note", text))
 
-    def vector(self, tms, tdi="0", trst_n="1"):
-        values = dict(HELD, tck="P", tms=tms, tdi=tdi, trst_n=trst_n)
-        tdo = self.tap.cycle(trst_n, tms, tdi)
+    def vector(self, tms, tdi="0", trst_n="1", tck="P"):
+        values = dict(HELD, tck=tck, tms=tms, tdi=tdi, trst_n=trst_n)
+        tdo = self.tap.cycle(trst_n, tms, tdi, tck == "P")
         if tdo is None:
             fail("tdo expected before it is known")
         expected = {port: "X" for port in self.outputs}
@@ -220,13 +236,21 @@ class TapTest:
 
     # Ones fill the register, so the BYPASS capture after it shows as a 0
     def read_idcode(self):
-        self.note(f"IDCODE {IDCODE_VALUE:08X} out first, then the {len(TRAIL_DATA)} bits shifted in")
+        self.note(f"IDCODE {self.idcode:08X} out first, then the {len(TRAIL_DATA)} bits shifted in")
         self.path("0", "test_logic_reset")
         self.scan_dr(TRAIL_DATA + "1" * 32)
 
 
-def build(inputs, outputs):
-    test = TapTest(inputs, outputs)
+def build(inputs, outputs, idcode):
+    test = TapTest(inputs, outputs, idcode)
+
+    # Every input leaves its unknown start value with both clocks stopped
+    # and both resets low, so no tck edge sees an unknown input. trst_n is
+    # released before the first edge. rst_n stays low for the whole test.
+    test.label("start")
+    for _ in range(START_VECTORS):
+        test.vector("0", trst_n="0", tck="0")
+    test.vector("0", tck="0")
 
     # trst_n low for 300 ns, with tms low, which would leave Test-Logic-Reset
     test.label("trst_reset")
@@ -358,6 +382,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the STIL file of the TAP test")
     parser.add_argument("--pad-map", default="doc/pad_map.csv")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--idcode", type=hex_value, default=IDCODE_VALUE, metavar="HEX",
+                        help="expected IDCODE, for a trial on the netlist of an earlier release")
     args = parser.parse_args()
 
     if not args.output.endswith(".stil"):
@@ -387,7 +413,9 @@ def main():
     if position != STAT_BITS:
         fail(f"MBIST_STAT fields hold {position} bits, {STAT_BITS} expected")
 
-    test = build(inputs, outputs)
+    if not 0 <= args.idcode < 1 << 32:
+        fail(f"--idcode {args.idcode:X} does not fit 32 bits")
+    test = build(inputs, outputs, args.idcode)
     partial = args.output + ".partial"
     with open(partial, "w") as out:
         write_stil(out, pads, test)

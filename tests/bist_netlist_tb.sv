@@ -15,7 +15,7 @@ module bist_netlist_tb;
   localparam real         POLL_NS      = 2000.0;
   localparam real         LIMIT_NS     = 400000.0;
   localparam real         WINDOW_NS    = 150000.0;
-  localparam logic [31:0] IDCODE_VALUE = 32'h175C0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h275C0001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
   localparam logic [3:0]  IR_IDCODE    = 4'b0001;
   localparam logic [3:0]  IR_CTRL      = 4'b1000;
@@ -33,6 +33,12 @@ module bist_netlist_tb;
 
   localparam string MACRO_NAME [MACROS] = '{"u_samp0", "u_samp1", "u_samp2", "u_samp3", "u_base0",
                                             "u_base1", "u_img0", "u_img1", "u_perm"};
+
+  // The specification's IDCODE, or +idcode=HEX for a trial on the netlist
+  // of an earlier release
+  logic [31:0] idcode = IDCODE_VALUE;
+
+  initial void'($value$plusargs("idcode=%h", idcode));
 
   // ========================================================================
   // Pins and design
@@ -246,8 +252,8 @@ module bist_netlist_tb;
     // IDCODE selected by Test-Logic-Reset, then loaded as an instruction
     tap_step(1'b0, 1'b0, unused);
     tap_shift_dr(32, '0, shifted);
-    if (shifted[31:0] !== IDCODE_VALUE) begin
-      fault($sformatf("IDCODE after reset read %h, expected %h", shifted[31:0], IDCODE_VALUE));
+    if (shifted[31:0] !== idcode) begin
+      fault($sformatf("IDCODE after reset read %h, expected %h", shifted[31:0], idcode));
     end
     tap_shift_ir(IR_IDCODE, captured);
     if (captured !== IR_CAPTURE) begin
@@ -255,8 +261,8 @@ module bist_netlist_tb;
     end
     tap_shift_dr(32, '0, shifted);
     $display("IDCODE %h", shifted[31:0]);
-    if (shifted[31:0] !== IDCODE_VALUE) begin
-      fault($sformatf("IDCODE read %h, expected %h", shifted[31:0], IDCODE_VALUE));
+    if (shifted[31:0] !== idcode) begin
+      fault($sformatf("IDCODE read %h, expected %h", shifted[31:0], idcode));
     end
 
     // BYPASS captures 0 and delays tdi by one bit

@@ -92,7 +92,9 @@ bist-pattern-sim: $(CELL_MODELS) $(BIST_PATTERN_VECTORS)
 # Bad input
 # ==========================================================================
 
-# The writer must refuse each argument of the case file with its reason.
+# The writer must refuse each argument of the case file with its reason,
+# and the converter a pattern whose clk starts 48.5 ns after the first
+# vector, with 5 of its 11 stopped start vectors kept.
 # With the wait cut to BIST_PATTERN_SHORT_WAIT tck cycles the run must fail
 # at DONE and BUSY alone. The first synchronizer stage of DONE in the TAP
 # samples 117 clk cycles after the wait ends, so 922 tck cycles (10,142 clk
@@ -116,6 +118,17 @@ bist-pattern-sim-bad: $(CELL_MODELS) $(BIST_PATTERN_VECTORS)
 	    fi; \
 	    echo "refused $$arguments: $$(tail -1 $(BIST_PATTERN_BAD_DIR)/refused.log)"; \
 	done
+	@rm -f $(BIST_PATTERN_BAD_DIR)/short_start.vec
+	@awk '/^  Ann \{\* / { start = /\{\* start \*\}/ } start && /^  V \{/ && ++vectors > 5 { next } { print }' \
+	    $(BIST_PATTERN_STIL) > $(BIST_PATTERN_BAD_DIR)/short_start.stil
+	@if python3 tests/stil_vectors.py $(BIST_PATTERN_BAD_DIR)/short_start.stil \
+	        --output $(BIST_PATTERN_BAD_DIR)/short_start.vec > $(BIST_PATTERN_BAD_DIR)/short_start.log 2>&1 \
+	        || ! grep -q "first clock edge comes in cycle 5, .* before the 100 ns" $(BIST_PATTERN_BAD_DIR)/short_start.log \
+	        || [ -e $(BIST_PATTERN_BAD_DIR)/short_start.vec ]; then \
+	    cat $(BIST_PATTERN_BAD_DIR)/short_start.log; \
+	    echo "bist_pattern_sim_bad: the pattern with 5 stopped start vectors was not refused"; exit 1; \
+	fi; \
+	cat $(BIST_PATTERN_BAD_DIR)/short_start.log
 	@python3 tests/cases/bist_pattern_cut_wait.py $(BIST_PATTERN_STIL) $(BIST_PATTERN_BAD_DIR)/short_wait.stil \
 	    --keep $(BIST_PATTERN_SHORT_WAIT)
 	@python3 tests/stil_vectors.py $(BIST_PATTERN_BAD_DIR)/short_wait.stil --output $(BIST_PATTERN_BAD_DIR)/short_wait.vec \

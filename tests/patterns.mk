@@ -92,7 +92,8 @@ pattern-sim: $(CELL_MODELS) $(PATTERN_VECTORS)/slices.txt
 # ==========================================================================
 
 # The writer must refuse a record that the pattern format lacks, and the
-# converter a STIL statement that it does not read. One expected bit of the
+# converter a STIL statement that it does not read and a setup whose first
+# cycle leaves rst_n high. One expected bit of the
 # chain test flipped in the STIL file must fail slice 0 at that cycle and
 # pin, and the other slices must equal the good ones.
 .PHONY: pattern-sim-bad
@@ -110,6 +111,14 @@ pattern-sim-bad: $(CELL_MODELS) $(PATTERN_VECTORS)/slices.txt
 	    cat $(PATTERN_BAD_DIR)/loop.log; echo "pattern_sim_bad: the Loop statement was not refused"; exit 1; \
 	fi; \
 	cat $(PATTERN_BAD_DIR)/loop.log
+	@awk '/^  "test_setup" \{/ { setup = 1 } setup && /^    V \{/ && ++vectors <= 2 { next } /^  \}/ { setup = 0 } { print }' \
+	    $(PATTERN_STIL) > $(PATTERN_BAD_DIR)/no_reset.stil
+	@if python3 tests/stil_vectors.py $(PATTERN_BAD_DIR)/no_reset.stil --output-dir $(PATTERN_BAD_DIR)/no_reset \
+	        > $(PATTERN_BAD_DIR)/no_reset.log 2>&1 || ! grep -q "the first cycle drives rst_n 1" $(PATTERN_BAD_DIR)/no_reset.log; then \
+	    cat $(PATTERN_BAD_DIR)/no_reset.log; echo "pattern_sim_bad: the setup without rst_n low at the start was not refused"; \
+	    exit 1; \
+	fi; \
+	cat $(PATTERN_BAD_DIR)/no_reset.log
 	@python3 tests/cases/patsim_flip_expect.py flip $(PATTERN_STIL) $(PATTERN_BAD_DIR)/flipped.stil
 	@$(call pattern_vectors,$(PATTERN_BAD_DIR)/flipped.stil,$(PATTERN_BAD_DIR)/vectors,$(PATTERN_SIM_JOBS)) > /dev/null
 	@for vectors in $$(cd $(PATTERN_VECTORS) && ls slice_*.vec); do \

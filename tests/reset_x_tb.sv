@@ -15,10 +15,16 @@ module reset_x_tb;
   localparam int          FORWARD_LIMIT = 40;
   localparam int          TAIL_CYCLES   = 64;
   localparam int          REPORT_LIMIT  = 20;
-  localparam logic [31:0] IDCODE_VALUE  = 32'h175C0001;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h275C0001;
   localparam logic [3:0]  IR_CAPTURE    = 4'b0101;
   localparam logic [3:0]  IR_IDCODE     = 4'b0001;
   localparam logic [15:0] ID_VALUE      = 16'h75C1;
+
+  // The specification's IDCODE, or +idcode=HEX for a trial on the netlist
+  // of an earlier release
+  logic [31:0] idcode = IDCODE_VALUE;
+
+  initial void'($value$plusargs("idcode=%h", idcode));
 
   // ========================================================================
   // Pins and design
@@ -238,8 +244,8 @@ module reset_x_tb;
     @(tap_released);
     tap_step(1'b0, 1'b0, unused);
     tap_shift_dr(32, '0, shifted);
-    if (shifted[31:0] !== IDCODE_VALUE) begin
-      fault($sformatf("IDCODE read %h, expected %h", shifted[31:0], IDCODE_VALUE));
+    if (shifted[31:0] !== idcode) begin
+      fault($sformatf("IDCODE read %h, expected %h", shifted[31:0], idcode));
     end
     tap_shift_ir(IR_IDCODE, captured);
     if (captured !== IR_CAPTURE) begin

@@ -260,11 +260,12 @@ $(SDF_BAD_RESULT): $(SDF_DIR)/bad/simulation.sdf $(SDF_DIR)/bad/annotation.expec
 
 # The annotation checks must fail on an SDF without the CELL of one scan
 # flop, and on a run whose SDF names an output that the flop lacks in its
-# delay rows. The run takes the first 40 cycles of the scan patterns.
+# delay rows. The run takes the first 40 cycles of the scan patterns. The
+# violation check must fail on one failed check at the first clock edge.
 SDF_FAULT_FLOP   := u_core/u_afe_rx/line[0]$$_DFF_PN0_
 
 $(SDF_DIR)/faults/result: $(SDF_DIR)/slow/simulation.sdf $(SDF_DIR)/slow/annotation.expect \
-                          $(SDF_VECTORS)/slices.txt tests/cases/sdf_alter.py
+                          $(SDF_VECTORS)/slices.txt tests/cases/sdf_alter.py tests/cases/sdf_first_edge.txt
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/*.verdict
 	@fault() { echo "annotation faults: $$1: FAIL" > $(@D)/faults.verdict; exit 0; }; \
@@ -287,8 +288,13 @@ $(SDF_DIR)/faults/result: $(SDF_DIR)/slow/simulation.sdf $(SDF_DIR)/slow/annotat
 	        >> $(@D)/renamed.txt 2>&1 || ! grep -q '^FAULT SDF_IOPATH applied' $(@D)/renamed.txt; then \
 	    fault "the run with a delay row to a missing output passed the annotation check"; \
 	fi; \
+	if $(SDF_ANNOTATION) violations --rows tests/cases/sdf_first_edge.txt --vectors $(SDF_VECTORS)/slice_0.vec \
+	        > $(@D)/first_edge.txt 2>&1 || ! grep -q ', 1 of them at the first clock edge' $(@D)/first_edge.txt; then \
+	    fault "a failed check at the first clock edge passed the violation check"; \
+	fi; \
 	{ echo "annotation faults: PASS, each check failed on its bad input, as it must"; \
-	  grep -h '^FAULT' $(@D)/dropped.txt $(@D)/renamed.txt | sed 's/^/  /'; } > $@
+	  grep -h '^FAULT' $(@D)/dropped.txt $(@D)/renamed.txt | sed 's/^/  /'; \
+	  tail -1 $(@D)/first_edge.txt | sed 's/^/  /'; } > $@
 
 # ==========================================================================
 # Targets

@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import itertools
 import os
 import re
 import sys
@@ -29,6 +30,13 @@ OUTPUT_SHAPES = {
 
 BLOCKS = ("Header", "Signals", "SignalGroups", "ScanStructures", "Timing", "PatternBurst",
           "PatternExec", "Procedures", "MacroDefs", "Pattern")
+
+# Start-up: the first cycle drives every input with both clocks stopped and
+# both resets low, and no clock edge comes before START_NS, so the timed
+# runs see no unknown input at any clock edge
+CLOCKS   = ("clk", "tck")
+RESETS   = ("rst_n", "trst_n")
+START_NS = 100.0
 
 
 def fail(message):
@@ -493,6 +501,32 @@ class Runner:
 
 
 # ==========================================================================
+# Start-up
+# ==========================================================================
+
+def check_start(path, period, levels):
+    """levels: the applied value (0, 1 or P) of every input, one dict a
+    cycle, read only up to the first clock edge"""
+    levels = iter(levels)
+    first = next(levels)
+    missing = [signal for signal in CLOCKS + RESETS if signal not in first]
+    if missing:
+        fail(f"{path}: no input {' '.join(missing)}, so the start-up cannot be checked")
+    wrong = [f"{signal} {first[signal]}" for signal in CLOCKS + RESETS if first[signal] != "0"]
+    if wrong:
+        fail(f"{path}: the first cycle drives {', '.join(wrong)}, where clk and tck must be stopped "
+             f"and rst_n and trst_n low")
+    stopped = 0
+    for level in itertools.chain([first], levels):
+        if any(level[clock] != "0" for clock in CLOCKS):
+            break
+        stopped += 1
+    if stopped * period < START_NS:
+        fail(f"{path}: the first clock edge comes in cycle {stopped}, {time_text(stopped * period)} ns from "
+             f"the start, before the {START_NS:g} ns that the inputs are given to settle")
+
+
+# ==========================================================================
 # Slices
 # ==========================================================================
 
@@ -884,6 +918,7 @@ def main():
         stil = PinStil(args.stil, statements)
         runner = PinRunner(stil)
         runner.run()
+        check_start(args.stil, stil.period, [state for _, state in runner.cycles])
         compares = write_pin_vectors(stil, runner, args.output)
         print(f"{args.stil}: {len(runner.cycles)} cycles, {compares} compares, {len(runner.labels)} labels, "
               f"period {time_text(stil.period)} ns, vectors in {args.output}")
@@ -915,6 +950,10 @@ def main():
         print(f"{args.macro_include}: {len(names)} macros of {args.netlist}")
     runner = Runner(stil)
     runner.run()
+    inputs = [signal for signal in stil.signal_order if stil.signals[signal]["direction"] == "In"]
+    check_start(args.stil, PERIOD_NS,
+                ({signal: stil.waveforms[signal][state[runner.position[signal]]] for signal in inputs}
+                 for _, _, state in runner.cycles))
     bounds, count = write_slices(runner, stil, args)
     print(f"{args.stil}: {len(runner.cycles)} cycles, {count} patterns, {len(bounds)} slices in {args.output_dir}")
 

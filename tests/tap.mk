@@ -13,11 +13,16 @@ TAP_SIM_THREADS  ?= 1
 TAP_TIMEOUT      ?= 900
 TAP_PAD_MAP      ?= doc/pad_map.csv
 TAP_STIL         ?= $(TAP_DIR)/hualpen_tsc_tap.stil
+TAP_IDCODE       ?=
 
 TAP_VECTORS      := $(TAP_DIR)/hualpen_tsc_tap.vec
 TAP_BAD_DIR      := $(TAP_DIR)/bad
 TAP_TB           := tests/stil_pins_tb.sv
 TAP_FLIP         := python3 tests/cases/tap_flip_expect.py
+
+# The specification's IDCODE unless TAP_IDCODE gives another in hex, which
+# only a trial on the netlist of an earlier release does
+TAP_WRITE         = python3 flow/write_tap_stil.py --pad-map $(TAP_PAD_MAP) $(if $(TAP_IDCODE),--idcode $(TAP_IDCODE))
 
 tap-sim tap-sim-bad: SIM_THREADS = $(TAP_SIM_THREADS)
 
@@ -45,7 +50,7 @@ tap_counts = cycles=$$(sed -n 's/^cycles \([0-9]*\)$$/\1/p' $(1)); \
 # the scan STIL writer, and on no netlist
 $(TAP_STIL): flow/write_tap_stil.py flow/write_stil.py $(TAP_PAD_MAP)
 	@mkdir -p $(@D)
-	python3 flow/write_tap_stil.py --pad-map $(TAP_PAD_MAP) --output $@
+	$(TAP_WRITE) --output $@
 
 .PHONY: tap-stil
 tap-stil: $(TAP_STIL)
@@ -85,14 +90,15 @@ tap-sim: $(TAP_VECTORS) $(filter $(CELL_MODELS),$(TAP_MODELS))
 # ==========================================================================
 
 # The generator must refuse a pad map without tdo and write the same file
-# twice, the converter must refuse a Loop, and one expected IDCODE bit
-# flipped in the STIL file must fail the run at that cycle and pin alone.
+# twice, the converter must refuse a Loop and a test that pulses tck in its
+# first cycle, and one expected IDCODE bit flipped in the STIL file must
+# fail the run at that cycle and pin alone.
 .PHONY: tap-sim-bad
 tap-sim-bad: $(TAP_VECTORS) $(filter $(CELL_MODELS),$(TAP_MODELS))
 	@test -f $(TAP_NETLIST) || { echo "tap_sim_bad: no netlist $(TAP_NETLIST)"; exit 1; }
 	@mkdir -p $(TAP_BAD_DIR)
-	@rm -f $(TAP_BAD_DIR)/no_tdo.stil $(TAP_BAD_DIR)/loop.vec
-	@python3 flow/write_tap_stil.py --pad-map $(TAP_PAD_MAP) --output $(TAP_BAD_DIR)/again.stil > /dev/null
+	@rm -f $(TAP_BAD_DIR)/no_tdo.stil $(TAP_BAD_DIR)/loop.vec $(TAP_BAD_DIR)/no_start.vec
+	@$(TAP_WRITE) --output $(TAP_BAD_DIR)/again.stil > /dev/null
 	@cmp $(TAP_STIL) $(TAP_BAD_DIR)/again.stil \
 	    || { echo "tap_sim_bad: the generator wrote another file the second time"; exit 1; }
 	@echo "tap_sim_bad: the generator wrote the same file twice"
@@ -111,6 +117,13 @@ tap-sim-bad: $(TAP_VECTORS) $(filter $(CELL_MODELS),$(TAP_MODELS))
 	    cat $(TAP_BAD_DIR)/loop.log; echo "tap_sim_bad: the Loop statement was not refused"; exit 1; \
 	fi; \
 	cat $(TAP_BAD_DIR)/loop.log
+	@sed '/^  Ann {\* start \*}/,/^  Ann {\* trst_reset \*}/{/^  V {/d}' $(TAP_STIL) > $(TAP_BAD_DIR)/no_start.stil
+	@if python3 tests/stil_vectors.py $(TAP_BAD_DIR)/no_start.stil --output $(TAP_BAD_DIR)/no_start.vec \
+	        > $(TAP_BAD_DIR)/no_start.log 2>&1 || ! grep -q "the first cycle drives tck P" $(TAP_BAD_DIR)/no_start.log \
+	        || [ -e $(TAP_BAD_DIR)/no_start.vec ]; then \
+	    cat $(TAP_BAD_DIR)/no_start.log; echo "tap_sim_bad: the test without its stopped start was not refused"; exit 1; \
+	fi; \
+	cat $(TAP_BAD_DIR)/no_start.log
 	@$(TAP_FLIP) flip $(TAP_STIL) $(TAP_BAD_DIR)/flipped.stil | tee $(TAP_BAD_DIR)/flip.txt
 	@python3 tests/stil_vectors.py $(TAP_BAD_DIR)/flipped.stil --output $(TAP_BAD_DIR)/flipped.vec > /dev/null
 	@$(TAP_FLIP) locate $(TAP_VECTORS) $(TAP_BAD_DIR)/flipped.vec | tee $(TAP_BAD_DIR)/locate.txt

@@ -321,6 +321,8 @@ def violations(args):
     with open(args.rows) as source:
         for line in source:
             words = line.split()
+            if line.startswith("#"):
+                continue
             if not words or words[0] != "VIOLATION" or len(words) != 9:
                 fail(f"{args.rows}: '{line.strip()}' is not a violation row")
             rows.append(words[1:])
@@ -345,18 +347,17 @@ def violations(args):
         fail(f"{args.vectors} has no input scan_en")
     column = inputs.index("scan_en")
 
-    # Every input of the first cycle changes from unknown at 0 ns, which a
-    # check takes for an edge. The checks at the clock edges of that cycle
-    # are not counted where it holds both resets low, so that no flop takes
-    # anything from its inputs there.
-    first = body[0][4] if body else ""
-    in_reset = "rst_n" in inputs and "trst_n" in inputs and \
-        first[inputs.index("rst_n")] == "0" and first[inputs.index("trst_n")] == "0"
-    counted = [row for row in rows if int(row[4]) >= period_ps or not in_reset]
-    limits = check_rows(args.sdf, {row[1] for row in counted}, args.corner == "fast") if args.sdf else {}
+    # Every failed check counts, those at the first clock edge included. The
+    # cycle of that edge is the first that pulses an input, and its count is
+    # given apart for the record only.
+    clocked = next((index for index, words in enumerate(body) if "P" in words[4]), None)
+    if clocked is None:
+        fail(f"{args.vectors} pulses no input")
+    first_edge = sum(1 for row in rows if int(row[4]) // period_ps == clocked)
+    limits = check_rows(args.sdf, {row[1] for row in rows}, args.corner == "fast") if args.sdf else {}
     faults = 0
     kinds = collections.Counter()
-    for number, (time, instance, cell, kind, reference, event, limit, short) in enumerate(counted):
+    for number, (time, instance, cell, kind, reference, event, limit, short) in enumerate(rows):
         index = int(reference) // period_ps
         if index + 1 < len(body):
             cycle, label, pattern, shift = body[index][:4]
@@ -382,18 +383,18 @@ def violations(args):
             print(f"VIOLATION {kind} of {' or '.join(pins) or 'an unknown pin'} at {instance} ({cell}) in {where}: "
                   f"clock {int(reference) / 1000:.3f} ns, data {int(event) / 1000:.3f} ns, "
                   f"limit {int(limit) / 1000:.3f} ns, short by {int(short) / 1000:.3f} ns")
-    print(f"{len(counted)} timing-check violations on {len({row[1] for row in counted})} instances "
-          f"in {len({int(row[4]) // period_ps for row in counted})} cycles, "
-          f"{len(rows) - len(counted)} more at the edges of the first cycle, held in reset, not counted")
+    print(f"{len(rows)} timing-check violations on {len({row[1] for row in rows})} instances "
+          f"in {len({int(row[4]) // period_ps for row in rows})} cycles, "
+          f"{first_edge} of them at the first clock edge (cycle {body[clocked][0]})")
     for (cell, kind, pins), count in sorted(kinds.items()):
         print(f"  {count} {kind} of {pins} on {cell}")
     if args.require_scan_enable:
-        if not counted:
+        if not rows:
             fail("no violation, where the run must fail on its checks")
         if faults:
             fail(f"{faults} violations are not of a scan enable at an edge where scan_en changes")
-    elif counted:
-        fail(f"{len(counted)} timing-check violations")
+    elif rows:
+        fail(f"{len(rows)} timing-check violations")
 
 
 # The patterns of one netlist apply to another whose function the proofs
