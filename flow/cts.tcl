@@ -520,10 +520,23 @@ join_bank_group
 detailed_placement
 
 # ==========================================================================
+# Spare cover
+# ==========================================================================
+
+# The interface registers, trunks and reset tree have moved and added cells
+# since placement, so groups go where they left cells out of reach
+set spare_cover_only 1
+source [file join [file dirname [info script]] spares.tcl]
+hold_spares
+join_bank_group
+detailed_placement
+
+# ==========================================================================
 # Leaf trees
 # ==========================================================================
 
-# Every net that reaches a register or clock gate clock pin gets a tree.
+# Every net that reaches a register or clock gate clock pin gets a tree,
+# but those of the spare flops, whose clock pins a tie cell holds low.
 # Nets behind the design's own gates and inverters are built first, so
 # that the trees above them count their delay when they are balanced.
 set structure_nets [lmap inst $clock_structure {[[$inst getFirstOutput] getNet] getName}]
@@ -540,6 +553,9 @@ foreach inst [$block getInsts] {
             continue
         }
         set driver [[$net getFirstOutput] getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            continue
+        }
         if {$name in $structure_nets || [[$driver getMaster] getType] eq "PAD_INPUT"} {
             lappend tap_nets $name
         } else {

@@ -17,12 +17,19 @@ read_sdc [file join $::env(SDC_DIR) func.sdc]
 global_placement -timing_driven -incremental -density $place_density
 
 # ==========================================================================
+# Spare cells
+# ==========================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ==========================================================================
 # Repair and legalization
 # ==========================================================================
 
 estimate_parasitics -placement
 repair_design
 detailed_placement
+hold_spares
 check_placement
 
 report_design_area
