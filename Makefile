@@ -62,10 +62,10 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl flow/revision.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp_rule,grid,$(PNR_DIR)/floorplan/$(TOP).odb flow/grid.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp_rule,scan,$(PNR_DIR)/grid/$(TOP).odb flow/scan.tcl $(SDC_FILES) $(LAYOUT_COMMON)))
-$(eval $(call stamp_rule,place,$(PNR_DIR)/scan/$(TOP).odb flow/place.tcl $(SDC_FILES) $(LAYOUT_COMMON)))
+$(eval $(call stamp_rule,place,$(PNR_DIR)/scan/$(TOP).odb flow/place.tcl flow/spares.tcl $(SDC_FILES) $(LAYOUT_COMMON)))
 
 .PHONY: FORCE
 FORCE:
@@ -121,9 +121,12 @@ $(MAP_FILES) &: $(FINAL_ODB) flow/write_maps.tcl $(LAYOUT_COMMON) $(SDC_FILES)
 	    $(ROUTER) -log $(VIEW_DIR)/maps.log flow/write_maps.tcl > /dev/null \
 	    || { tail -20 $(VIEW_DIR)/maps.log; exit 1; }
 
+# The spare and revision-cell maps come from the final DEF and netlist
+ECO_MAP_FILES := $(VIEW_DIR)/spare_map.csv $(VIEW_DIR)/revision_map.csv
+
 .PHONY: maps
-maps: $(MAP_FILES)
-	cp $(MAP_FILES) doc/
+maps: $(MAP_FILES) $(ECO_MAP_FILES)
+	cp $(MAP_FILES) $(ECO_MAP_FILES) doc/
 
 runs/placed.png: $(PNR_DIR)/place/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/place/$(TOP).def PICTURE_FILE=$@ \
@@ -253,7 +256,7 @@ CORNERS      := slow fast
 CLOCK_MODES  := func scan_shift
 FINAL        := $(PNR_DIR)/final
 
-$(eval $(call stamp_rule,cts,$(PNR_DIR)/place/$(TOP).odb flow/cts.tcl $(SDC_FILES) $(LATE_COMMON)))
+$(eval $(call stamp_rule,cts,$(PNR_DIR)/place/$(TOP).odb flow/cts.tcl flow/spares.tcl $(SDC_FILES) $(LATE_COMMON)))
 $(eval $(call stamp_rule,route,$(PNR_DIR)/cts/$(TOP).odb flow/route.tcl $(SDC_FILES) $(LATE_COMMON)))
 $(eval $(call stamp_rule,eco,$(PNR_DIR)/route/$(TOP).odb $(PNR_DIR)/route/$(TOP).slow.spef \
     $(PNR_DIR)/route/$(TOP).fast.spef flow/eco.tcl $(SDC_FILES) $(LATE_COMMON)))
@@ -466,4 +469,6 @@ ci:
 clean-layout:
 	rm -rf $(PNR_DIR)
 
+include flow/spares.mk
+include flow/revision.mk
 include flow/release.mk

@@ -335,4 +335,6 @@ if {$bank_count == 0} {
 puts [format "REGION bank %.1f x %.1f um at (%.1f, %.1f), %d instances" \
     $region_width $region_height $region_x $region_y $bank_count]
 
+source [file join [file dirname [info script]] revision.tcl]
+
 save_stage floorplan

@@ -103,6 +103,18 @@ set bank_min_area      850000.0
 set bank_width         820.0
 set bank_height        1050.0
 
+# Revision cells beside the TAP's pads: tie row above the core edge, pitch
+# and keep-out in sites and rows
+set revision_bits          {28 29 30 31}
+set revision_instance      u_core/u_rev%d
+set revision_ports         {tck tms tdi tdo trst_n}
+set revision_row           4
+set revision_pitch         18
+set revision_keepout_sites 4
+set revision_keepout_rows  1
+set revision_via           Via1_YX
+set revision_wire_width    0.2
+
 # ==========================================================================
 # Power grid
 # ==========================================================================
@@ -165,3 +177,40 @@ set scan_out_mux_pin   A1
 
 set place_density      0.60
 set path_report_count  20
+
+# ==========================================================================
+# Spare cells
+# ==========================================================================
+
+# Group contents, cell and count. Every input is held low by the group's
+# own tie cells, the flops' reset asserted.
+set spare_cells [list \
+    sg13g2_nand2_1        1 \
+    sg13g2_nor2_1         1 \
+    sg13g2_and2_1         1 \
+    sg13g2_or2_1          1 \
+    sg13g2_xor2_1         1 \
+    sg13g2_inv_1          1 \
+    sg13g2_mux2_1         1 \
+    sg13g2_a21oi_1        1 \
+    sg13g2_o21ai_1        1 \
+    sg13g2_buf_1          1 \
+    sg13g2_dlygate4sd3_1  2 \
+    $scan_cell            2]
+set spare_tie_cell     sg13g2_tielo
+set spare_tie_fanout   8
+
+# Cover, in um of Manhattan distance from a logic cell to a group centre.
+# The grid covers every free row span, sampled every spare_sample, and a
+# group stands within a row or two of its point, so the pitch keeps only a
+# small margin under the limit.
+set spare_limit        200.0
+set spare_target       192.0
+set spare_pitch        188.0
+set spare_sample       20.0
+
+# Group outline and keep-off from region and halo edges, in um
+set spare_row_width    24.0
+set spare_clearance    15.0
+
+set spare_area_cap     0.015
