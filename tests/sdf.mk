@@ -2,20 +2,20 @@
 # sdf.mk    Timing-annotated pattern simulation
 # ==========================================================================
 
-# The runs take the 1.2 final netlist and database and the parasitics of the
-# sign-off run of the 1.2 configuration. In make signoff that run writes
+# The runs take the final netlist and database and the parasitics of the
+# sign-off run of the release configuration. In make signoff that run writes
 # them while these targets start, so SDF_SPEF_WAIT gives the seconds to wait
 # for them and SDF_SPEF_AFTER a file that they must be newer than. With no
 # wait, missing parasitics fail at once.
 SDF_DIR          ?= build/sdf
-SDF_NETLIST      ?= build/eco2/pnr/final/hualpen_tsc.v
+SDF_NETLIST      ?= build/pnr/final/hualpen_tsc.v
 SDF_DEF          ?= $(SDF_NETLIST:.v=.def)
-SDF_SPEF_DIR     ?= $(SIGNOFF_DIR)/hualpen_tsc_eco2/parasitics
+SDF_SPEF_DIR     ?= $(SIGNOFF_DIR)/hualpen_tsc_2/parasitics
 SDF_SPEF_SLOW    ?= $(SDF_SPEF_DIR)/slow_1p08V_125C.spef
 SDF_SPEF_FAST    ?= $(SDF_SPEF_DIR)/fast_1p32V_m40C.spef
 SDF_SPEF_WAIT    ?= 0
 SDF_SPEF_AFTER   ?=
-SDF_PATTERN_FILE ?= build/eco2/atpg/patterns.txt
+SDF_PATTERN_FILE ?= build/atpg/run/patterns.txt
 SDF_SAMPLE       ?= 32,32
 SDF_INPUT_DELAYS ?= 0 16
 SDF_SCAN_SLICES  ?= 4
@@ -23,18 +23,12 @@ SDF_BIST_TCK     ?= $(BIST_PATTERN_TCK_CHANGES)
 SDF_JOBS         ?= 4
 SDF_TIMEOUT      ?= 3600
 
-# Release 1.1, whose scan_en misses hold at the fast corner, with the
-# parasitics of its own final stage
-SDF_BAD_NETLIST  ?= build/eco1/pnr/final/hualpen_tsc.v
-SDF_BAD_DEF      ?= $(SDF_BAD_NETLIST:.v=.def)
-SDF_BAD_SPEF     ?= $(SDF_BAD_NETLIST:.v=.fast.spef)
 SDF_BAD_STOP     ?= 500
 
 SDF_CORNERS      := slow fast
 SDF_LIBS          = $(CELL_LIB_SLOW) $(PAD_LIB_SLOW) $(SRAM_LIB_SLOW)
 SDF_SHELL_CELLS  := RM_IHPSG13_*
 SDF_ASYNC_FLOPS  := */u_stage1
-SDF_DELAY_CELLS  := eco2_delay_1 eco2_delay_2
 SDF_STIL         := $(SDF_DIR)/patterns/hualpen_tsc_sample.stil
 SDF_VECTORS      := $(SDF_DIR)/patterns/vectors
 SDF_ANNOTATION   := python3 tests/cases/sdf_annotation.py
@@ -99,8 +93,13 @@ endef
 $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/$(corner)/hualpen_tsc.sdf): $(SDF_DIR)/%/hualpen_tsc.sdf: FORCE
 	$(call write_sdf,$(SDF_DEF),$(if $(filter fast,$*),$(SDF_SPEF_FAST),$(SDF_SPEF_SLOW)),$*,$(SDF_NETLIST),$(SDF_SPEF_WAIT),$(SDF_SPEF_AFTER))
 
-$(SDF_DIR)/bad/hualpen_tsc.sdf: FORCE
-	$(call write_sdf,$(SDF_BAD_DEF),$(SDF_BAD_SPEF),fast,$(SDF_BAD_NETLIST),0,)
+# The bad input is the fast SDF with no delay on the scan_en tree, which
+# then reaches the scan enables ahead of the clock, as the 1.1 tree did
+$(SDF_DIR)/bad/hualpen_tsc.sdf: $(SDF_DIR)/fast/hualpen_tsc.sdf tests/cases/sdf_fast_scan_en.py
+	@mkdir -p $(@D)
+	python3 tests/cases/sdf_fast_scan_en.py $< --netlist $(SDF_NETLIST) --out $@ > $(@D)/fast_scan_en.txt \
+	    || { cat $(@D)/fast_scan_en.txt; exit 1; }
+	@cat $(@D)/fast_scan_en.txt
 
 # The simulator's copy: the SRAM checks hold on every edge, and the
 # synchronizer first stages keep no data check (sdf_annotation.py prepare)
@@ -110,7 +109,7 @@ $(SDF_DIR)/%/simulation.sdf: $(SDF_DIR)/%/hualpen_tsc.sdf tests/cases/sdf_annota
 # Every cell with a timing arc must have its CELL, and the simulator must
 # apply every row but those named in sdf_annotation.py expect
 $(SDF_DIR)/%/annotation.expect: $(SDF_DIR)/%/simulation.sdf
-	$(SDF_ANNOTATION) expect --sdf $< --netlist $(if $(filter bad,$*),$(SDF_BAD_NETLIST),$(SDF_NETLIST)) \
+	$(SDF_ANNOTATION) expect --sdf $< --netlist $(SDF_NETLIST) \
 	    --lib $(SDF_LIBS) --shells '$(SDF_SHELL_CELLS)' --out $@ | tee $(@D)/annotation.txt
 
 .PHONY: sdf
@@ -216,21 +215,17 @@ $(SDF_DIR)/bist/%/result: $(SDF_FILES) $(CELL_MODELS)
 # Bad input
 # ==========================================================================
 
-# The 1.2 patterns run on the 1.1 netlist, which differs by the two delay
-# cells alone and was proved equal to the same RTL. With the inputs changing
-# at the rising clk edge, scan_en must fail the scan enable checks of the
-# flops at the fast corner, at the edges where it changes, and the run
-# stops after SDF_BAD_STOP failed checks. The target passes only then.
+# The patterns run on the final netlist with the bad SDF. With the inputs
+# changing at the rising clk edge, scan_en must fail the scan enable checks
+# of the flops at the fast corner, at the edges where it changes, and the
+# run stops after SDF_BAD_STOP failed checks. The target passes only then.
 $(SDF_BAD_RESULT): $(SDF_DIR)/bad/simulation.sdf $(SDF_DIR)/bad/annotation.expect $(SDF_VECTORS)/slices.txt \
                    $(PATTERN_TB) tests/kit_models.f
 	@rm -f $@
-	@$(SDF_ANNOTATION) same-cells --patterns-netlist $(SDF_NETLIST) --netlist $(SDF_BAD_NETLIST) \
-	    --added $(SDF_DELAY_CELLS) --lib $(SDF_LIBS) > $(@D)/same_cells.txt \
-	    || { cat $(@D)/same_cells.txt; exit 1; }
 	@base=$(@D)/slice_0; \
 	vectors=$(SDF_VECTORS)/slice_0.vec; \
 	start=$$(date +%s); \
-	timeout $(SDF_TIMEOUT) $(SIMULATE) $(TIMED_MODELS) $(SDF_BAD_NETLIST) $(PATTERN_TB) --top scan_patterns_tb \
+	timeout $(SDF_TIMEOUT) $(SIMULATE) $(TIMED_MODELS) $(SDF_NETLIST) $(PATTERN_TB) --top scan_patterns_tb \
 	    +incdir+$(SDF_VECTORS) +vectors=$$vectors +change=-$(SDF_EDGE_TO_END) \
 	    $(call timed_options,scan_patterns_tb.dut,$(SDF_DIR)/bad/simulation.sdf,fast,$(@D)/slice_0.checks) \
 	    $(call timed_stop,$(SDF_BAD_STOP)) > $$base.log 2>&1; \
@@ -239,7 +234,7 @@ $(SDF_BAD_RESULT): $(SDF_DIR)/bad/simulation.sdf $(SDF_DIR)/bad/annotation.expec
 	$(call timed_summary,$$base.log) > $$base.summary; \
 	verdict=PASS; \
 	if [ $$status -eq 0 ] && grep -q '^PATTERNS PASS ' $$base.log && grep -q '^TCHK violations=0 ' $$base.summary; then \
-	    verdict="FAIL (the 1.1 run passed)"; \
+	    verdict="FAIL (the run with no scan_en tree delay passed)"; \
 	fi; \
 	$(SDF_ANNOTATION) check --failing --expect $(@D)/annotation.expect --summary $$base.summary \
 	    > $$base.annotation 2>&1 || verdict="FAIL ($$(tail -1 $$base.annotation))"; \
@@ -250,8 +245,8 @@ $(SDF_BAD_RESULT): $(SDF_DIR)/bad/simulation.sdf $(SDF_DIR)/bad/annotation.expec
 	    || verdict="FAIL ($$(tail -1 $$base.violations.txt))"; \
 	echo "bad fast_0ns slice_0: $$verdict, $$seconds s, log $$base.log" > $$base.verdict; \
 	[ "$$verdict" = PASS ] || exit 0; \
-	{ cat $(@D)/same_cells.txt; \
-	  echo "1.1 netlist, fast corner, inputs at the rising clk edge: the run failed its checks, as it must"; \
+	{ cat $(@D)/fast_scan_en.txt; \
+	  echo "no scan_en tree delay, fast corner, inputs at the rising clk edge: the run failed its checks, as it must"; \
 	  grep -E '^(PATTERNS|[0-9]+ output bits)' $$base.log | sed 's/^/  /'; \
 	  sed -n 's/^TCHK violations=\([0-9]*\) instances=\([0-9]*\)/  the simulator counted \1 failed checks on \2 instances/p' \
 	      $$base.summary; \
