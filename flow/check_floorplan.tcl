@@ -329,14 +329,22 @@ if {($longest - $shortest) > $target_spread * $longest} {
 }
 
 set unchained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[is_scan_flop $inst] && ![dict exists $chained [$inst getName]]} {
-        incr unchained
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr unchained
+        }
     }
     if {[is_plain_flop $inst] && ![regexp $scan_exclude [plain_name $inst]]} {
         fault "[plain_name $inst] was not replaced by a scan flop"
     }
+}
+if {$spare_flops > 0} {
+    puts "CHECK $spare_flops spare scan flops stand off the chains"
 }
 if {$unchained > 0} {
     fault "$unchained scan flops are on no chain"

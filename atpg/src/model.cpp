@@ -301,7 +301,9 @@ struct Builder {
                     ScanCell &s = m.scan[scan_of_inst[i]];
                     s.state = add_node(NodeKind::STATE, (int)i);
                 } else {
-                    if (f.scan_enable >= 0) fail_inst((int)i, "scan flop missing from the scan map");
+                    // spare flops are scan flops off every chain, with every input tied
+                    if (f.scan_enable >= 0 && nl.instances[i].name.rfind("spare_", 0) != 0)
+                        fail_inst((int)i, "scan flop missing from the scan map");
                     nsff_state[i] = add_node(NodeKind::NSFF_STATE, (int)i);
                     m.nsff_nodes.push_back(nsff_state[i]);
                 }
@@ -816,8 +818,13 @@ struct Builder {
     void create_faults() {
         std::map<std::string, int> unit_index;
         auto unit_of = [&](const std::string &name) {
+            // spare groups and revision cells are classes of their own
             std::string u = "top";
-            if (name.rfind("u_core/", 0) == 0) {
+            if (name.rfind("spare_", 0) == 0) {
+                u = "spare";
+            } else if (name.rfind("u_core/u_rev", 0) == 0) {
+                u = "revision";
+            } else if (name.rfind("u_core/", 0) == 0) {
                 size_t slash = name.find('/', 7);
                 u = slash == std::string::npos ? "u_core" : name.substr(0, slash);
             }
