@@ -468,11 +468,12 @@ def main():
                 faults.append(f"{name} {'lies in' if inside else 'lies outside'} the bank region but is "
                               f"{'not ' if inside else ''}a member of bank_group")
 
-    # Unit regions: the box of a unit's cells, at least the limit wide
+    # Unit regions: the box of a unit's cells, at least the limit wide. The
+    # revision cells stand apart from the groups by design and are no unit.
     boxes = {}
     for name, item in logic.items():
         parts = name.split("/")
-        if parts[0] != "u_core" or len(parts) < 3:
+        if parts[0] != "u_core" or len(parts) < 3 or re.fullmatch(r"u_rev\d+", parts[1]):
             continue
         x, y = centre(item, cells)
         box = boxes.setdefault(parts[1], [x, y, x, y])

@@ -212,5 +212,6 @@ set spare_sample       20.0
 # Group outline and keep-off from region and halo edges, in um
 set spare_row_width    24.0
 set spare_clearance    15.0
+set spare_revision_gap 15.0
 
 set spare_area_cap     0.015

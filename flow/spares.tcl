@@ -25,6 +25,29 @@ foreach inst [macro_instances] {
                                 [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
 }
 
+# The revision cells' Metal2 stubs and links are special wiring, which a
+# group's tie nets routed beside them came within the spacing rule of, so
+# groups keep spare_revision_gap from the revision cells
+set revision_box {}
+foreach inst [$block getInsts] {
+    if {![string match u_core/u_rev* [plain_name $inst]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {$revision_box eq ""} {
+        set revision_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $revision_box left bottom right top
+        set revision_box [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+                               [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+}
+if {$revision_box ne ""} {
+    lassign $revision_box left bottom right top
+    lappend blocked_boxes [list [expr {[um $left] - $spare_revision_gap}] [expr {[um $bottom] - $spare_revision_gap}] \
+                                [expr {[um $right] + $spare_revision_gap}] [expr {[um $top] + $spare_revision_gap}]]
+}
+
 # Free spans of every row, one list for groups inside the bank region and
 # one for those outside it. A group keeps spare_clearance from the ends of
 # its span, so that its cells do not straddle a region or halo edge.
@@ -341,7 +364,8 @@ if {![info exists spare_cover_only]} {
         lappend logic_x $x
         lappend logic_y $y
         set parts [split [plain_name $inst] /]
-        lappend logic_unit [expr {[lindex $parts 0] eq "u_core" && [llength $parts] > 2 ? [lindex $parts 1] : ""}]
+        set unit [expr {[lindex $parts 0] eq "u_core" && [llength $parts] > 2 ? [lindex $parts 1] : ""}]
+        lappend logic_unit [expr {[string match u_rev* $unit] ? "" : $unit}]
     }
 
     # Staggered grid

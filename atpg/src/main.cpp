@@ -114,6 +114,8 @@ const char *class_name(FaultClass c) {
     case FaultClass::CONSTRAINT: return "constraint";
     case FaultClass::ABORTED: return "aborted";
     case FaultClass::NOT_DETECTED: return "not_detected";
+    case FaultClass::SPARE: return "spare";
+    case FaultClass::REVISION: return "revision";
     default: return "undecided";
     }
 }
@@ -327,8 +329,10 @@ void write_outputs(Run &run, double seconds) {
     Model &m = run.m;
     const Netlist &nl = *m.netlist;
     size_t all = m.faults.size(), collapsed = run.reps.size();
-    const FaultClass order[] = {FaultClass::DETECTED, FaultClass::CHAIN, FaultClass::REDUNDANT, FaultClass::TIED,
-                                FaultClass::MACRO, FaultClass::CONSTRAINT, FaultClass::ABORTED, FaultClass::NOT_DETECTED};
+    const FaultClass order[] = {FaultClass::DETECTED, FaultClass::CHAIN,      FaultClass::REDUNDANT,
+                                FaultClass::TIED,     FaultClass::MACRO,      FaultClass::CONSTRAINT,
+                                FaultClass::ABORTED,  FaultClass::NOT_DETECTED, FaultClass::SPARE,
+                                FaultClass::REVISION};
     std::map<std::string, std::map<FaultClass, size_t>> by_unit;
     std::map<FaultClass, size_t> total, total_full;
     std::map<std::string, size_t> basis_count;
@@ -341,7 +345,8 @@ void write_outputs(Run &run, double seconds) {
 
     auto coverage = [&](std::map<FaultClass, size_t> &t, size_t n, double &test, double &fault) {
         double det = (double)(t[FaultClass::DETECTED] + t[FaultClass::CHAIN]);
-        double base = (double)n - t[FaultClass::REDUNDANT] - t[FaultClass::TIED];
+        double base = (double)n - t[FaultClass::REDUNDANT] - t[FaultClass::TIED] - t[FaultClass::SPARE] -
+                      t[FaultClass::REVISION];
         test = base > 0 ? 100.0 * det / base : 0;
         fault = n ? 100.0 * det / n : 0;
     };
@@ -437,7 +442,16 @@ int generate(Run &run) {
 
     // tied and clock rules
     std::vector<int> flush, targets;
+    // the spare cells have every input tied and their outputs open, and the
+    // revision cells feed only the TAP, so neither is a target of the scan
+    // patterns
     for (int r : run.reps) {
+        const std::string &unit = m.units[faults[r].unit];
+        if (unit == "spare" || unit == "revision") {
+            run.cls[r] = unit == "spare" ? FaultClass::SPARE : FaultClass::REVISION;
+            run.basis[r] = unit;
+            continue;
+        }
         if (m.tied[r]) {
             run.cls[r] = FaultClass::TIED;
             run.basis[r] = "constant";

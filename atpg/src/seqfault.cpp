@@ -21,9 +21,10 @@
 
 namespace {
 
-const char *SCAN_CLASSES[] = {"detected", "chain", "redundant", "tied", "macro", "constraint", "aborted", "not_detected"};
-const char *REPORT_CLASSES[] = {"detected", "chain", "tap",        "redundant", "tied",
-                                "macro",    "constraint", "aborted", "not_detected"};
+const char *SCAN_CLASSES[] = {"detected",   "chain",   "redundant",    "tied",  "macro",
+                              "constraint", "aborted", "not_detected", "spare", "revision"};
+const char *REPORT_CLASSES[] = {"detected",   "chain",   "tap",          "redundant", "tied",    "macro",
+                                "constraint", "aborted", "not_detected", "spare",     "revision"};
 
 double seconds_since(std::chrono::steady_clock::time_point t) {
     return std::chrono::duration<double>(std::chrono::steady_clock::now() - t).count();
@@ -51,7 +52,7 @@ struct Counts {
         return it == n.end() ? 0 : it->second;
     }
     double test() const {
-        double base = (double)total - get("redundant") - get("tied");
+        double base = (double)total - get("redundant") - get("tied") - get("spare") - get("revision");
         return base > 0 ? 100.0 * (get("detected") + get("chain") + get("tap")) / base : 0;
     }
     double fault() const { return total ? 100.0 * (get("detected") + get("chain") + get("tap")) / total : 0; }
