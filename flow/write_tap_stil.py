@@ -41,7 +41,7 @@ UNLISTED      = (0b0011, 0b1011)
 # MBIST_STAT as read, least significant bit first. rst_n is low throughout,
 # and a read during or after rst_n returns the reset value, 0 in every
 # field (interface specification, section 3.2, and integration notes,
-# section 9.1). Nothing sets a field after it: the one Update-DR of
+# section 7.2). Nothing sets a field after it: the one Update-DR of
 # MBIST_CTRL shifts a 0 and falls in rst_n low, which ignores a start
 # without setting REFUSED, and ABORTED is set only when a TAP reset ends a
 # run in progress.
