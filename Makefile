@@ -310,8 +310,17 @@ runs/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL)/picture.log; exit 1; }
 
+# The spare groups and revision cells over the placed cells, macros and pads
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+                $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef)
+
+runs/spares.png: $(FINAL)/$(TOP).def flow/spare_picture.py
+	python3 flow/spare_picture.py --def $< --lef $(PICTURE_LEFS) --png $@
+
 .PHONY: routed-picture
-routed-picture: runs/routed.png
+routed-picture: runs/routed.png runs/spares.png
 
 # Insertion delay and skew of every tree, from the extracted final layout
 # Routed signal wires on Metal1 to Metal5, where sign-off's layer check
