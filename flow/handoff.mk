@@ -126,7 +126,7 @@ views: $(VIEW_FILES)
 # The GDS, the views and the maps are copied into one folder, which is
 # checked before its manifest is written. The maps are those of the final
 # database, written by the Makefile's map rule.
-HANDOFF_FILES := $(TOP).gds $(notdir $(VIEW_FILES)) scan_map.csv pad_map.csv
+HANDOFF_FILES := $(TOP).gds $(notdir $(VIEW_FILES)) scan_map.csv pad_map.csv spare_map.csv revision_map.csv
 HANDOFF_CHECK := $(PYTHON) flow/check_handoff.py --top $(TOP) --corners $(VIEW_CORNERS) \
                  --modes $(VIEW_MODES) --sdc-dir $(SDC_DIR)
 
