@@ -83,8 +83,8 @@ def main():
     zeroed_wires = 0
     wanted = {f"(INSTANCE {escaped(name)})" for name in tree}
     for index, block in enumerate(blocks):
-        head = block.split("\n", 3)
-        if len(head) > 2 and head[1].strip() == '(CELLTYPE "hualpen_tsc")':
+        head = block.split("\n", 2)
+        if len(head) > 1 and head[0].strip() == '(CELLTYPE "hualpen_tsc")':
             lines = block.split("\n")
             for number, line in enumerate(lines):
                 match = re.match(r"\s*\(INTERCONNECT (\S+) ", line)
@@ -92,7 +92,7 @@ def main():
                     lines[number] = TRIPLE.sub("(0.000::0.000)", line)
                     zeroed_wires += 1
             blocks[index] = "\n".join(lines)
-        elif len(head) > 2 and head[2].strip() in wanted:
+        elif len(head) > 1 and head[1].strip() in wanted:
             blocks[index] = "\n".join(TRIPLE.sub("(0.000::0.000)", line) if "(IOPATH" in line else line
                                       for line in block.split("\n"))
             zeroed_cells += 1
