@@ -58,7 +58,11 @@ if {[catch {check_placement -verbose} message]} {
 # Supplies
 # ==========================================================================
 
+# The spares are placed after the grid stage, and the routing stage's
+# global_connect gives them their supplies, so before routing their supply
+# pins are counted apart
 set loose 0
+set spare_loose 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set kind [$iterm getSigType]
@@ -67,6 +71,10 @@ foreach inst [$block getInsts] {
         }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            if {[string match spare_* [plain_name $inst]] && $::env(CHECK_STAGE) in {place cts}} {
+                incr spare_loose
+                continue
+            }
             incr loose
             if {$loose <= 10} {
                 fault "supply pin [plain_name $inst]/[[$iterm getMTerm] getName] is on no $kind net"
@@ -76,6 +84,9 @@ foreach inst [$block getInsts] {
 }
 if {$loose > 10} {
     fault "[expr {$loose - 10}] more supply pins are on no supply net"
+}
+if {$spare_loose > 0} {
+    puts "CHECK $spare_loose supply pins of spare cells wait for the routing stage's global_connect"
 }
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
