@@ -13,8 +13,12 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R13 come from that review, S1 to S4 from a second reading of the plan, F1
 from the first full pass of the layout and sign-off, B1 from the
-test-mode run of the top-level testbench after release 1.0, and E1 to E3
-from the review of release 1.1.
+test-mode run of the top-level testbench after release 1.0, E1 to E3 from
+the review of release 1.1, and R14 to R18 from the review of the base
+revision 2.0. That review was one independent reading of the requirements
+and the whole plan, across operation, limits and mode changes, and budgets.
+A row that names a target or file of an earlier release is kept as the
+record of that release, and its last column gives the 2.0 counterpart.
 Section numbers refer to the Hualpen-TSC design specification. Severity is
 high for a fault that breaks the function or a target in normal use, medium
 for one that needs a corner case, a mode change or a rule of a macro or a
@@ -251,6 +255,10 @@ The findings are listed in the following table.
        ``DONE`` is reported and ``BUSY`` is seen.
        ``A_BIST_EN`` shows at no pin, so the testbench judges the status
        alone. The netlist run also watches ``A_BIST_EN`` at every macro.
+       The patch and ``make eco-bist-sim`` belong to the release 1.1
+       commit. In 2.0 the refusal is in the RTL, and ``make bist-sim`` runs
+       the test-mode BIST on the final netlist, with the netlist
+       synthesized without the refusal as its bad input
    * - E1
      - The functional ECO of release 1.1 is worked out again from a clean
        checkout and can give another patch. The patch step walked sets of
@@ -265,7 +273,8 @@ The findings are listed in the following table.
      - ``make eco-patch-seeds`` (hash seeds 0, 1, 2, 3 and 17, each compared
        with the build's patch) in ``make signoff``, and the release 1.2 run
        (``runs/release_1_2.rst``), whose clean build gave the released 1.1
-       final DEF
+       final DEF. The target belongs to the release 1.2 commit. 2.0 works
+       out no ECO patch, so it has no counterpart
    * - E2
      - ``scan_en`` is held constant in both scan modes, so its tree is timed
        nowhere. Changed 0 ns after a ``clk`` edge, it reaches the scan
@@ -281,7 +290,10 @@ The findings are listed in the following table.
        16 ns (``signoff/scan_en.sdc``), which the layout does not read.
      - slack check of the release 1.2 sign-off run, and ``make
        scan-en-timing``, which reports the ``scan_en`` slack of 1.1 and 1.2
-       at both corners
+       at both corners. The delay ECO, ``signoff/scan_en.sdc`` and the
+       target belong to the release 1.2 commit. In 2.0 the flow times
+       ``scan_en`` (R15), which ``make scan-en-endpoints`` and ``make
+       sdf-sim`` cover
    * - E3
      - The 1.1 sign-off configuration freed ``test_mode`` and took
        ``rd_sdata`` and ``host_data`` out of the sign-off equivalence in
@@ -293,4 +305,74 @@ The findings are listed in the following table.
        eight chain tails, through a wrapper (``tools/equiv_test_top.v``).
      - equiv and rtl checks of the release 1.2 sign-off run, and ``make
        eco2-equiv`` with ``make eco-equiv-fail``, which shows the test-mode
-       proof failing on the 1.0 netlist
+       proof failing on the 1.0 netlist. Both targets belong to the release
+       1.2 commit. In 2.0 ``make equiv-final`` runs both proofs on the final
+       netlist, and ``make equiv-test-mode-fail`` shows the test-mode proof
+       failing on the netlist synthesized without the refusal
+   * - R14
+     - With the 1.1 change and the revision cells in the RTL and ``scan_en``
+       timed in the capture constraints, a rebuild of 1.0 from the head
+       reads IDCODE version 2 and the 1.1 patch no longer applies, so the
+       rebuilt databases are not the released ones.
+     - high
+     - Releases 1.0 to 1.3 are rebuilt from clean checkouts of their own
+       release commits, which the README lists with the command for each.
+       The head's ``make signoff`` and continuous integration cover 2.0
+       alone (section 11.1).
+     - the run record ``release_2_0``, which gives each earlier release's
+       commit and command, and ``make signoff`` of 2.0 from a clean
+       checkout
+   * - R15
+     - The mode table held ``scan_en`` at 0 in ``scan_capture``, so an
+       input delay of 0 to 16 ns on it starts no timed path. Hold repair
+       adds nothing on the ``scan_en`` tree, and without the hand-placed
+       delay cells the hold miss of 1.1 (-0.404 ns at the fast corner)
+       returns.
+     - high
+     - From 2.0 the capture mode holds only ``test_mode``. ``scan_en`` is
+       live and timed 0 to 16 ns after ``clk_scan`` in the flow's
+       constraints from the first stage (sections 6.1 and 11.2).
+     - ``make scan-en-endpoints``, in which the fast-corner hold report of
+       ``scan_capture`` has one ``scan_en`` endpoint per scan flop and clock
+       gate (8,598 of 8,598, worst +0.231 ns in run ``signoff_2_0``), with
+       ``make scan-en-endpoints-fault`` failing on constraints that hold
+       ``scan_en``, and the timed scan run at the fast corner with inputs at
+       0 ns (``make sdf-sim``)
+   * - R16
+     - A fix of 2.1 that needs a register uses a spare flop with reset
+       alone. It cannot join a chain by a metal change, so it holds an
+       uncontrolled value in capture and its fan-in goes unobserved.
+     - medium
+     - Spare flops are the chains' scan flop (``sg13g2_sdfrbpq_1``) with
+       scan input and scan enable tied, so a metal-only change can stitch
+       one into the nearest chain, about 0.1% of its length
+       (section 11.4).
+     - ``make check-spares`` (every spare flop of the chains' scan flop
+       type, tied, and off every chain and tree)
+   * - R17
+     - If the flow places the revision cells, the router reaches the used
+       tie output on layers of its choosing and the unused one has no net,
+       so changing bit 28 needs new Via1, Metal1 and Metal2 shapes.
+     - low
+     - Each revision cell is an abutted tie pair at a fixed location, with
+       both outputs on Metal2 stubs and the bit's net ending on one Metal2
+       link between them (section 11.3).
+     - ``make check-revision`` (pairs, stubs and links in the final layout,
+       and IDCODE read on the netlist by the TAP test) and ``make
+       revision-metal-change`` (version 3 by a Metal2 change alone)
+   * - R18
+     - A square 200 um grid of spare groups over the 3.7 mm2 of core
+       outside the macros needs about 94 groups, 20,700 to 28,200 um2, at
+       or over a flat cap of 3%, and raises utilization by up to half a
+       point on an outline fixed at 52%.
+     - low
+     - A staggered grid with the same 200 um cover and about half the
+       groups, a cap of 1.5% of the standard-cell area, and the spares
+       counted in utilization, which is reported with and without them
+       (section 11.4).
+     - the distance figures and area share of ``make check-spares``, and
+       the utilization figure of the 2.0 run. In run ``signoff_2_0`` the
+       cover holds (104 groups, farthest logic cell 189.6 um), but the
+       logic fills the whole core around the macros, so the cover takes
+       twice the estimated groups and the share is 3.17%, over the cap. The
+       check reports it as a fault, and it stays open.

@@ -17,6 +17,14 @@ JTAG TAP. The behaviour at the pins is given in the Hualpen-TSC interface
 specification, and the design in the Hualpen-TSC design specification. These
 notes give what the package, board and test teams need beyond them.
 
+These notes describe release 2.0, the base revision of the die, which is
+built by the whole flow from synthesis. Its function, pins, pads, pad map,
+outline, clocks, modes, corners and limits are those of releases 1.0 to 1.3.
+It adds four revision cells, which set the version field of IDCODE, and
+groups of spare cells, so that a later mask set can fix logic and give a new
+version by changing metal alone (section 10). The changes against release
+1.3 are listed in section 9.
+
 2 Hand-off folder
 =================
 
@@ -24,40 +32,54 @@ notes give what the package, board and test teams need beyond them.
 ---------
 
 ``make handoff`` builds the folder ``build/handoff`` from the final routed
-database. It holds the files in the following table and a manifest
-(``manifest.csv``) with the size and SHA-256 sum of each. The manifest is
-written only after every view has passed the content checks of
-``flow/check_handoff.py``. None of the files but the two maps is kept in the
-repository. The folders of the later releases are ``build/eco1/handoff``
-(1.1) and ``build/eco2/handoff`` (1.2, and 1.3 on the same layout).
+database in ``build/pnr/final``. It holds the files in the following table
+and a manifest (``manifest.csv``) with the size and SHA-256 sum of each. The
+manifest is written only after every file has passed the content checks of
+``flow/check_handoff.py``. None of the files but the four maps is kept in
+the repository. The folders of releases 1.0 to 1.3 are built from their own
+release commits (section 9.2).
 
 ==================================  ==========  ==================================================
 File                                Format      Content
 ==================================  ==========  ==================================================
 ``hualpen_tsc.gds``                 GDSII       sealed and filled layout, pad ring included
 ``hualpen_tsc.lef``                 LEF         die outline, 39 pins on the 55 bond pads, blockages
-``hualpen_tsc.v``                   Verilog     final netlist with scan flops and lockup latches
+``hualpen_tsc.v``                   Verilog     final netlist with scan flops, lockup latches,
+                                                revision cells and spare cells
 ``hualpen_tsc_CORNER.lib``          Liberty     timing model of the die, one for each corner
 ``hualpen_tsc_CORNER.spef``         SPEF        extracted parasitics, one for each corner
-``hualpen_tsc_MODE.sdc``            SDC         constraints of ``func``, ``mbist``,
+``hualpen_tsc_MODE.sdc``            SDC         the flow's constraints of ``func``, ``mbist``,
                                                 ``scan_shift`` and ``scan_capture``, the last
-                                                timing ``scan_en`` from 1.3 (section 6.2)
+                                                timing ``scan_en`` (section 6.2)
 ``pad_map.csv``                     CSV         side, order, cell, port or supply and bond pad
                                                 centre of every pad
 ``scan_map.csv``                    CSV         every chain in shift order, with its pins, the
                                                 clock tree of each flop and the lockup latches
-``hualpen_tsc.stil``                STIL        stuck-at scan patterns, from release 1.2
+``spare_map.csv``                   CSV         every spare cell with its cell, group and
+                                                placement (section 10.1)
+``revision_map.csv``                CSV         each version bit with its three cells and their
+                                                placement, the used tie and the value
+                                                (section 10.2)
+``hualpen_tsc.stil``                STIL        chain test and stuck-at scan patterns
                                                 (section 6.4)
-``hualpen_tsc_tap.stil``            STIL        TAP test, from release 1.3 (section 6.6)
-``hualpen_tsc_mbist.stil``          STIL        memory BIST pattern, from release 1.3
-                                                (section 7.3)
+``hualpen_tsc_tap.stil``            STIL        TAP test (section 6.6)
+``hualpen_tsc_mbist.stil``          STIL        memory BIST pattern (section 7.3)
 ==================================  ==========  ==================================================
 
-Both maps are generated files. ``flow/write_maps.tcl`` writes them from the
-final database (``make maps``), and they are committed as ``doc/pad_map.csv``
-and ``doc/scan_map.csv``. CSV has no comment line, so the files do not name
-their generator themselves. ``make handoff`` fails while a committed map
-differs from the one of the final database.
+The four maps are generated files. ``make maps`` writes them from the final
+database and netlist, the pad and scan maps with ``flow/write_maps.tcl``, the
+spare map with ``flow/check_spares.py`` and the revision map with
+``flow/check_revision.py``, and they are committed in ``doc/`` under the same
+names. CSV has no comment line, so the files do not name their generator
+themselves. ``make handoff`` fails while a committed map differs from the one
+of the final database.
+
+Beside the content of each view, the folder check holds the three STIL files
+to the start-up of section 6.5, checks the spare and revision maps against
+the netlist, and counts only chained scan flops against the scan map. It
+must fail on a copy of the folder with a fault planted in every view
+(``make views-check-faults``) and on a copy whose capture constraints hold
+``scan_en`` constant (``make handoff-release-faults``).
 
 Each timing model is written in a run of its own with only its corner's
 libraries and parasitics loaded, because with several corners loaded the
@@ -230,30 +252,31 @@ I/O VDD and VSS        4 + 4  ``sg13g2_IOPadIOVdd``,            one pair on each
 4.2 Power and IR drop
 ---------------------
 
-Power was measured over the correlation burst of the workload run, from
-2,437,101 ns to 2,518,154 ns of the run (81.05 us), in the functional mode at
-the typical corner. The on-die budget is a static drop of 1.6% per rail at
-that power (19.2 mV at 1.20 V). The figures of release 1.1 (run
-``signoff_eco1``) are listed in the following table. Those of 1.0 (run
-``signoff_4``) differ by less than 0.01 mW and 0.01 mV.
+Power is measured over the correlation burst of the workload run, in the
+functional mode at the typical corner. The on-die budget is a static drop of
+1.6% per rail at that power (19.2 mV at 1.20 V). This is the specification's
+2% at 1.25 times the burst power, scaled to the burst power itself. The
+sign-off run of release 2.0 reports the figures of the following table.
 
-====================================  ====================  ==========
-Figure (run ``signoff_eco1``)         Value                 Limit
-====================================  ====================  ==========
-Total power over the burst            92.8 mW
-Internal, switching, leakage          66.0, 26.7, 0.02 mW
-Clock tree                            19.6 mW
-Registers, logic, SRAMs, pads         37.2, 12.3, 13.7,
-                                      10.0 mW
-Energy over the burst                 7.52 uJ
-Static IR drop, VDD                   0.42% (5.07 mV)       1.6%
-Static IR drop, VSS                   0.57% (6.86 mV)       1.6%
-====================================  ====================  ==========
+====================================  ====================  ==========================================
+Figure                                Limit                 Measured
+====================================  ====================  ==========================================
+Total power over the burst            reported              92.78 mW
+Internal, switching, leakage          reported              65.94, 26.82 and 0.02 mW
+Clock tree                            reported              19.35 mW
+Registers, logic, SRAMs, pads         reported              37.14, 12.62, 13.69 and 9.98 mW
+Energy over the burst                 reported              7,520 nJ over 81.05 us
+Static IR drop, VDD                   1.6% (19.2 mV)        0.43% (5.13 mV)
+Static IR drop, VSS                   1.6% (19.2 mV)        0.57% (6.80 mV)
+====================================  ====================  ==========================================
 
-The activity came from a simulation without cell delays, so glitch power is
-left out. The drop was computed with ideal supplies at the six pad pins of
+The power figures come from run ``record_2_0`` and the drop from run
+``signoff_2_0``, both on the 2.0 final layout.
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The drop is computed with ideal supplies at the six pad pins of
 each rail and without the pads' own current. IOVDD and IOVSS feed no logic
-cell or macro and were not analysed. Drop in the package and board comes on
+cell or macro and are not analysed. Drop in the package and board comes on
 top of these figures.
 
 5 Clocks and resets
@@ -296,34 +319,29 @@ clock no longer than its data lines.
 5.3 Clock insertion and skew
 ----------------------------
 
-The clock trees as built have the arrivals and skews in the following table,
-from the ``clk`` or ``tck`` pin to the registers. Arrival is the mean clock
-arrival at the registers as the sign-off command reports it, and skew is the
-spread of arrival over the registers that drive or sample a port.
+The sign-off run reports the clock arrivals and skews of the following
+table at the slow, typical and fast corners, from the ``clk`` or ``tck`` pin
+to the registers. Arrival is the mean clock arrival at the registers, and
+skew is the spread of arrival over the registers that drive or sample a
+port.
 
-==============================================  =========  =========  =========  ==========
-Figure (run ``signoff_eco1``)                   Slow       Typical    Fast       Limit
-==============================================  =========  =========  =========  ==========
-``clk_core`` arrival                            2.23 ns    1.48 ns    1.04 ns    3.5 ns
-``clk_if`` arrival                              2.36 ns    1.51 ns    1.03 ns    3.5 ns
-``clk_scan`` arrival                            2.23 ns    1.48 ns    1.04 ns
-``tck`` arrival                                 1.18 ns    0.76 ns    0.51 ns
-``clk_if`` skew, 19 port registers              0.05 ns    0.02 ns    0.03 ns    1.165 ns
-``clk_scan`` skew, 8,570 port registers         0.17 ns    0.08 ns    0.07 ns    1.2 ns
-``tck`` skew, 11 port registers                 0.48 ns    0.30 ns    0.20 ns    3 ns
-Clock pin slew, worst of 8,704 pins                        38.4 ps               150 ps
-==============================================  =========  =========  =========  ==========
+==============================================  ===================
+Figure                                          Limit
+==============================================  ===================
+``clk_core`` arrival                            3.5 ns at slow
+``clk_if`` arrival                              3.5 ns at slow
+``clk_scan`` arrival                            reported
+``tck`` arrival                                 reported
+``clk_if`` skew over its port registers         1.165 ns
+``clk_scan`` skew over its port registers       1.2 ns
+``tck`` skew over its port registers            3 ns
+Clock pin slew, worst pin, typical corner       150 ps
+==============================================  ===================
 
-The ECO left every clock buffer in place, but the router laid some clock
-wires near the new cells again. Against 1.0 (run ``signoff_4``), the
-``clk_if`` arrival at the slow corner grew from 2.34 ns to 2.36 ns and the
-``clk_scan`` skew from 0.15 ns to 0.17 ns. The other figures are unchanged.
-
-The project's own clock check of the same build, over every register of
-each tree at the slow corner, gave an insertion of 2.21 ns and a skew of
-0.23 ns for ``clk_core``, 2.28 ns and 0.13 ns for ``clk_if``, and the
-interface tree 0.11 ns later than the core tree on average, within its
-0.3 ns bound.
+The project's own clock check (``make check-clocks``) measures insertion and
+skew over every register of each tree at the slow corner, against 3.5 ns and
+0.6 ns, and requires the interface tree to arrive within 0.3 ns of the core
+tree on average. The spare flops are on no clock tree.
 
 The arrival limit of 3.5 ns is that of the slow corner in the Hualpen-TSC
 design specification, section 8.5.
@@ -381,8 +399,8 @@ writes an SRAM, and ``A_BIST_EN`` is held low throughout test mode. Capture
 cycles can write and read the macros through their functional pins, so the
 tester controls each macro's enables and address through the scan flops of
 its wrapper (Testability Design Rating System: Testability Handbook, section
-10.3). From release 1.2 the hand-off folder holds stuck-at scan patterns for
-the final netlist (section 6.4).
+10.3). The hand-off folder holds stuck-at scan patterns for the final
+netlist (section 6.4).
 
 6.2 Scan timing
 ---------------
@@ -403,21 +421,27 @@ Scan outputs                                       valid from 24 ns after a risi
 ``test_mode``                                      high and static
 =================================================  ===================================================
 
-The layout's own constraints hold ``scan_en`` constant in both scan modes.
-The capture-mode constraints of the hand-off folder release it from release
-1.3 on, as the sign-off runs of release 1.2 do (``signoff/scan_en.sdc``). It
-changes 0 to 16 ns after a ``clk`` edge and is timed to every scan flop's
-enable and every clock gate's test enable, so an integrator's timing run of
-the capture mode sees the path. The hand-off check fails on a capture view
-that holds ``scan_en`` constant (``make eco2-handoff-release-faults``). The clock reaches the flops through a tree of about
-2.2 ns, and on the 1.1 layout ``scan_en`` missed hold by 0.675 ns at the slow
-corner and by 0.404 ns at the fast one. Release 1.2 adds two delay cells
-between the ``scan_en`` pad and the roots of its tree, which gives a hold
-slack of +1.133 ns (slow) and +0.277 ns (fast) and a setup slack of
-+16.365 ns (slow) (``make scan-en-timing`` in the ``make signoff`` of run
-``signoff_eco2``). A load
-takes as many shift cycles as the longest chain has flops, 1,072
-cycles or 42.9 us.
+Both scan modes hold ``test_mode`` at 1, and the shift mode also holds
+``scan_en`` at 1. The capture mode times ``scan_en`` like a scan input, with
+input delays of 0 ns (minimum) and 16 ns (maximum) after ``clk_scan`` at its
+pin, to every scan flop's scan enable and every clock gate's test enable.
+The flow reads these constraints from its first stage on, so the clock tree
+and hold repair meet the ``scan_en`` paths, and no delay cell is placed by
+hand. The capture-mode SDC of the hand-off folder is the flow's own, and an
+integrator's timing run of the capture mode sees the paths that the layout
+was built to meet.
+
+The project's ``scan_en`` check (``make scan-en-endpoints``) requires one
+``scan_en`` hold endpoint for each scan flop and clock gate in the report of
+the capture mode at the fast corner. The three clock gates of the forwarded
+clocks and the spare flops have their enables tied by design and are
+counted apart. On the 2.0 final database it finds 8,598 of 8,598
+endpoints, 211 enables tied by design (the 3 gates and 208 spare flops) and
+27 other ``scan_en`` endpoints at the macro enables, with a worst hold
+slack of +0.231 ns (run ``signoff_2_0``, the flow's own extraction). The
+check fails on constraints that hold ``scan_en`` constant
+(``make scan-en-endpoints-fault``), and so does the hand-off check on a
+capture view that holds it (``make handoff-release-faults``).
 
 6.3 Chains
 ----------
@@ -426,40 +450,44 @@ The flops are split into eight chains of nearly equal length, since a long
 sequential chain is better divided into several smaller ones (Testability
 Design Rating System: Testability Handbook, section 8.9). The chains share
 functional pads, which gives serial access to every flop without a
-dedicated test pin (the same handbook, section 7.2.1). The chains of the final database are listed in the
-following table (run ``handoff_folder``).
+dedicated test pin (the same handbook, section 7.2.1). The chains are listed
+in the following table with their pins and the clock trees that their
+lockup latches join.
 
-=====  ================================  ================================  =====  ============================
-Chain  Scan input (side, order)          Scan output (side, order)         Flops  Lockup latch (position)
-=====  ================================  ================================  =====  ============================
-0      ``afe_sdata[0]`` (west, 3)        ``rd_sdata[0]`` (north, 3)        1,072  4, ``clk_if`` to ``clk_core``
-1      ``afe_sdata[1]`` (west, 4)        ``rd_sdata[1]`` (north, 4)        1,071  1, ``clk_if`` to ``clk_core``
-2      ``afe_sdata[2]`` (west, 5)        ``rd_sdata[2]`` (north, 5)        1,072  1, ``clk_if`` to ``clk_core``
-3      ``afe_sdata[3]`` (west, 6)        ``rd_sdata[3]`` (north, 6)        1,071  6, ``clk_if`` to ``clk_core``
-4      ``spi_sclk`` (east, 11)           ``host_data[0]`` (east, 3)        1,071  none
-5      ``spi_cs_n`` (east, 12)           ``host_data[1]`` (east, 4)        1,072  none
-6      ``spi_mosi`` (east, 13)           ``host_data[2]`` (east, 5)        1,071  none
-7      ``tdi`` (south, 7)                ``host_data[3]`` (east, 6)        1,072  1063, ``clk_core`` to ``clk_if``
-=====  ================================  ================================  =====  ============================
+=====  ================================  ================================  ============================
+Chain  Scan input (side, order)          Scan output (side, order)         Lockup latch
+=====  ================================  ================================  ============================
+0      ``afe_sdata[0]`` (west, 3)        ``rd_sdata[0]`` (north, 3)        ``clk_if`` to ``clk_core``
+1      ``afe_sdata[1]`` (west, 4)        ``rd_sdata[1]`` (north, 4)        ``clk_if`` to ``clk_core``
+2      ``afe_sdata[2]`` (west, 5)        ``rd_sdata[2]`` (north, 5)        ``clk_if`` to ``clk_core``
+3      ``afe_sdata[3]`` (west, 6)        ``rd_sdata[3]`` (north, 6)        ``clk_if`` to ``clk_core``
+4      ``spi_sclk`` (east, 11)           ``host_data[0]`` (east, 3)        none
+5      ``spi_cs_n`` (east, 12)           ``host_data[1]`` (east, 4)        none
+6      ``spi_mosi`` (east, 13)           ``host_data[2]`` (east, 5)        none
+7      ``tdi`` (south, 7)                ``host_data[3]`` (east, 6)        ``clk_core`` to ``clk_if``
+=====  ================================  ================================  ============================
 
-The chains hold 8,572 flops and 5 lockup latches. Positions count from 0 at
-the scan input, latches included, as in the scan map. A lockup latch
-(``sg13g2_dllrq_1``) stands wherever a chain passes between the core and
-interface trees. It is transparent while the clock is low and adds no shift
-cycle. A bit applied in one cycle leaves a chain of ``n`` flops ``n`` cycles
-later, not inverted.
+The scan map gives the flops of each chain in shift order and the position
+of each lockup latch. Positions count from 0 at the scan input, latches
+included. A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes
+between the core and interface trees. It is transparent while the clock is
+low and adds no shift cycle. A bit applied in one cycle leaves a chain of
+``n`` flops ``n`` cycles later, not inverted, so a load takes as many
+shift cycles as the longest chain has flops. The chains hold 1,071 or 1,072
+cells each, so a load takes 1,072 cycles (42.9 us at 25 MHz). The spare
+flops are in no chain (section 10.1).
 
 6.4 Scan patterns
 -----------------
 
-From release 1.2 the hand-off folder holds ``hualpen_tsc.stil``, stuck-at
-scan patterns for the final netlist in STIL (IEEE 1450). The project's own
-pattern generator (``atpg/``) makes them from the final netlist, the kit's
-Liberty cell functions and the scan map, and ``flow/write_stil.py`` writes
-the STIL file. Both run in ``make handoff`` of 1.2, and the file is listed
-in the manifest with its checksum. The signals are named by their pads, and
-the eight scan structures follow the scan map, with the cells listed from
-scan input to scan output.
+The hand-off folder holds ``hualpen_tsc.stil``, stuck-at scan patterns for
+the final netlist in STIL (IEEE 1450). The project's own pattern generator
+(``atpg/``) makes them from the final netlist, the kit's Liberty cell
+functions and the scan map, and ``flow/write_stil.py`` writes the STIL
+file. Both run in ``make handoff``, and the file is listed in the manifest
+with its checksum. The signals are named by their pads, and the eight scan
+structures follow the scan map, with the cells listed from scan input to
+scan output.
 
 The tester cycle is 40 ns. Every input changes at 0 ns, every output is
 strobed at 24 ns, and ``clk`` rises at 28 ns and falls at 38 ns in a cycle
@@ -470,120 +498,163 @@ edge and outputs are strobed 36 ns after it, inside the windows of section
 =================  ===================================================================
 Step               Pins
 =================  ===================================================================
-Test setup         four cycles without a clock pulse, ``test_mode`` 1, ``trst_n`` 0,
-                   ``tck`` 0, ``tms`` 0, ``scan_en`` 0, ``rst_n`` 1 but 0 in the
-                   second cycle, which resets every scan flop
-Chain test         a load of 0011 repeated into every chain, then its unload, 1,072
-                   shift cycles each with ``scan_en`` 1 and ``rst_n`` 1
-Load               1,072 shift cycles, overlapped with the unload of the pattern
-                   before
+Test setup         four cycles with ``clk`` and ``tck`` stopped and every input
+                   driven, ``test_mode`` 1, ``trst_n`` 0, ``tms`` 0, ``scan_en`` 0,
+                   ``rst_n`` 0 in the first two cycles and 1 in the last two, which
+                   leaves every scan flop at its reset value
+Chain test         a load of 0011 repeated into every chain, then its unload, each
+                   as many shift cycles as the longest chain has flops, with
+                   ``scan_en`` 1 and ``rst_n`` 1
+Load               the shift cycles of one chain length, overlapped with the unload
+                   of the pattern before
 Capture            one cycle with ``scan_en`` 0, the pattern's values on every input,
                    the outputs strobed, then one ``clk`` pulse
 Unload             the next load's shift cycles, every chain's scan output strobed
                    before each edge
 =================  ===================================================================
 
-``rst_n`` is held high while shifting and is an input of the capture cycle.
-A pattern that sets it low resets every scan flop before the strobe and the
-capture edge, which tests the reset pins. The clock gates' test enables
-follow ``scan_en``, so in the capture cycle each gate passes the edge only
-where its functional enable, computed from the loaded state, is high, and
-a flop behind a closed gate keeps its value. The lockup latches are
-transparent while their clock is low, so they add no shift cycle and hold
-no bit of a pattern. The SRAMs are black boxes whose outputs are unknown,
-``tdo`` is disabled with the TAP in reset, and every strobe or unload bit
-that can be unknown is masked.
+``test_mode`` rises while ``rst_n`` is low, and ``rst_n`` is released with
+``clk`` still stopped, which test mode allows because it bypasses the reset
+synchronizers. ``rst_n`` is held high while shifting and is an input of the
+capture cycle. A pattern that sets it low resets every scan flop before the
+strobe and the capture edge, which tests the reset pins. The clock gates'
+test enables follow ``scan_en``, so in the capture cycle each gate passes
+the edge only where its functional enable, computed from the loaded state,
+is high, and a flop behind a closed gate keeps its value. The lockup latches
+are transparent while their clock is low, so they add no shift cycle and
+hold no bit of a pattern. The SRAMs are black boxes whose outputs are
+unknown, ``tdo`` is disabled with the TAP in reset, and every strobe or
+unload bit that can be unknown is masked.
 
 The fault list holds stuck-at-0 and stuck-at-1 on every pin of every
 standard cell of the final netlist and on every signal port, with none on
-fill, tap, decap and antenna cells, pads or SRAMs. The results on the 1.2
-netlist are listed in the following table (``make eco2-atpg`` in the
-``make signoff`` of run ``signoff_eco2``).
+fill, tap, decap and antenna cells, pads or SRAMs. The spare cells and the
+revision cells are in the list. Every collapsed fault ends in one of the
+classes of the following table.
 
-============================================  ===========  ============
-Class                                         Collapsed    Uncollapsed
-============================================  ===========  ============
-Faults                                        233,716      312,106
-Detected by a capture pattern                 172,515      233,371
-Detected by the chain test                    48,908       55,308
-Proved redundant                              936          1,005
-Tied by a constant of the netlist             572          579
-Untestable only because of an SRAM            6,500        15,601
-Untestable under the test-mode constraints    3,072        4,909
-Aborted                                       15           15
-Not detected                                  1,198        1,318
-Test coverage                                 95.36%       92.97%
-Fault coverage                                94.74%       92.49%
-============================================  ===========  ============
+============================================  ===================================================
+Class                                         Meaning
+============================================  ===================================================
+Detected by a capture pattern                 seen at a strobe or in an unload
+Detected by the chain test                    seen in the flush of 0011 through every chain
+Proved redundant                              no test even with every test-mode constraint
+                                              lifted, proved by the SAT solver
+Tied by a constant of the netlist             the net is held at the stuck value by a tie cell
+Untestable only because of an SRAM            testable only with the macro outputs known and
+                                              the macro inputs observed
+Untestable under the test-mode constraints    testable only with ``test_mode``, ``trst_n``,
+                                              ``scan_en``, ``tck`` or the non-scan flops free
+Aborted                                       the solver reached its limit of 10,000 conflicts
+Not detected                                  every other fault
+Spare cell                                    a fault of a spare, whose inputs are tied and
+                                              outputs open
+Revision cell                                 a fault of a revision cell, which only the TAP reads
+============================================  ===================================================
 
-Test coverage is the detected faults over all faults but the redundant and
-tied ones. With the faults that the TAP test detects (section 6.6), the
-test coverage of the scan patterns and the TAP test together is 96.14%
-collapsed and 93.93% uncollapsed, and the fault coverage 95.52% and
-93.46%. There are 1,884 patterns, which with the chain test take
-2,024,748 tester cycles, 81.0 ms at 25 MHz. Every pattern and the chain test
-were simulated on the final netlist through its pads without a mismatch,
-and each macro's ``A_BIST_EN`` was seen low in every cycle and ``A_MEN`` in
-every shift cycle (``make eco2-pattern-sim``).
+Test coverage is the detected faults over all faults but the redundant,
+tied, spare and revision ones, and fault coverage the detected faults over
+all. The classes of the 2.0 final netlist (run ``signoff_2_0``) are listed
+in the following table.
+
+============================================  ==========  ===========
+Class                                         Collapsed   Uncollapsed
+============================================  ==========  ===========
+Detected by a capture pattern                 172,294     234,088
+Detected by the chain test                    49,264      56,795
+Proved redundant                              917         1,017
+Tied by a constant of the netlist             575         604
+Untestable only because of an SRAM            6,531       16,114
+Untestable under the test-mode constraints    3,085       4,940
+Aborted                                       12          12
+Not detected                                  1,247       1,468
+Spare cell                                    7,696       7,904
+Revision cell                                 8           8
+All faults                                    241,629     322,950
+============================================  ==========  ===========
+
+The test coverage of the scan patterns is 95.32% (92.81% uncollapsed) and
+the fault coverage 91.69%. With the TAP test, test coverage is 96.11%
+(93.78% uncollapsed), and the TAP test covers 64.85% of ``u_jtag_tap``.
+The generator writes 1,854 patterns. The TAP test is
+fault-simulated over the same list (``make tap-faultsim``), which gives its
+coverage of the TAP and the coverage of the scan patterns and the TAP test
+together. ``make atpg-coverage`` fails when the test coverage of the scan
+patterns is under 95.0%. Every pattern and the chain test are simulated on
+the final netlist through its pads, and each macro's ``A_BIST_EN`` must stay
+low in every cycle and ``A_MEN`` in every shift cycle (``make pattern-sim``).
 
 The faults left undetected fall in the following groups.
 
-- SRAM wrappers (6,500). The address, data and control registers end at
-  macro inputs, which no pattern observes, and the read data starts at
-  macro outputs, which are unknown. These are the wrappers' own ``A_*``
-  registers and hold buffers, in ``u_samp*``, ``u_img*``, ``u_base*`` and
-  ``u_perm``. RAM-sequential patterns (write, then read through the macro)
-  or a memory bypass in a later revision would cover them (Testability
-  Design Rating System: Testability Handbook, sections 7.2 and 7.3).
-- The TAP (2,796 of the 3,072 faults under the test-mode constraints). It is
-  held in reset by ``trst_n`` during scan test. From release 1.3 the TAP
-  test of section 6.6 is fault-simulated over the same fault list
-  (``make eco2-tap-faultsim``). It detects 1,809 of the TAP's 2,801
-  collapsed faults, a test coverage of 64.68% for ``u_jtag_tap``, and 7
-  more at the TAP's ports. The largest groups it leaves are the capture of
-  the BIST status word (396), which is 0 with the core in reset, the hold
-  path of the data register (335), and resets of registers that a capture
-  overwrites before they can be seen (156). The rest of the class lies in
+- SRAM wrappers. The address, data and control registers end at macro
+  inputs, which no pattern observes, and the read data starts at macro
+  outputs, which are unknown. These are the wrappers' own ``A_*`` registers
+  and hold buffers, in ``u_samp*``, ``u_img*``, ``u_base*`` and ``u_perm``.
+  RAM-sequential patterns (write, then read through the macro) or a memory
+  bypass in a later revision would cover them (Testability Design Rating
+  System: Testability Handbook, sections 7.2 and 7.3).
+- The TAP, which is held in reset by ``trst_n`` during scan test, so its
+  faults are untestable under the test-mode constraints. The TAP test of
+  section 6.6 detects part of them. The largest groups it leaves
+  are the capture of the BIST status word, which is 0 with the core in
+  reset, the hold path of the data register, and resets of registers that a
+  capture overwrites before they can be seen. The rest of the class lies in
   the clock divider, bypassed in test mode (the same handbook, section
   7.4.2), and in the reset and clock muxes' unselected inputs.
-- Scan enables (1,193 of the 1,198 not detected). ``SCE`` stuck at 0 on a
-  flop, or on a branch of the ``scan_en`` tree, makes the flop capture its
-  functional data in the chain test. Where that data feeds back from the
-  flop itself or from an SRAM, the flush simulation cannot tell its value
-  after the reset (the same handbook, sections 7.1 and 7.4.4), so these are
-  counted as not detected. No run shows whether the chain test on silicon
-  would find them.
-- Redundant logic (936, each proved by the SAT solver), most of it in
-  ``u_frame_eng`` (the same handbook, section 5.1.5), and 15 faults aborted
-  at the solver's limit of 10,000 conflicts.
+- Scan enables. ``SCE``
+  stuck at 0 on a flop, or on a branch of the ``scan_en`` tree, makes the
+  flop capture its functional data in the chain test. Where that data feeds
+  back from the flop itself or from an SRAM, the flush simulation cannot
+  tell its value after the reset (the same handbook, sections 7.1 and
+  7.4.4), so these are counted as not detected. No run shows whether the
+  chain test on silicon would find them.
+- Redundant logic, each fault proved by the SAT solver, most of it in
+  ``u_frame_eng`` (the same handbook, section 5.1.5), and the faults aborted
+  at the solver's limit.
 
 6.5 Tester program
 ------------------
 
-From release 1.3 the hand-off folder holds the whole tester program of the
-die as three STIL files, which the tester runs after its own parametric and
-continuity tests. The program is listed in the following table in the order
-of its steps. Tester times are those of the listed cycles at the listed
-rates.
+The hand-off folder holds the whole tester program of the die as three STIL
+files, which the tester runs after its own parametric and continuity tests.
+The program is listed in the following table in the order of its steps.
 
-=====  ==========================  ============================  ============================  =========  ===========
-Step   Test                        File                          Clocks                        Cycles     Tester time
-=====  ==========================  ============================  ============================  =========  ===========
-1      parametric and continuity   the tester's own              none                          none       tester's
-2      TAP test (section 6.6)      ``hualpen_tsc_tap.stil``      ``tck`` 10 MHz, ``clk``       421        42.1 us
-                                                                 stopped
-3      chain test (section 6.4)    ``hualpen_tsc.stil``          ``clk`` 25 MHz                2,144      85.8 us
-4      scan patterns (6.4)         ``hualpen_tsc.stil``          ``clk`` 25 MHz                2,022,604  80.9 ms
-5      memory BIST (section 7.3)   ``hualpen_tsc_mbist.stil``    ``clk`` 103 MHz, ``tck``      13,376     129.9 us
-                                                                 9.36 MHz
-=====  ==========================  ============================  ============================  =========  ===========
+=====  ==========================  ============================  =====================================
+Step   Test                        File                          Clocks
+=====  ==========================  ============================  =====================================
+1      parametric and continuity   the tester's own              none
+2      TAP test (section 6.6)      ``hualpen_tsc_tap.stil``      ``tck`` 10 MHz, ``clk`` stopped
+3      chain test (section 6.4)    ``hualpen_tsc.stil``          ``clk`` 25 MHz
+4      scan patterns (6.4)         ``hualpen_tsc.stil``          ``clk`` 25 MHz
+5      memory BIST (section 7.3)   ``hualpen_tsc_mbist.stil``    ``clk`` 103 MHz, ``tck`` 9.36 MHz
+=====  ==========================  ============================  =====================================
 
 The TAP test comes first, because every later step relies on the TAP
-either being held in reset or working. The chain test and the scan patterns
-are one file, with the chain test first. Memory BIST comes last, since it
-runs with ``test_mode`` low after a full reset and leaves the memories
-undefined. The whole program takes about 81.2 ms of tester time at these
-rates, nearly all of it in the scan patterns' shift cycles.
+either being held in reset or working. It takes 424 cycles (42.4 us). The
+chain test and the scan patterns are one file, with the chain test first,
+and their shift cycles take nearly all of the program's tester time: the
+chain test 2,144 cycles and the whole file 1,991,490 cycles (79.66 ms at
+25 MHz). The program takes 79.83 ms in all, parametric tests aside. Memory
+BIST comes last, since it runs with ``test_mode`` low after a full reset
+and leaves the memories undefined. Its pattern takes 13,387 vectors
+(130.0 us).
+
+Every file starts with ``clk`` and ``tck`` stopped, every input driven and
+``rst_n`` and ``trst_n`` low, so that no clock edge meets an input that the
+tester has not yet set. In the scan file ``rst_n`` is then released with
+``clk`` still stopped (section 6.4). The BIST pattern starts ``clk`` with
+``rst_n`` still low, because the core reset synchronizer and the clock
+divider clear only at ``clk`` edges (section 7.3). The project's STIL
+converter and the hand-off check refuse a file that does not start so.
+
+The program is simulated on the final netlist with SDF of the final
+database at the slow and fast corners and the kit's cell models and timing
+checks (``make sdf-sim``). The runs cover the chain test, a sample of the
+scan patterns with the inputs changed 0 ns and 16 ns after the clock, the
+TAP test and the BIST pattern, and count every failed timing check from the
+first clock edge. Their bad input is the fast SDF with no delay on the
+``scan_en`` tree, which then reaches the scan enables ahead of the clock, as
+the tree of release 1.1 did. The scan run must fail on it with failed scan
+enable checks (``make sdf-scan-sim-bad``).
 
 6.6 TAP test
 ------------
@@ -602,8 +673,10 @@ annotation ahead of its vectors.
 ======================  ======================================================================
 Annotation              Content
 ======================  ======================================================================
+``start``               ``tck`` stopped, ``trst_n`` low for 200 ns, then one cycle with
+                        ``trst_n`` released and ``tck`` still stopped
 ``trst_reset``          ``trst_n`` low for 300 ns
-``idcode_1``            IDCODE shifted out of Test-Logic-Reset, 0x175C0001 and a trailing
+``idcode_1``            IDCODE shifted out of Test-Logic-Reset, 0x275C0001 and a trailing
                         pattern eight bits later
 ``ir_capture``          an 8-bit instruction scan that shows the capture value 0101
 ``bypass``              16 bits (0110100111000101) through BYPASS, one cycle late
@@ -616,10 +689,15 @@ Annotation              Content
 ``trst_reset_2``        ``trst_n`` low from Pause-DR with BYPASS loaded, then ``idcode_3``
 ======================  ======================================================================
 
-``tdo`` is compared in 420 of the 421 cycles: high impedance in 97 cycles
-outside Shift-IR and Shift-DR, and a driven level in 323. The first cycle is
-not compared, since the TAP state before ``trst_n`` is unknown. Its
-stuck-at coverage, found by fault simulation, is given in section 6.4.
+The test takes 424 cycles, three of them in ``start``. ``tdo`` is compared
+in 423 of them: high impedance in 100 cycles outside Shift-IR and Shift-DR,
+and a driven level in 323. The first cycle is not compared, since the TAP
+state before ``trst_n`` is unknown. The test's stuck-at coverage is found by
+fault simulation (section 6.4). On the final netlist it must pass, and it
+must fail at its cycle on an IDCODE with one bit flipped (``make tap-sim``
+and ``make tap-sim-bad``). On the 2.0 final netlist it passes, and the
+flipped bit fails the run at cycle 28, on ``tdo`` alone (run
+``signoff_2_0``).
 
 7 TAP and memory BIST
 =====================
@@ -643,17 +721,22 @@ IDCODE           0001  32       identification code, selected in Test-Logic-Rese
 BYPASS           1111  1        captures 0
 ===============  ====  =======  ==================================================
 
-The identification code is 0x175C0001, with the fields in the following
-table.
+The identification code of release 2.0 is 0x275C0001, with the fields in
+the following table.
 
-=======  ======  ===================
-Bits     Value   Field
-=======  ======  ===================
-31:28    0x1     version
-27:12    0x75C0  part number
-11:1     0       manufacturer
-0        1       fixed by IEEE 1149.1
-=======  ======  ===================
+=======  ======  ====================  ====================
+Bits     Value   Field                 Set by
+=======  ======  ====================  ====================
+31:28    0x2     version               revision cells
+27:12    0x75C0  part number           base layers
+11:1     0       manufacturer          base layers
+0        1       fixed by IEEE 1149.1  base layers
+=======  ======  ====================  ====================
+
+The version field is the only part of IDCODE that a mask set changing metal
+alone may alter. Each such mask set gives the next version, 3 for release
+2.1, and a new base revision starts from a version of its own (section
+10.2).
 
 7.2 Running memory BIST
 -----------------------
@@ -698,18 +781,35 @@ next acquisition builds its tables afresh and needs a new capture frame. The
 sequence and its timing are given in the Hualpen-TSC interface
 specification, sections 7 and 8.
 
+``test_mode`` must be low for the whole run. A start requested while it is
+high is refused, because ``A_BIST_EN`` is held low in test mode and the run
+would reach no macro. ``REFUSED`` is then set, ``BUSY`` is never set, and
+``DONE`` and the ``FAIL`` bits keep their values. ``test_mode`` changes only
+while ``rst_n`` is low, which clears ``MBIST_STAT``, so a program that
+starts BIST with ``test_mode`` left high reads ``REFUSED`` at 1 and ``DONE``
+at 0.
+
+The refusal is checked on the final netlist by the test-mode proof of
+equivalence against the RTL (``make equiv-final``) and by a BIST run that
+requests a start in test mode (``bist-sim-testmode``, which
+``make signoff`` adds to ``make bist-sim``). Both must fail on a netlist
+synthesized from the sources without the ``test_mode`` term of the refusal
+(``make accept-netlist``, then ``make equiv-test-mode-fail`` and
+``make bist-sim-testmode-fault``).
+
 7.3 Memory BIST pattern
 -----------------------
 
 The hand-off folder holds the run of section 7.2 as a tester pattern,
-``hualpen_tsc_mbist.stil``. Every vector is one ``clk`` period of 9.708 ns,
-with ``clk`` pulsed high from 2.427 ns to 7.281 ns, the inputs changed at
-0 ns and the outputs strobed at 8 ns. ``tck`` is driven as data, low for 7
-vectors and high for 4 (106.79 ns, 9.36 MHz), so ``tms`` and ``tdi`` change
-with each falling ``tck`` edge, 38.83 ns after the rising one. ``tdo`` is
-compared in the last vector before each rising edge. ``spi_sclk`` is low and
-high for 10 vectors each (194.16 ns, 5.15 MHz, ``clk`` / 20). Only ``tdo``
-and ``spi_miso`` are compared, and every other output is masked.
+``hualpen_tsc_mbist.stil``. Every vector is one ``clk`` period of 9.708 ns.
+After the ``start`` step ``clk`` is pulsed high from 2.427 ns to 7.281 ns of
+each vector. The inputs change at 0 ns and the outputs are strobed at 8 ns.
+``tck`` is driven as data, low for 7 vectors and high for 4 (106.79 ns,
+9.36 MHz), so ``tms`` and ``tdi`` change with each falling ``tck`` edge,
+38.83 ns after the rising one. ``tdo`` is compared in the last vector before
+each rising edge. ``spi_sclk`` is low and high for 10 vectors each
+(194.16 ns, 5.15 MHz, ``clk`` / 20). Only ``tdo`` and ``spi_miso`` are
+compared, and every other output is masked.
 
 The steps of the pattern are listed in the following table. Each step is
 named by the annotation ahead of its vectors, so a mismatch reported by a
@@ -719,8 +819,11 @@ tester names its step, and in ``MBIST_STAT`` its field (``fail_u_samp2``,
 =================================  =======  ==============================================
 Annotation                         Vectors  Content
 =================================  =======  ==============================================
-``reset``                          32       ``rst_n`` low for 24 cycles, ``trst_n`` low
-                                            for 25 (242.7 ns)
+``start``                          11       ``clk`` and ``tck`` stopped, every input
+                                            driven, ``rst_n`` and ``trst_n`` low
+                                            (106.8 ns)
+``reset``                          32       ``clk`` running, ``rst_n`` low for 24 more
+                                            cycles, ``trst_n`` for 25 (242.7 ns)
 ``spi_idle``                       1,343    ``CTRL`` written with 0, ``STATUS`` read as
                                             0x0001 (``IDLE``), TAP in Test-Logic-Reset
 ``mbist_start``                    176      ``MBIST_CTRL`` loaded, 1 shifted, Update-DR
@@ -728,8 +831,13 @@ Annotation                         Vectors  Content
 ``mbist_stat``                     143      ``MBIST_STAT`` loaded, Capture-DR
 ``done`` to ``fail_addr_u_perm``   1,133    one ``tck`` cycle for each of the 103 bits
 ``mbist_stat``, ``end``            33       Update-DR, Run-Test/Idle
-Total                              13,376   129.85 us
+Total                              13,387   129.96 us
 =================================  =======  ==============================================
+
+``clk`` starts in ``reset`` with ``rst_n`` still low, because the clock
+divider clears only at a ``clk`` edge while the core reset is low, and the
+core reset synchronizer releases only on ``clk``. ``tck`` stays stopped
+until ``trst_n`` is released.
 
 The pattern expects the passing values of section 7.2 and every
 ``FAIL_ADDR`` field at 0. The comparators clear ``FAIL_ADDR`` at an accepted
@@ -756,7 +864,8 @@ Wait, 956 ``tck`` cycles (102.09 us)                   10,516
 
 The instruction load and Capture-DR of ``MBIST_STAT`` take 12 more ``tck``
 cycles, in which ``DONE`` passes the two-stage ``tck`` synchronizer of the
-TAP. Its first stage samples 117 ``clk`` cycles after the wait ends. On the
+TAP. Its first stage samples 117 ``clk`` cycles after the wait ends. The
+start vectors come before the request and leave the wait unchanged. On the
 1.2 final netlist a wait cut to 922 ``tck`` cycles (10,142 ``clk`` cycles)
 still reads ``DONE`` at 1 and one of 921 reads it at 0, as the sum predicts.
 
@@ -772,87 +881,177 @@ The design has the following limitations.
 - The stuck-at patterns do not cover the logic around the SRAMs that only a
   known macro output or an observed macro input would reach, nor the TAP,
   which is held in reset during scan test (section 6.4). The TAP test
-  detects 64.68% of the TAP's faults. The memories themselves are tested by
-  BIST, whose pattern is not fault-simulated.
+  covers 64.85% of the TAP's collapsed faults. The memories themselves are tested by BIST, whose
+  pattern is not fault-simulated.
 - The SPI has no memory window, so images reach the host only through the
   report port.
 - ``CHIP_LEN`` values below 240 are clamped, so the shortest frame is
   1.193 ms (838 frames per second).
 - A BIST start requested while ``rst_n`` is low is dropped.
-- BIST must be run with ``test_mode`` low. In test mode ``A_BIST_EN`` is held
-  low, so a run would reach no macro. Release 1.1 refuses such a start
-  (section 9). Release 1.0 runs it and ends with ``DONE`` and no failure, as
-  a passing run does.
+- BIST must be run with ``test_mode`` low. A start in test mode is refused
+  (section 7.2). Release 1.0 ran such a start with no macro enabled and
+  ended with ``DONE`` and no failure, as a passing run does.
+- A metal-only change can use only the cells of the spare groups near the
+  logic it changes, and can change only the version field of IDCODE
+  (section 10).
 - Figures in the design specification that are marked as estimates stand
   until the runs replace them.
 
-9 Changes in release 1.1
+9 Changes in release 2.0
 ========================
 
-9.1 Function
-------------
+9.1 Changes against release 1.3
+-------------------------------
 
-Release 1.1 refuses a BIST start made while ``test_mode`` is high, in the
-same way as a start made outside idle. ``MBIST_STAT.REFUSED`` is set,
-``BUSY`` never rises, no macro's ``A_BIST_EN`` moves and the other fields
-keep their values. Nothing else changes at the pins or in the registers.
+Release 2.0 is a new base revision, built by the whole flow from synthesis
+as the level ``hualpen_tsc_2`` with the sign-off configuration
+``signoff/hualpen_tsc_2.toml``. Its layout is new, base layers included.
+Function, pins, pads and pad map, outline, clocks, modes, corners and the
+locked limits are those of release 1.3. The changes are listed below.
 
-``test_mode`` changes only while ``rst_n`` is low, and ``rst_n`` clears
-``MBIST_STAT``. A tester program that starts BIST with ``test_mode`` left
-high therefore reads ``REFUSED`` at 1 and ``DONE`` at 0 in 1.1, where 1.0
-gave ``DONE`` at 1 and no ``FAIL`` bit for memories that were never tested.
-A program that follows section 7.2 reads the same in both releases. The
-rule is given in the Hualpen-TSC interface specification, sections 6.3, 7
-and 9.
+- The refusal of a BIST start in test mode, made by release 1.1 as an ECO,
+  is part of the RTL (section 7.2).
+- The two delay cells that release 1.2 placed ahead of the ``scan_en`` tree
+  are gone. ``scan_en`` is timed in the capture mode of the flow's own
+  constraints, and the clock tree and hold repair meet it (section 6.2).
+  The capture-mode SDC of the hand-off folder is the flow's own, with
+  nothing added for the folder.
+- IDCODE is 0x275C0001. Its version field comes from four revision cells,
+  each of which a Metal2 change can set (sections 7.1 and 10.2).
+- Groups of spare cells are placed over the standard-cell area for later
+  metal-only changes (section 10.1).
+- The hand-off folder adds the spare map and the revision map (section
+  2.1).
+- Every STIL file starts with the clocks stopped, every input driven and
+  both resets low (section 6.5). The TAP test grows by 3 cycles to 424 and
+  the BIST pattern by 11 vectors to 13,387. The timed runs count every
+  failed timing check from the first clock edge, where those of 1.3 set
+  the first edge apart.
 
-9.2 Layout
-----------
+9.2 Earlier releases
+--------------------
 
-Release 1.1 is a functional ECO on the routed 1.0 database. The patch in
-``eco/`` changes one line of the RTL and the testbench's test-mode run, and
-make applies it to a copy under ``build/eco1``, so ``rtl/`` and the scripts
-that build 1.0 are unchanged. The ECO stage (``flow/eco_patch.py`` and
-``flow/eco_apply.tcl``) finds the net of the old start condition in the 1.0
-netlist, drives it from two new gates, buffers the changed nets, removes the
-four gates that are left unloaded and reroutes the touched nets. Every other
-cell of 1.0 keeps its master and place, so the clock trees' cells and
-sinks, the scan chains and both maps are those of 1.0. The router moved
-clock wires near the new cells, which added 13 ps to the ``clk_if`` arrival
-and 14 ps to the ``clk_scan`` skew. New cells were placed in free sites, so 1.1
-changes the base layers and is not a metal-only change.
+Release 1.0 (commit 7044b38) was the first layout. Release 1.1 (commit
+13589e9) refused a BIST start in test mode through an ECO on the 1.0
+layout, release 1.2 (commit dee3450) added two delay cells ahead of the
+``scan_en`` tree to meet its hold, and release 1.3 (commit 8698ae4) added
+the TAP test, the BIST pattern and the capture-mode ``scan_en`` timing to
+the hand-off folder on the 1.2 layout. Each is rebuilt from a clean checkout
+of its own release commit, not from the head.
 
-The 1.1 hand-off folder is built by ``make eco-handoff`` into
-``build/eco1/handoff``, with the same files as section 2.1, and its maps are
-compared with the committed ones.
+10 Metal-only changes
+=====================
 
-10 Changes in release 1.2
-=========================
+10.1 Spare cells
+----------------
 
-Release 1.2 changes no function. Two ``sg13g2_dlygate4sd3_1`` cells between
-the ``scan_en`` pad and the three roots of its tree delay the scan enable
-past the clock tree's insertion, so that it meets hold at every scan flop
-and clock gate (section 6.2). They were added as an ECO on the routed 1.1
-database (``make eco2-layout``), with no cell moved, removed or resized and
-three nets routed again. Their sites were free, so 1.2 changes the base
-layers and is not a metal-only change, and the router moved wires of other
-nets near them. The hand-off folder of 1.2 adds the STIL patterns (section
-6.4). The timing views and constraints of the 1.2 folder still hold
-``scan_en`` constant in the scan modes.
+The die holds groups of spare standard cells for logic fixes in a later
+mask set that changes metal alone. The contents of a group are listed in
+the following table.
 
-11 Changes in release 1.3
-=========================
+========================  =====  ============================================
+Cell                      Count  Use
+========================  =====  ============================================
+``sg13g2_nand2_1``        1      two-input NAND
+``sg13g2_nor2_1``         1      two-input NOR
+``sg13g2_and2_1``         1      gating an enable
+``sg13g2_or2_1``          1      merging two conditions
+``sg13g2_xor2_1``         1      controlled inversion, compare and parity
+``sg13g2_inv_1``          1      polarity of a signal
+``sg13g2_mux2_1``         1      selecting between an old and a new value
+``sg13g2_a21oi_1``        1      adding a term to a condition
+``sg13g2_o21ai_1``        1      blocking a condition
+``sg13g2_buf_1``          1      splitting a load or restoring an edge
+``sg13g2_dlygate4sd3_1``  2      hold repair on a changed path
+``sg13g2_sdfrbpq_1``      2      register, the scan flop of the chains
+``sg13g2_tielo``          5      ties of the group's inputs, at most 8 loads
+                                 each
+Group                     19
+========================  =====  ============================================
 
-Release 1.3 changes neither function nor layout. Its hand-off folder is
-that of 1.2 with the capture-mode constraints timing ``scan_en`` (section
-6.2), and with the TAP test and the memory BIST pattern beside the scan
-patterns, which together make the tester program of section 6.5. The
-project's own scripts fault-simulate the TAP test (section 6.4) and run the
-program with SDF at the slow and fast corners.
+Every spare input is tied low, and so is the flops' ``RESET_B``, which holds
+their reset asserted. Outputs are left open. The spares are on no clock
+tree and in no chain. Every spare is fixed in place, and every spare but the
+flops is held against change (dont_touch). The flops are held by their fixed
+placement. Each spare is named ``spare_gNN_CELL_K`` after its group, its
+cell and its index in the group (``spare_g00_nand2_0``), and each tie net
+``spare_gNN_tie_K``.
 
-12 Open items at release
+The groups are placed after global placement on a staggered grid over every
+free span of the standard-cell rows, and a cover pass before the leaf clock
+trees adds groups where needed, so that every logic cell of the final
+layout lies within 200 um (Manhattan) of the centroid of a group. The spare
+check (``make check-spares``) reports the number of groups and their share
+of the standard-cell area. The 2.0 layout holds 104 groups (1,976 cells,
+30,380 um2), and the farthest logic cell lies 189.6 um from a group (run
+``signoff_2_0``). Their share, 3.17% of the standard-cell area, is over the
+cap of 1.5% set in the Hualpen-TSC design specification, section 11.4, and
+stays an open item (section 11). Core utilization is 52.41% without the
+spares and 52.92% with them.
+
+The spare map (``spare_map.csv``) lists every spare cell with its cell, its
+group and the placement origin (``x``, ``y``) in um from the die's lower left
+corner.
+
+10.2 Revision cells
+-------------------
+
+Each bit of the IDCODE version field (bits 31:28) comes from a revision cell
+in ``u_core``. The cell holds a tie-high cell (``u_hi``, ``sg13g2_tiehi``), a
+tie-low cell (``u_lo``, ``sg13g2_tielo``) and a buffer (``u_link``,
+``sg13g2_buf_1``) whose input is the used tie output and whose output goes
+to the IDCODE capture of the TAP. The cells of release 2.0 are listed in the
+following table.
+
+=====  ===================  ========  =====
+Bit    Instance             Used tie  Value
+=====  ===================  ========  =====
+31     ``u_core/u_rev31``   tie-low   0
+30     ``u_core/u_rev30``   tie-low   0
+29     ``u_core/u_rev29``   tie-high  1
+28     ``u_core/u_rev28``   tie-low   0
+=====  ===================  ========  =====
+
+The four cells are placed in core row 4, between two TopMetal1 stripes next
+to the JTAG pads, with bit 28 to the west. Both tie outputs and the buffer
+input carry a Via1 and a Metal2 stub, and one Metal2 link joins the buffer's
+stub to the stub of the used tie. Moving a link to the other stub changes
+its bit on Metal2 alone. Release 2.1 will thus give version 3 by moving the
+link of bit 28 to its tie-high stub. ``make revision-metal-change`` makes
+this change on the final layout and compares every layer: 2 of about
+562,000 Metal2 shapes differ, and every other layer and every cell is the
+same. Only bits 31:28 may change in a metal-only mask set.
+
+The revision map (``revision_map.csv``) lists each bit with the instance
+and placement origin of its tie-high, tie-low and buffer cells, the used tie
+and the value.
+
+10.3 Making a metal-only change
+-------------------------------
+
+A logic fix on metal alone is made as follows.
+
+1. Find the group nearest to the logic to be changed in the spare map.
+2. Disconnect the inputs of the chosen spares from the group's tie net and
+   connect them to the signals of the fix. This changes only the upper
+   metals and vias, since the spares' pins are reachable on Metal2. A tie
+   left with fewer loads stays in place.
+3. For a register, clock a spare flop from a nearby leaf of the clock tree
+   and stitch it into the nearest chain between two scan flops. The chain
+   grows by one flop, about 0.1%, and the scan map and the patterns must be
+   made again.
+4. Move the links of the revision bits that differ from the next version
+   (section 10.2).
+5. Run timing, equivalence, DRC and LVS again.
+
+The ECO stage of the flow does not hold the wires of untouched nets, the
+clock wires among them, and a metal-only ECO must keep every wire that it
+does not change. Holding them is planned for release 2.1 (section 11).
+
+11 Open items at release
 ========================
 
-The items that stay open at release 1.3 are listed in the following table
+The items that stay open at release 2.0 are listed in the following table
 with their reasons.
 
 .. list-table::
@@ -861,22 +1060,40 @@ with their reasons.
 
    * - Item
      - Reason
+   * - Parasitics of the revision links
+     - The four nets from a revision cell's tie to its buffer are drawn as
+       special wiring, so that the routers never move the Metal2 link, and
+       the extractor leaves special wiring out. The sign-off run finds
+       these four loaded nets without parasitics at every corner (run
+       ``release_2_0``). A routed copy of the same shapes, added at the
+       final stage, gave each net about 1.9 fF when tried on the 2.0
+       database. The revision check and the version-3 rewrite must then
+       take the copy as part of the link. Neither was done in release 2.0.
+   * - Slew on one wrapper net
+     - Seven pins on the net that ``u_core/_1532_`` (``sg13g2_buf_1``)
+       drives to seven SRAM wrappers reach 2.625 ns at the slow corner
+       against the Liberty limit of 2.507 ns (run ``release_2_0``). The
+       flow's own extraction kept the net within the limit, so the ECO
+       stage needs a repair of slew with a margin, which was not run in
+       release 2.0.
    * - Signal layers at the ports
-     - The sign-off command's layer check reports 35 nets above Metal5, in
-       1.0, 1.1, 1.2 and 1.3. Each is a signal port drawn on TopMetal2 at its bond
-       pad. Every signal port of a padded die is its bond pad, which the
-       kit's pad and bond pad cells draw on TopMetal2, so the check cannot
-       pass on this die. ``make check-wire-layers``, seen to fail once on a
-       wire above Metal5, holds every routed signal wire to Metal1 to Metal5
-       and stands in for it.
+     - The sign-off command's layer check reports the 35 signal ports as
+       nets above Metal5, as it did on 1.0 to 1.3. Each is a signal port
+       drawn on TopMetal2 at its bond pad. Every signal port of a padded die
+       is its bond pad, which the kit's pad and bond pad cells draw on
+       TopMetal2, so the check cannot pass on this die.
+       ``make check-wire-layers``, seen to fail once on a wire above Metal5,
+       holds every routed signal wire to Metal1 to Metal5 and stands in for
+       it.
    * - Test-mode gates of the macros
      - The test-mode run of the testbench checks the forwarded clocks, the
-       resets, the TAP and SPI access, and from 1.1 the refusal of a BIST
-       start, but ``A_BIST_EN`` and ``A_MEN`` show at no pin, and neither
-       do the memory contents that a shift must leave unwritten. The netlist
-       simulations check both enables at every macro: the pattern
+       resets, the TAP and SPI access and the refusal of a BIST start, but
+       ``A_BIST_EN`` and ``A_MEN`` show at no pin, and neither do the
+       memory contents that a shift must leave unwritten. The netlist
+       simulations check both enables at every macro. The pattern
        simulation holds ``A_BIST_EN`` low in every cycle and ``A_MEN`` low
-       in every shift cycle of the chain test and all patterns.
+       in every shift cycle of the chain test and all patterns, and the BIST
+       run in test mode holds ``A_BIST_EN`` low.
    * - Faults left by the test program
      - Logic around the SRAMs, the parts of the TAP that the TAP test cannot
        reach with the core in reset, and scan enables that the chain test's
@@ -885,16 +1102,29 @@ with their reasons.
        a BIST status other than 0 would cover most of them. No
        transition-delay patterns are made, and the BIST pattern is not
        fault-simulated.
+   * - Timed runs
+     - The timed runs cover the chain test and a sample of the scan
+       patterns, not every pattern. They leave untimed the three-state
+       enables of ``tdo`` and ``spi_miso``, the wires from the pads to the
+       ports, and the data checks of the synchronizer first stages.
    * - Recommended pad rules
      - The kit's deck reports Pad.kR (TopVia2 under the opening of the
        platform's bond pad cell, 576 markers) and Pad.d1R (the I/O cells'
        Activ about 8.1 um from the pad opening, against 11.2 um, 63
        markers) inside the pad cells (run ``drc_extra`` on 1.0). The
        sign-off command reads these cells as black boxes and counted no
-       marker of either rule on 1.1, whose pad ring is that of 1.0 (run
-       ``signoff_eco1``). Clearing them needs a bond pad drawn without
-       TopVia2 under its opening and about 3.1 um more between the opening
-       and the I/O cell, which changes the pad ring. The sign-off command
-       also notes 750 markers of the recommended rule Pad.fR, where each
-       bond pad meets its I/O cell, and counts none, since they lie inside
-       the same black boxes.
+       marker of either rule on 1.0 to 1.3, whose pad ring 2.0 keeps. It
+       also noted 750 markers of the recommended rule Pad.fR, where each
+       bond pad meets its I/O cell, and counted none, since they lie inside
+       the same black boxes. Clearing Pad.kR and Pad.d1R needs a bond pad
+       drawn without TopVia2 under its opening and about 3.1 um more between
+       the opening and the I/O cell, which changes the pad ring.
+   * - Spare area
+     - The spare groups needed to keep every logic cell within 200 um of a
+       group take more than the 1.5% of the standard-cell area that the
+       design specification allows (section 10.1).
+   * - Wires kept by the ECO stage
+     - The ECO stage of the flow holds no wire of an untouched net, the
+       clock nets among them, so the router may move them. A later
+       metal-only ECO must hold every untouched wire, which is planned for
+       release 2.1 (section 10.3).

@@ -345,11 +345,11 @@ Where requests meet on one register or resource, the outcome is as follows.
   old frame is reported intact.
 - ``CTRL.ENABLE`` set while BIST runs is ignored and reads back 0.
 - A BIST start is taken in the ``clk`` cycle given in section 7. It is
-  accepted only while ``STATUS.IDLE`` is 1, ``CTRL.ENABLE`` is 0, no SPI
-  write setting ``CTRL.ENABLE`` takes effect in the same ``clk`` cycle and,
-  in release 1.1, ``test_mode`` is 0. Otherwise it is refused and
+  accepted only while ``STATUS.IDLE`` is 1, ``CTRL.ENABLE`` is 0,
+  ``test_mode`` is 0 and no SPI write setting ``CTRL.ENABLE`` takes effect
+  in the same ``clk`` cycle. Otherwise it is refused and
   ``MBIST_STAT.REFUSED`` is set. A start and an enable in the same cycle
-  thus give acquisition, not BIST. Release 1.0 accepts a start in test mode
+  thus give acquisition, not BIST. Release 1.0 accepted a start in test mode
   (section 9).
 - ``CTRL.ENABLE`` cleared and set again before the start of chip 127 of the
   frame in progress leaves the acquisition running without a break. Set
@@ -379,16 +379,35 @@ following table. Unlisted codes select BYPASS.
 ===========  ====  =======  =========================================================
 Instruction  Code  DR bits  Function
 ===========  ====  =======  =========================================================
-IDCODE       0001  32       0x175C0001 (version 1, part 0x75C0, manufacturer field 0)
+IDCODE       0001  32       0x275C0001 (version 2, part 0x75C0, manufacturer field 0)
 MBIST_CTRL   1000  1        Update-DR with 1 requests a BIST start; captures 0
 MBIST_STAT   1001  103      BIST status, below
 BYPASS       1111  1        captures 0
 ===========  ====  =======  =========================================================
 
-IDCODE is selected in Test-Logic-Reset. ``MBIST_STAT`` is shifted out least
-significant bit first, with the fields in the following table. Macro order
-``m`` is ``u_samp0``, ``u_samp1``, ``u_samp2``, ``u_samp3``, ``u_base0``,
-``u_base1``, ``u_img0``, ``u_img1``, ``u_perm``.
+IDCODE is selected in Test-Logic-Reset. Its fields are listed in the
+following table.
+
+=======  ======  ======================
+Bits     Value   Field
+=======  ======  ======================
+31:28    0x2     version
+27:12    0x75C0  part number
+11:1     0       manufacturer
+0        1       fixed by IEEE 1149.1
+=======  ======  ======================
+
+The version is 2 in this base revision. Its four bits are set by revision
+cells in the layout, one Metal2 link each, and they are the only bits of
+IDCODE that a mask set changing only metal may alter. Each later metal-only
+mask set gives the next version value, 3 for the first. Bits 27 to 0 are
+fixed by the base layers, and a new base revision starts from a version of
+its own.
+
+``MBIST_STAT`` is shifted out least significant bit first, with the fields
+in the following table. Macro order ``m`` is ``u_samp0``, ``u_samp1``,
+``u_samp2``, ``u_samp3``, ``u_base0``, ``u_base1``, ``u_img0``, ``u_img1``,
+``u_perm``.
 
 ====================  =========================================================
 Bits                  Field
@@ -402,8 +421,10 @@ Bits                  Field
 ====================  =========================================================
 
 An accepted start clears every field but ``BUSY``, which is set. A refused
-start sets ``REFUSED`` and changes nothing else. In release 1.1 a start made
-while ``test_mode`` is high is refused in this way (section 6.3).
+start sets ``REFUSED`` and changes nothing else. A start made while
+``test_mode`` is high is refused in this way (section 6.3). ``REFUSED`` is
+set, ``BUSY`` and ``STATUS.BIST_BUSY`` are never set, and ``DONE`` and the
+``FAIL`` bits keep their values.
 
 A start is requested at the falling ``tck`` edge in Update-DR of
 ``MBIST_CTRL`` and enters the ``clk`` domain through a four-stage
@@ -461,7 +482,7 @@ reset values. A shift leaves chain data in every scanned register, so
 used.
 
 A BIST start made in test mode would test no macro, because ``A_BIST_EN`` is
-held low. Release 1.1 refuses it (section 6.3). Release 1.0 runs it with
-``A_BIST_EN`` low and reports ``DONE`` with no failure, as after a passing
+held low, so it is refused (sections 6.3 and 7). Release 1.0 ran it with
+``A_BIST_EN`` low and reported ``DONE`` with no failure, as after a passing
 run.
 
