@@ -25,6 +25,12 @@ SDF_TIMEOUT      ?= 3600
 
 SDF_BAD_STOP     ?= 500
 
+# With no delay on its tree, scan_en changes the scan enables about 0.9 ns
+# ahead of the clock, outside their check windows, and the SRAM enables
+# that it gates inside theirs. The bad run must fail, and only on pins that
+# scan_en drives, at edges where it changes.
+SDF_SCAN_ENABLE_PINS := SCE A_MEN A_BIST_MEN A_BIST_WEN
+
 SDF_CORNERS      := slow fast
 SDF_LIBS          = $(CELL_LIB_SLOW) $(PAD_LIB_SLOW) $(SRAM_LIB_SLOW)
 SDF_SHELL_CELLS  := RM_IHPSG13_*
@@ -241,7 +247,8 @@ $(SDF_BAD_RESULT): $(SDF_DIR)/bad/simulation.sdf $(SDF_DIR)/bad/annotation.expec
 	$(call timed_violations,$(@D)/slice_0.checks,scan_patterns_tb.dut) > $$base.violations \
 	    || verdict="FAIL (no check report)"; \
 	$(SDF_ANNOTATION) violations --rows $$base.violations --vectors $$vectors --sdf $(@D)/simulation.sdf \
-	    --corner fast --require-scan-enable --show 10 > $$base.violations.txt 2>&1 \
+	    --corner fast --require-scan-enable --scan-enable-pins $(SDF_SCAN_ENABLE_PINS) --show 10 \
+	    > $$base.violations.txt 2>&1 \
 	    || verdict="FAIL ($$(tail -1 $$base.violations.txt))"; \
 	echo "bad fast_0ns slice_0: $$verdict, $$seconds s, log $$base.log" > $$base.verdict; \
 	[ "$$verdict" = PASS ] || exit 0; \

@@ -377,7 +377,8 @@ def violations(args):
         if scan_en[0] != scan_en[1] and enable in pins:
             pins = [enable]
         kinds[(cell, kind, " or ".join(pins) or "pin unknown")] += 1
-        if args.require_scan_enable and (scan_en[0] == scan_en[1] or pins != [enable]):
+        driven = [pin for pin in pins if pin.split()[0] in args.scan_enable_pins]
+        if args.require_scan_enable and (scan_en[0] == scan_en[1] or not driven):
             faults += 1
         if number < args.show:
             print(f"VIOLATION {kind} of {' or '.join(pins) or 'an unknown pin'} at {instance} ({cell}) in {where}: "
@@ -392,7 +393,7 @@ def violations(args):
         if not rows:
             fail("no violation, where the run must fail on its checks")
         if faults:
-            fail(f"{faults} violations are not of a scan enable at an edge where scan_en changes")
+            fail(f"{faults} violations are not of a pin that scan_en drives at an edge where scan_en changes")
     elif rows:
         fail(f"{len(rows)} timing-check violations")
 
@@ -450,8 +451,10 @@ def main():
     command.add_argument("--sdf", help="the run's SDF file, to name the pin of each check")
     command.add_argument("--corner", choices=("slow", "fast"), default="slow")
     command.add_argument("--require-scan-enable", action="store_true",
-                         help="fail unless there are violations and each is a check of SCE at an edge "
-                              "where scan_en changes the same way")
+                         help="fail unless there are violations and each is a check of a pin that "
+                              "scan_en drives at an edge where scan_en changes")
+    command.add_argument("--scan-enable-pins", nargs="+", default=["SCE"],
+                         help="pins that scan_en drives, for --require-scan-enable")
 
     command = commands.add_parser("same-cells", help="check that two netlists differ by the named cells alone")
     command.add_argument("--patterns-netlist", required=True)
