@@ -325,18 +325,24 @@ to the registers. Arrival is the mean clock arrival at the registers, and
 skew is the spread of arrival over the registers that drive or sample a
 port.
 
-==============================================  ===================
-Figure                                          Limit
-==============================================  ===================
-``clk_core`` arrival                            3.5 ns at slow
-``clk_if`` arrival                              3.5 ns at slow
-``clk_scan`` arrival                            reported
-``tck`` arrival                                 reported
-``clk_if`` skew over its port registers         1.165 ns
-``clk_scan`` skew over its port registers       1.2 ns
-``tck`` skew over its port registers            3 ns
-Clock pin slew, worst pin, typical corner       150 ps
-==============================================  ===================
+==============================================  ===================  ======================================
+Figure                                          Limit                Measured, slow / typical / fast
+==============================================  ===================  ======================================
+``clk_if`` arrival, mean of its port registers  3.5 ns at slow       2.389 / 1.53 / 1.044 ns
+``clk_scan`` arrival, mean of its port          reported             2.346 / 1.566 / 1.109 ns
+registers
+``tck`` arrival, mean of its port registers     reported             1.174 / 0.752 / 0.505 ns
+``clk_if`` skew over its 19 port registers      1.165 ns             0.089 / 0.052 / 0.044 ns
+``clk_scan`` skew over its 8,570 port           1.2 ns               0.131 / 0.110 / 0.119 ns
+registers
+``tck`` skew over its 11 port registers         3 ns                 0.463 / 0.291 / 0.186 ns
+Clock pin slew, worst of 8,704 pins, typical    150 ps               37.1 ps
+==============================================  ===================  ======================================
+
+The figures come from run ``release_2_0``. The project's own check gave an
+insertion of 2.363 ns for ``clk_core`` and 2.323 ns for ``clk_if`` at the
+slow corner, skews of 0.280 ns and 0.168 ns, and ``tck`` 1.508 ns with a
+skew of 0.572 ns (run ``signoff_2_0``).
 
 The project's own clock check (``make check-clocks``) measures insertion and
 skew over every register of each tree at the slow corner, against 3.5 ns and
@@ -653,8 +659,12 @@ scan patterns with the inputs changed 0 ns and 16 ns after the clock, the
 TAP test and the BIST pattern, and count every failed timing check from the
 first clock edge. Their bad input is the fast SDF with no delay on the
 ``scan_en`` tree, which then reaches the scan enables ahead of the clock, as
-the tree of release 1.1 did. The scan run must fail on it with failed scan
-enable checks (``make sdf-scan-sim-bad``).
+the tree of release 1.1 did. The scan run must fail on it, with its failed
+checks only on pins that ``scan_en`` drives (``make sdf-scan-sim-bad``).
+On the 2.0 final database every run passed at both corners with no failed
+check at any edge, and the bad input failed with 31,943 output mismatches
+and 60 setup violations at the SRAM enables that ``scan_en`` gates (run
+``signoff_2_0``).
 
 6.6 TAP test
 ------------
@@ -1076,6 +1086,11 @@ with their reasons.
        flow's own extraction kept the net within the limit, so the ECO
        stage needs a repair of slew with a margin, which was not run in
        release 2.0.
+   * - Mutants at the release bars
+     - One of the 30 mutants drawn over all modules holds the tie-low net
+       of revision cell ``u_rev28`` at 0, its own value, which no test can
+       tell apart. The bench catches 25 of 30 (83.3% against 85%) and 17 of
+       20 in control logic (run ``release_2_0``).
    * - Signal layers at the ports
      - The sign-off command's layer check reports the 35 signal ports as
        nets above Metal5, as it did on 1.0 to 1.3. Each is a signal port

@@ -8,7 +8,7 @@
 # which read as the kit's (make sram-model), can plant the stuck cell.
 BIST_PATTERN_DIR          ?= build/bist_pattern
 BIST_PATTERN_STIL         ?= $(BIST_PATTERN_DIR)/hualpen_tsc_mbist.stil
-BIST_PATTERN_NETLIST      ?= build/eco2/pnr/final/hualpen_tsc.v
+BIST_PATTERN_NETLIST      ?= build/pnr/final/hualpen_tsc.v
 BIST_PATTERN_MODELS       ?= -DFUNCTIONAL +incdir+tests $(KIT_SRAM_CORE) $(KIT_SRAM_MACROS) \
                              tests/cell_models.v $(CELL_MODELS)
 BIST_PATTERN_SIM_OPTIONS  ?=

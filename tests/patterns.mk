@@ -5,7 +5,7 @@
 PATTERN_FILE         ?= build/atpg/run/patterns.txt
 PATTERN_FAULTS       ?= $(dir $(PATTERN_FILE))faults.txt
 PATTERN_DIR          ?= build/patsim
-PATTERN_NETLIST      ?= $(or $(ATPG_NETLIST),build/eco1/pnr/final/hualpen_tsc.v)
+PATTERN_NETLIST      ?= $(or $(ATPG_NETLIST),build/pnr/final/hualpen_tsc.v)
 PATTERN_PAD_MAP      ?= doc/pad_map.csv
 PATTERN_SIM_JOBS     ?= 4
 PATTERN_SIM_THREADS  ?= 1
