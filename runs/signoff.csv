@@ -29,6 +29,7 @@ hualpen_tsc_2,period_ns,9.708
 hualpen_tsc_2,power_mw,92.7829
 hualpen_tsc_2,setup_slack_ns,1.13512
 hualpen_tsc_2,synth_cells,35173
+hualpen_tsc_2,timed_endpoints,118223
 hualpen_tsc_2,wire_length_um,3.07954e+06
 hualpen_tsc_eco1,bench_burst_end_ns,2.51815e+06
 hualpen_tsc_eco1,bench_burst_start_ns,2.4371e+06

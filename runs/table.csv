@@ -35,3 +35,5 @@ signoff_eco2,make signoff from a clean checkout of dee3450 (1.2 configuration),w
 release_1_2,make signoff build of dee3450 (1.2 ECO database),sign-off run with the release bars (SIGNOFF FAIL in routing only; 30 passed; record 18 of 18),1.03,1.03,0.00,0.08,0,0,52.3,951426,release_1_2.rst
 signoff_1_3,make signoff from a clean checkout of 8698ae4 (1.2 configuration; timed runs by hand at 42b6248),whole sign-off run of 1.2 with the extra DRC rules beside the 1.3 test program runs (SIGNOFF OPEN in routing; 29 passed; DRC clean),1.03,1.03,0.00,0.08,0,0,52.3,951426,release_1_3.rst
 release_1_3,make signoff build of 8698ae4 (1.2 ECO database),sign-off run with the release bars (SIGNOFF FAIL in routing only; 30 passed; record 18 of 18),1.03,1.03,0.00,0.08,0,0,52.3,951426,release_1_3.rst
+record_2_0,working build of 95ced2d (2.0 final DEF 440d4b84...),--record --only run of the checks with main figures (SIGNOFF PARTIAL; 6 passed; routing open),1.14,1.14,0.00,0.07,0,not run,52.9,988730,release_2_0.rst
+release_2_0,make signoff build of 95ced2d in a clean clone (2.0),sign-off run with the release bars (SIGNOFF FAIL; 25 passed; failed mutants routing parasitics electrical record),1.14,1.14,0.00,0.07,0,0,52.9,988730,release_2_0.rst
