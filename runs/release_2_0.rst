@@ -274,7 +274,9 @@ HOME (run ``ci_rehearsal_2_0``), beside the release runs of this record on
 the same 15 cores: every step passed, and ``make ci`` took 1,035 s. A first
 rehearsal on 08f8cd4 failed in ``layout-ci``, whose layout check found the
 spares' supply pins unconnected in the placed database; 11956dc counts
-them apart before the routing stage, which connects them.
+them apart before the routing stage, which connects them. A second
+rehearsal on 21291be, the commit of this record, passed every step in
+597 s, beside the last DRC part of ``signoff_2_0``.
 
 7 Not run
 =========
