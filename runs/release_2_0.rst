@@ -103,8 +103,12 @@ The lines of ``make signoff`` follow.
    views-check-faults, by hand at 7a58c4e: pass, 16 s
    sdf-scan-sim-bad, by hand at e1241d1: pass, 615 s
 
-``make signoff`` was still waiting for its sign-off run when this record
-was written (section 2).
+   signoff run hualpen_tsc_2: SIGNOFF FAIL hualpen_tsc_2 (not signed off):
+       26 passed; failed: parasitics, electrical; open: routing; not
+       applicable: frozen, rebuilt, levels, faults, record, 9501 s
+   make signoff: FAIL
+
+``make signoff`` ended at 17:18 UTC, 10,172 s after its start.
 
 2 Verdicts
 ==========
@@ -116,19 +120,16 @@ The verdict line of each run follows.
    release_2_0  SIGNOFF FAIL hualpen_tsc_2 (not signed off): 25 passed;
        failed: mutants, routing, parasitics, electrical, record; not
        applicable: frozen, rebuilt, levels, faults
-   signoff_2_0  not ended at 17:05 UTC, 2 h 23 min after its start: 24
-       checks passed, parasitics and electrical failed, routing open (the
-       top-layer row); drc was still running one of the six parts of the
-       kit's extra rules, and levels, goals, faults and record were to
-       follow
+   signoff_2_0  SIGNOFF FAIL hualpen_tsc_2 (not signed off): 26 passed;
+       failed: parasitics, electrical; open: routing; not applicable:
+       frozen, rebuilt, levels, faults, record
 
-The release run took 6,060 s. In ``signoff_2_0`` the mutants check passed,
-since below the release bars the BIST bench's catches count too (83.3% by
-the design's own bench alone), and the five parts of the extra rules that
-had ended (extra1 to extra5), the main rules (front, back, wells) and the
-density rules counted no marker, with the 750 Pad.fR markers inside the
-black-box pad cells noted as in 1.3. The session ended that run when it
-closed.
+The release run took 6,060 s and ``signoff_2_0`` 9,501 s. In
+``signoff_2_0`` the mutants check passed, since below the release bars the
+BIST bench's catches count too (83.3% by the design's own bench alone), and
+the drc check ran the kit's main, extra and density rules with no marker
+counted, noting the 750 Pad.fR markers inside the black-box pad cells as in
+1.3. Its rows of ``runs/signoff.csv`` equal the committed ones.
 
 Three checks failed beside the top-layer row of routing, which is listed
 in ``signoff/pending`` and reports the same 35 bond-pad ports as 1.0 to
