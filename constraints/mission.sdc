@@ -14,16 +14,22 @@ create_clock -name clk_core -period 9.708 [get_ports clk]
 
 # The divided clock is defined on the test clock mux output, one cell after
 # the divider register, because the tree builder fails on a generated clock
-# placed on a register output.
+# placed on a register output. The forwarded-clock gates take the divider
+# register ahead of the mux, so the clock is also defined at their clock
+# pins, and each forwarded clock is that of its gate at its port.
 set clock_mux_out [get_pins u_core/u_clk_rst/u_clk_mux/u_mux/X]
+set gate_afe      [get_pins u_core/u_clk_rst/u_gate_afe/u_gate/CLK]
+set gate_rd       [get_pins u_core/u_clk_rst/u_gate_rd/u_gate/CLK]
+set gate_host     [get_pins u_core/u_clk_rst/u_gate_host/u_gate/CLK]
 
-create_generated_clock -name clk_if -source [get_ports clk] -divide_by 4 $clock_mux_out
+create_generated_clock -name clk_if -source [get_ports clk] -divide_by 4 \
+    [list $clock_mux_out $gate_afe $gate_rd $gate_host]
 
-create_generated_clock -name afe_sclk -source $clock_mux_out -master_clock clk_if \
+create_generated_clock -name afe_sclk -source $gate_afe -master_clock clk_if \
     -divide_by 1 [get_ports afe_sclk]
-create_generated_clock -name rd_sclk  -source $clock_mux_out -master_clock clk_if \
+create_generated_clock -name rd_sclk  -source $gate_rd -master_clock clk_if \
     -divide_by 1 [get_ports rd_sclk]
-create_generated_clock -name host_clk -source $clock_mux_out -master_clock clk_if \
+create_generated_clock -name host_clk -source $gate_host -master_clock clk_if \
     -divide_by 1 [get_ports host_clk]
 
 # --------------------------------------------------------------------------
@@ -78,7 +84,9 @@ set_output_delay -clock tck -max 40.0 [get_ports tdo]
 # clk_core (clk_if for the interface reset), so only their wire delay is
 # bounded, to one core period, and their hold is not checked. For rst_n the
 # bound also covers the asynchronous assertion through the synchronizer
-# clear to every flop.
+# clear to every flop, and its direct clear of the TAP's BIST start toggle
+# and status synchronizers, each of which holds its reset value at its
+# input when rst_n rises.
 set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi rst_n}]
 set_max_delay 9.708 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

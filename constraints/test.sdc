@@ -42,3 +42,8 @@ set_input_delay  -clock tck -max 40.0 [get_ports tms]
 
 set_output_delay -clock tck -min  0.0 [get_ports tdo]
 set_output_delay -clock tck -max 40.0 [get_ports tdo]
+
+# rst_n clears the TAP's BIST start toggle and status synchronizers at any
+# time against tck. Its wire to them is bounded in the mission modes, and
+# here it is not timed against the scan input delay.
+set_false_path -from [get_ports rst_n] -to [get_clocks tck]

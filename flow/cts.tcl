@@ -43,6 +43,7 @@ set hold_margin        0.1
 # Clock cells found by name
 set divider_pattern    {^u_core/u_clk_rst/u_divider[0-9]+$}
 set clock_mux_name     u_core/u_clk_rst/u_clk_mux/u_mux
+set forward_gate_pattern {^u_core/u_clk_rst/u_gate_(afe|rd|host)/u_gate$}
 
 # ==========================================================================
 # Procedures
@@ -242,8 +243,9 @@ set spine_west [expr {$spine_west + $macro_halo + $trunk_inset}]
 # Interface registers
 # ==========================================================================
 
-# Every register and forwarded-clock gate of a west, north or east port
-# that clk_if clocks is moved next to its pads, where the side's tap stands
+# Every register of a west, north or east port that clk_if clocks, and
+# every forwarded-clock gate, which the divider register clocks, is moved
+# next to its pads, where the side's tap stands
 set clock_mux [find_inst $clock_mux_name]
 set interface_net [[$clock_mux findITerm X] getNet]
 
@@ -259,7 +261,8 @@ foreach side $interface_sides {
             set cells [list [output_register $port]]
         }
         foreach inst $cells {
-            if {[[$inst findITerm CLK] getNet] ne $interface_net} {
+            if {[[$inst findITerm CLK] getNet] ne $interface_net
+                && ![regexp $forward_gate_pattern [plain_name $inst]]} {
                 continue
             }
             lappend side_cells($side) $inst
@@ -317,8 +320,36 @@ if {[llength $divider_loads] != 3 || $divider_output eq ""} {
 }
 move_loads $divider_loads $root_net
 
+# The forwarded-clock gates take the divider output through a buffer of
+# their own, whose tree is built with the leaf trees. Buffers that the
+# placement repair put on the way to them go once they drive nothing.
+set forward_net [new_clock_cell clk_forward sg13g2_buf_4 $divider_output $beside_root]
+set forward_gates [lmap inst [$block getInsts] {
+    if {![regexp $forward_gate_pattern [plain_name $inst]]} continue
+    set inst
+}]
+if {[llength $forward_gates] != 3} {
+    fail "expected three forwarded-clock gates"
+}
+foreach gate $forward_gates {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $forward_net
+    while {$net ne $divider_output && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![is_repeater $driver]} {
+            break
+        }
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 set divider_data [lmap iterm [input_loads $divider_output] {
-    if {[$iterm getInst] eq $clock_mux} continue
+    if {[$iterm getInst] eq $clock_mux || [$iterm getInst] eq [find_inst clk_forward]} continue
     set iterm
 }]
 set divider_copy [odb::dbNet_create $block clk_divider_data]

@@ -109,26 +109,28 @@ module clk_rst (
   // Forwarded clocks
   // ------------------------------------------------------------------------
 
+  // The gates take the divider register ahead of the test clock mux. A
+  // change of test_mode in reset then cannot cut an open high phase short.
   logic forward_en;
 
   assign forward_en = if_release & ~test_mode;
 
   cell_icg u_gate_afe (
-    .clk     (clk_if),
+    .clk     (divider1),
     .en      (forward_en),
     .test_en (1'b0),
     .gclk    (afe_sclk)
   );
 
   cell_icg u_gate_rd (
-    .clk     (clk_if),
+    .clk     (divider1),
     .en      (forward_en),
     .test_en (1'b0),
     .gclk    (rd_sclk)
   );
 
   cell_icg u_gate_host (
-    .clk     (clk_if),
+    .clk     (divider1),
     .en      (forward_en),
     .test_en (1'b0),
     .gclk    (host_clk)

@@ -5,6 +5,7 @@
 module jtag_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        rst_pad_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -134,6 +135,14 @@ module jtag_tap (
   // Status synchronizers
   // ------------------------------------------------------------------------
 
+  // The chip reset also clears the start toggle and the status
+  // synchronizers, so that the TAP and the core restart from one reference.
+  // Its release is not synchronized to tck because every register it clears
+  // then holds its reset value at its input.
+  logic bist_rst_n;
+
+  assign bist_rst_n = trst_n & rst_pad_n;
+
   logic done_sync;
   logic busy_sync;
   logic refused_sync;
@@ -141,28 +150,28 @@ module jtag_tap (
 
   cell_sync u_sync_done (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (bist_rst_n),
     .d     (stat_done),
     .q     (done_sync)
   );
 
   cell_sync u_sync_busy (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (bist_rst_n),
     .d     (stat_busy),
     .q     (busy_sync)
   );
 
   cell_sync u_sync_refused (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (bist_rst_n),
     .d     (stat_refused),
     .q     (refused_sync)
   );
 
   cell_sync u_sync_aborted (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (bist_rst_n),
     .d     (stat_aborted),
     .q     (aborted_sync)
   );
@@ -176,7 +185,14 @@ module jtag_tap (
   logic [STAT_BITS-1:0] dr_shift;
   logic [STAT_BITS-1:0] stat_word;
 
-  assign stat_word = {stat_fail_addr, stat_fail, aborted_sync, refused_sync, busy_sync, done_sync};
+  // The fail fields change only while DONE is low, so they are read only
+  // once DONE has passed the synchronizer
+  assign stat_word = {stat_fail_addr & {90{done_sync}},
+                      stat_fail & {9{done_sync}},
+                      aborted_sync,
+                      refused_sync,
+                      busy_sync,
+                      done_sync};
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -201,8 +217,8 @@ module jtag_tap (
   end
 
   // BIST start request, a toggle for the core synchronizer
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
       start_tgl <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl && dr_shift[0]) begin
       start_tgl <= ~start_tgl;

@@ -56,24 +56,17 @@ module mbist_ctrl (
     .q     (tap_reset_sync)
   );
 
-  // The toggle keeps its level through a core reset, so edges are ignored
-  // until the synchronizer has settled after reset.
-  logic [2:0] settle_count;
-  logic       armed;
-  logic       start_event;
+  // The chip reset clears the toggle in the TAP as well, so both sides
+  // leave reset with the same reference level
+  logic start_event;
 
-  assign armed       = (settle_count == 3'd7);
-  assign start_event = armed & ~tap_reset_sync & (start_sync ^ start_last);
+  assign start_event = ~tap_reset_sync & (start_sync ^ start_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count <= 3'd0;
-      start_last   <= 1'b0;
+      start_last <= 1'b0;
     end else begin
       start_last <= start_sync;
-      if (!armed) begin
-        settle_count <= settle_count + 3'd1;
-      end
     end
   end
 
@@ -261,12 +254,10 @@ module mbist_ctrl (
       stat_fail      <= '0;
       stat_fail_addr <= '0;
     end else if (accept) begin
-      stat_done      <= 1'b0;
-      stat_busy      <= 1'b1;
-      stat_refused   <= 1'b0;
-      stat_aborted   <= 1'b0;
-      stat_fail      <= '0;
-      stat_fail_addr <= '0;
+      stat_done    <= 1'b0;
+      stat_busy    <= 1'b1;
+      stat_refused <= 1'b0;
+      stat_aborted <= 1'b0;
     end else begin
       if (start_event) begin
         stat_refused <= 1'b1;

@@ -83,6 +83,7 @@ module tsc_core
   jtag_tap u_jtag_tap (
     .tck            (tck),
     .trst_n         (trst_n),
+    .rst_pad_n      (rst_pad_n),
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),

@@ -151,12 +151,12 @@ reason = "SPI pins are asynchronous to clk_core and enter through two-stage sync
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
-reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in the core and interface domains; in the TAP it clears the BIST start toggle and the four status synchronizers directly, and each of them holds its reset value at its input when the reset is released"
 
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset clears the TAP directly and reaches no other domain"
+reason = "the IEEE 1149.1 TAP reset clears the TAP directly; it reaches the core only as the cleared BIST start toggle and the raised tap_reset level, which enter the core through synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -171,7 +171,7 @@ reason = "the BIST status flags enter the tck domain through two-stage synchroni
 [[crossing]]
 scheme = "static"
 from   = ["u_core/u_mbist_ctrl/stat_fail*"]
-reason = "fail flags and first failing addresses change only while BUSY is set, and the TAP reads them after DONE"
+reason = "fail flags and first failing addresses change only at the end of a run, as DONE rises, and on a chip reset, which clears the synchronized DONE at the same time; the TAP takes them only through the synchronized DONE, so a read never samples them while they change"
 
 [[crossing]]
 scheme = "other"
@@ -196,4 +196,4 @@ reason = "the board loads exceed the output pads' Liberty max_capacitance (2.1 p
 
 [[timing.offset]]
 name   = ["u_core/u_clk_rst/u_divider0", "u_core/u_clk_rst/u_divider1"]
-reason = "the clock divider is clocked from the root buffer beside the clock pad, ahead of the core tree, as the clocking plan places it; it is left out of balancing and reaches a port only through the test-mode reset path"
+reason = "the clock divider is clocked from the root buffer beside the clock pad, ahead of the core tree, as the clocking plan places it; it is left out of balancing, and it reaches a port only through the forwarded-clock gates and the test-mode reset path"

@@ -14,6 +14,7 @@ rtl/afe_rx.sv
 rtl/cell_clkmux.sv
 rtl/cell_delay.sv
 rtl/cell_icg.sv
+rtl/cell_rev.sv
 rtl/cell_scanmux.sv
 rtl/cell_sync.sv
 rtl/clk_rst.sv
