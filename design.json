@@ -75,7 +75,8 @@
       "+test=jtag",
       "+test=resets +seed=2",
       "+test=jtag +seed=2",
-      "+test=bistfault +sram_stuck=u_base1:155:5:1,u_base1:0AA:40:1,u_perm:0FF:31:0 +sram_coupled=u_samp2:155:3FF:9"
+      "+test=bistfault +sram_stuck=u_base1:155:5:1,u_base1:0AA:40:1,u_perm:0FF:31:0 +sram_coupled=u_samp2:155:3FF:9",
+      "+test=resetstart,resetstat,forwardclocks +sram_stuck=u_img0:155:7:1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -883,10 +883,18 @@ module hualpen_tsc_tb;
   // Clock and cycle count
   // ========================================================================
 
+  // The time of each rising edge is taken with the edge itself, so that a
+  // process woken in the same step never reads the one before
+  realtime clk_rise_time = 0.0;
+
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.708;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (clk) clk_rise_time = $realtime;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -1937,14 +1945,28 @@ module hualpen_tsc_tb;
     miso_last = spi_miso;
   end
 
-  // Forwarded clocks held low in test mode, at every change
-  bit fwd_test_fault = 1'b0;
+  // Forwarded clocks held low in test mode, at every change. A high phase
+  // under way as test_mode rises in reset must still last a clk cycle, so
+  // it may end up to two clk periods later. No clock may rise meanwhile.
+  bit      fwd_test_fault  = 1'b0;
+  realtime test_mode_rise  = -1.0e9;
 
-  always @(afe_sclk or rd_sclk or host_clk or test_mode)
-    if (bench_ready && test_mode === 1'b1 && {afe_sclk, rd_sclk, host_clk} !== 3'b000 && !fwd_test_fault) begin
+  function automatic void fwd_test_check(bit rising);
+    if (bench_ready && test_mode === 1'b1 && {afe_sclk, rd_sclk, host_clk} !== 3'b000 && !fwd_test_fault &&
+        (rising || $realtime - test_mode_rise > 2.0 * period_ns)) begin
       fwd_test_fault = 1'b1;
       fail($sformatf("test mode: afe_sclk %b rd_sclk %b host_clk %b", afe_sclk, rd_sclk, host_clk));
     end
+  endfunction
+
+  always @(afe_sclk or rd_sclk or host_clk or test_mode) fwd_test_check(1'b0);
+  always @(posedge afe_sclk or posedge rd_sclk or posedge host_clk) fwd_test_check(1'b1);
+
+  always @(posedge test_mode) begin
+    test_mode_rise = $realtime;
+    #(2.0 * period_ns + 0.01);
+    fwd_test_check(1'b0);
+  end
 
   // spi_cs_n held low over a reset. spi_miso is released as rst_n falls and
   // may be driven again only when the SPI logic leaves reset, two clk cycles
@@ -2405,6 +2427,292 @@ module hualpen_tsc_tb;
   endtask
 
   // ========================================================================
+  // Core reset edges placed by a test
+  // ========================================================================
+
+  task automatic core_reset_fall();
+    rst_n = 1'b0;
+    model_reset();
+    in_reset        = 1'b1;
+    rst_assert_time = $realtime;
+  endtask
+
+  task automatic core_reset_rise();
+    rst_n            = 1'b1;
+    rst_release_time = $realtime;
+  endtask
+
+  // ========================================================================
+  // Test: BIST start just after rst_n
+  // ========================================================================
+
+  // The start request waits in Exit1-DR over a minimum reset. rst_n rises
+  // at a falling clk edge, and tck falls in Update-DR at the falling clk
+  // edge that follows rising edge 2, 3 or 4 after it.
+  task automatic test_resetstart();
+    logic [159:0]         tdo_bits;
+    logic [15:0]          status;
+    logic [STAT_BITS-1:0] stat;
+    realtime              release_time;
+    longint               release_cycle;
+    longint               taken;
+    string                what;
+
+    for (int edges = 2; edges <= 4; edges++) begin
+      what = $sformatf("start %0d clk edges after rst_n rises", edges);
+
+      // Request held in Exit1-DR
+      if (tap_ir_now != IR_MBIST_CTRL) tap_ir(IR_MBIST_CTRL);
+      tap_run(7, 160'b100_1000, 160'b100_0000, tdo_bits);
+      if (tap_state != EX1_DR) fail("bench: TAP model not in Exit1-DR");
+
+      // Minimum reset, with Update-DR timed from its end
+      @(negedge clk);
+      core_reset_fall();
+      release_time = $realtime + 10.0 * period_ns;
+      fork
+        begin
+          #(release_time - $realtime);
+          core_reset_rise();
+          release_cycle = cycle;
+        end
+        begin
+          #(release_time + real'(edges) * period_ns - 2.0 * TCK_HALF - $realtime);
+          tap_run(2, 160'b01, '0, tdo_bits);
+        end
+      join
+      if (update_dr_cycle - release_cycle != edges)
+        fail($sformatf("bench: Update-DR %0d clk edges after rst_n rises, planned %0d",
+                       update_dr_cycle - release_cycle, edges));
+
+      // The run at the pins
+      m_bist_busy   = 1'b1;
+      m_base_usable = 1'b0;
+      spi_read(ADDR_STATUS, status);
+      taken = spi_rise16_cycle + READ_CYCLE - update_dr_cycle;
+      if (status[2] !== 1'b1)
+        fail($sformatf("%s: STATUS %04h in clk cycle %0d after Update-DR of MBIST_CTRL, BIST_BUSY not set",
+                       what, status, taken));
+      wait_if_running();
+      tap_read_stat(stat);
+      if (stat[3:0] !== 4'b0010)
+        fail($sformatf("%s: MBIST_STAT %s, expected BUSY alone", what, stat_text(stat)));
+
+      // Its end
+      if (status[2] === 1'b1 || stat[1] === 1'b1) begin
+        while (stat[0] !== 1'b1 && cycle - update_dr_cycle < 14000) tap_read_stat(stat);
+        if (stat[3:0] !== 4'b0001)
+          fail($sformatf("%s: MBIST_STAT %s %0d clk cycles after Update-DR, expected DONE alone",
+                         what, stat_text(stat), cycle - update_dr_cycle));
+        else
+          note($sformatf("%s: run done, %s", what, stat_text(stat)));
+      end
+      m_bist_busy = 1'b0;
+    end
+  endtask
+
+  // ========================================================================
+  // Test: MBIST_STAT read over a core reset
+  // ========================================================================
+
+  // One tck cycle with its own low and high times, for scans whose edges
+  // are placed against rst_n
+  task automatic tck_cycle(input logic tms_bit, input real low_ns, input real high_ns);
+    bit released;
+    tms = tms_bit;
+    tdi = 1'b0;
+    #(low_ns - 1.0);
+    probe_tdo(released);
+    if (!released) fail($sformatf("tdo driven in %s", tap_state.name()));
+    #0.9;
+    tck       = 1'b1;
+    tap_state = (trst_n === 1'b0) ? TLR : tap_next(tap_state, tms_bit);
+    #(high_ns);
+    tck = 1'b0;
+  endtask
+
+  // From Shift-DR, entered at the capture edge: every bit, then Exit1-DR,
+  // Update-DR and Run-Test/Idle
+  task automatic stat_shift_out(output logic [STAT_BITS-1:0] stat);
+    logic [159:0] tms_bits;
+    logic [159:0] tdo_bits;
+    tms_bits                = '0;
+    tms_bits[STAT_BITS - 1] = 1'b1;
+    tms_bits[STAT_BITS]     = 1'b1;
+    tap_run(STAT_BITS + 2, tms_bits, '0, tdo_bits);
+    stat = tdo_bits[STAT_BITS-1:0];
+  endtask
+
+  // A completed run (DONE, with the FAIL bits of any planted cell) or a run
+  // in progress, read once so that the TAP holds it
+  task automatic stat_before_reset(input bit running, input string what);
+    logic [STAT_BITS-1:0] stat;
+    if (running) begin
+      tap_bist_start();
+      m_bist_busy   = 1'b1;
+      m_base_usable = 1'b0;
+      repeat (50) @(negedge clk);
+      tap_read_stat(stat);
+      if (stat[1:0] !== 2'b10) fail($sformatf("%s: MBIST_STAT %s before rst_n, expected BUSY", what, stat_text(stat)));
+    end else begin
+      run_bist(what, stat);
+    end
+    note($sformatf("%s: before rst_n, %s, FAIL_ADDR %h", what, stat_text(stat), stat[STAT_BITS-1:13]));
+  endtask
+
+  task automatic stat_check_zero(input string what);
+    logic [STAT_BITS-1:0] stat;
+    stat_shift_out(stat);
+    if (stat !== '0)
+      fail($sformatf("%s: MBIST_STAT %s, FAIL_ADDR %h, expected all %0d bits 0",
+                     what, stat_text(stat), stat[STAT_BITS-1:13], STAT_BITS));
+  endtask
+
+  // In cases a and b the capture is the second rising tck edge after rst_n
+  // falls, and rst_n stays low for the shift. In case c rst_n falls just
+  // after the edge into Capture-DR and rises before the capture.
+  task automatic test_resetstat();
+    real   lead [2];
+    real   lag  [2];
+    real   low  [2];
+    string run_text;
+    string what;
+
+    lead = '{2.0, 80.0};
+    lag  = '{2.0, 10.0};
+    low  = '{120.0, 100.0};
+
+    for (int running = 0; running <= 1; running++) begin
+      run_text = (running != 0) ? "run in progress" : "run completed";
+      for (int n = 0; n < 2; n++) begin
+
+        // Case a: tck stopped low in Select-DR-Scan
+        what = $sformatf("case a, %s, Capture-DR %0.0f ns after rst_n falls, capture %0.0f ns after tck falls",
+                         run_text, lead[n], low[n]);
+        stat_before_reset(running != 0, what);
+        tck_cycle(1'b1, TCK_HALF, TCK_HALF);
+        tms = 1'b0;
+        repeat (3) @(negedge clk);
+        #(real'(rng_range(5, 95)) * period_ns / 100.0);
+        core_reset_fall();
+        tck_cycle(1'b0, lead[n], TCK_HALF);
+        tck_cycle(1'b0, low[n], TCK_HALF);
+        stat_check_zero(what);
+        core_reset_rise();
+        wait_if_running();
+        check_stat_reset({what, ", after rst_n"});
+
+        // Case b: tck running
+        what = $sformatf("case b, %s, rst_n falls %0.0f ns before Capture-DR, capture %0.0f ns after tck falls",
+                         run_text, lead[n], low[n]);
+        stat_before_reset(running != 0, what);
+        fork
+          begin
+            tck_cycle(1'b1, TCK_HALF, TCK_HALF);
+            tck_cycle(1'b0, TCK_HALF, TCK_HALF);
+          end
+          begin
+            #(3.0 * TCK_HALF - lead[n]);
+            core_reset_fall();
+          end
+        join
+        tck_cycle(1'b0, low[n], TCK_HALF);
+        stat_check_zero(what);
+        core_reset_rise();
+        wait_if_running();
+        check_stat_reset({what, ", after rst_n"});
+
+        // Case c: a minimum reset inside Capture-DR
+        if (running != 0) begin
+          what = $sformatf("case c, %s, rst_n falls %0.0f ns after Capture-DR for 8 clk cycles, capture %0.0f ns after tck falls",
+                           run_text, lag[n], low[n]);
+          stat_before_reset(1'b1, what);
+          fork
+            begin
+              tck_cycle(1'b1, TCK_HALF, TCK_HALF);
+              tck_cycle(1'b0, TCK_HALF, TCK_HALF);
+              tck_cycle(1'b0, low[n], TCK_HALF);
+            end
+            begin
+              #(3.0 * TCK_HALF + lag[n]);
+              core_reset_fall();
+              #(8.0 * period_ns);
+              core_reset_rise();
+            end
+          join
+          stat_check_zero(what);
+          wait_if_running();
+          check_stat_reset({what, ", after rst_n"});
+        end
+      end
+    end
+  endtask
+
+  // ========================================================================
+  // Test: forwarded clocks as rst_n falls with test_mode
+  // ========================================================================
+
+  // While phase_case names a case, every phase of the forwarded clocks
+  // must last a clk period or more and begin and end at a rising clk edge
+  string   phase_case  = "";
+  realtime phase_start [3];
+
+  function automatic void phase_edge(int index, string name, logic level);
+    real width;
+    width = $realtime - phase_start[index];
+    phase_start[index] = $realtime;
+    if (phase_case == "" || !checks_on) return;
+    if (width < period_ns - 0.01)
+      fail($sformatf("%s: %s %s for %0.3f ns, less than one clk period",
+                     phase_case, name, level ? "low" : "high", width));
+    if ($realtime - clk_rise_time > 0.01)
+      fail($sformatf("%s: %s %s %0.3f ns after a rising clk edge, not at one",
+                     phase_case, name, level ? "rises" : "falls", $realtime - clk_rise_time));
+  endfunction
+
+  always @(afe_sclk) phase_edge(0, "afe_sclk", afe_sclk);
+  always @(rd_sclk)  phase_edge(1, "rd_sclk", rd_sclk);
+  always @(host_clk) phase_edge(2, "host_clk", host_clk);
+
+  // rst_n falls reset_ns after afe_sclk rises at a clk edge, and test_mode
+  // rises mode_ns after that edge, or never for a negative mode_ns. Normal
+  // mode returns inside the reset.
+  task automatic fwd_reset_case(input string name, input real reset_ns, input real mode_ns);
+    phase_case = name;
+    @(posedge afe_sclk);
+    fork
+      begin
+        #(reset_ns);
+        core_reset_fall();
+      end
+      begin
+        if (mode_ns >= 0.0) begin
+          #(mode_ns);
+          test_mode = 1'b1;
+        end
+      end
+    join
+    repeat (12) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    core_reset_rise();
+    wait_if_running();
+    wait_edges(4);
+    phase_case = "";
+  endtask
+
+  task automatic test_forwardclocks();
+    fwd_reset_case("rst_n alone",                                   2.0,               -1.0);
+    fwd_reset_case("test_mode 1 ps after rst_n",                    2.0,               2.001);
+    fwd_reset_case("test_mode in the low half of the clk cycle",    2.0,               0.625 * period_ns);
+    fwd_reset_case("test_mode in the second clk cycle of the high phase",
+                   2.0, period_ns + 2.0);
+    fwd_reset_case("rst_n and test_mode in the second clk cycle of the high phase",
+                   period_ns + 2.0, period_ns + 2.001);
+    fwd_reset_case("test_mode two clk cycles into the reset",       2.0,               2.0 * period_ns + 2.0);
+  endtask
+
+  // ========================================================================
   // Start-up and end of run
   // ========================================================================
 
@@ -2460,7 +2768,29 @@ module hualpen_tsc_tb;
 
   always @(rst_n) chip_reset = (rst_n !== 1'b1);
 
+  // Several tests may be named, separated by commas, and run in turn
+  task automatic run_test(input string name);
+    note($sformatf("test %s starts", name));
+    case (name)
+      "workload":      test_workload();
+      "resets":        test_resets();
+      "startstop":     test_startstop();
+      "capture":       test_capture();
+      "fullscale":     test_fullscale();
+      "registers":     test_registers();
+      "testmode":      test_testmode();
+      "jtag":          test_jtag();
+      "bistfault":     test_bistfault();
+      "resetstart":    test_resetstart();
+      "resetstat":     test_resetstat();
+      "forwardclocks": test_forwardclocks();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    int first;
+
     // Bench state
     errors          = 0;
     cycle           = 0;
@@ -2538,18 +2868,12 @@ module hualpen_tsc_tb;
                    test_name, seed, period_ns, period_ns / 2.0 + afe_launch_extra));
 
     startup();
-    case (test_name)
-      "workload":  test_workload();
-      "resets":    test_resets();
-      "startstop": test_startstop();
-      "capture":   test_capture();
-      "fullscale": test_fullscale();
-      "registers": test_registers();
-      "testmode":  test_testmode();
-      "jtag":      test_jtag();
-      "bistfault": test_bistfault();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     finish_run();
   end
 
