@@ -368,8 +368,9 @@ TAP        ``trst_n`` low                   100 ns                    at the fir
 TAP        ``tms`` high                     5 rising ``tck`` edges    in Test-Logic-Reset, as with ``trst_n``
 =========  ===============================  ========================  ============================================
 
-``rst_n`` does not reset the TAP, and ``trst_n`` resets the TAP alone. The
-die is brought up in the following order.
+``rst_n`` leaves the TAP's state and instruction alone but clears its BIST
+start request and status, and ``trst_n`` resets the TAP alone. The die is
+brought up in the following order.
 
 1. Apply the core and I/O supplies with ``rst_n`` and ``trst_n`` low.
 2. Start ``clk`` and keep ``rst_n`` low for at least 8 ``clk`` cycles after
@@ -383,7 +384,9 @@ die is brought up in the following order.
    and request a capture frame with no touch on the panel to record the
    baseline.
 
-Asserting ``rst_n`` stops the forwarded clocks low without a short pulse.
+Asserting ``rst_n`` stops the forwarded clocks low without a short pulse,
+also when ``test_mode`` changes during the reset, because their gates take
+the divider ahead of the test clock mux.
 
 6 Scan test
 ===========

@@ -31,7 +31,7 @@ Pin                 Dir  Clock         Function
 ``clk``             in   (source)      core clock, 103 MHz (9.708 ns); scan clock in test mode
 ``rst_n``           in   async         chip reset, active low
 ``test_mode``       in   static        1 selects scan test; 0 in normal use
-``scan_en``         in   ``clk``       scan shift enable, used only with ``test_mode`` high
+``scan_en``         in   ``clk``       scan shift enable, held low while ``test_mode`` is low
 ``tck``             in   (source)      TAP clock, at most 10 MHz, asynchronous to ``clk``
 ``tms``             in   ``tck``       TAP mode select, sampled on the rising ``tck`` edge
 ``tdi``             in   ``tck``       TAP data in, sampled on the rising ``tck`` edge; ``scan_in[7]``
@@ -83,21 +83,22 @@ through two-stage synchronizers or are held stable while read.
 
 The resets are listed in the following table.
 
-==============  ================  ==========================================================
+==============  ================  ===================================================================
 Reset           Minimum length    Clears
-==============  ================  ==========================================================
-``rst_n`` low   8 ``clk`` cycles  core and interface domains; not the TAP
+==============  ================  ===================================================================
+``rst_n`` low   8 ``clk`` cycles  core and interface domains, the TAP's BIST start request and status
 ``trst_n`` low  100 ns            the TAP alone (instruction IDCODE, state Test-Logic-Reset)
 ``tms`` high    5 ``tck`` rising  the TAP alone, as ``trst_n``
-==============  ================  ==========================================================
+==============  ================  ===================================================================
 
 ``rst_n`` is applied asynchronously and released through a two-stage
 synchronizer in each domain. The core domain leaves reset two ``clk`` cycles
 after ``rst_n`` rises, and the interface domain two ``clk_if`` cycles after
 the divider starts. While ``rst_n`` is low the divider is held low, so
 ``clk_if`` and the forwarded clocks never carry a high or low phase shorter
-than one ``clk`` cycle. The forwarded clocks stay low until the interface
-domain has left reset.
+than one ``clk`` cycle. For the forwarded clocks this holds also when
+``test_mode`` changes while ``rst_n`` is low. They stay low until the
+interface domain has left reset.
 
 A reset of one domain alone has the following effects.
 
@@ -107,16 +108,20 @@ A reset of one domain alone has the following effects.
   go to ``afe_conv`` = 0, ``rd_latch`` = 0, ``rd_sdata`` = 0,
   ``host_valid`` = 0, ``host_data`` = 0, the forwarded clocks low and
   ``spi_miso`` high-impedance. The TAP keeps its state and instruction. A TAP
-  read of ``MBIST_STAT`` during or after such a reset returns the reset value
-  of the status.
+  read of ``MBIST_STAT`` whose capture (the rising ``tck`` edge in
+  Capture-DR) comes after ``rst_n`` falls returns the reset value of the
+  status, and one captured earlier shifts out what it captured.
 - ``trst_n`` or five ``tms`` high: the TAP goes to Test-Logic-Reset with
   IDCODE selected. A BIST run in progress is aborted: the sequencer stops,
   returns the macros to functional use through the same exit as a normal
-  end (section 8), and reports ``ABORTED``. Acquisition and the SPI registers
-  are not affected.
+  end (section 8), and reports ``ABORTED``. A TAP reset while a start
+  request is still in its crossing (section 7) either drops the request and
+  changes no field, or aborts the run as it starts. Acquisition and the SPI
+  registers are not affected.
 
 A BIST start requested through the TAP while ``rst_n`` is low is ignored. It
-starts no run after the reset and does not set ``REFUSED``.
+starts no run after the reset and does not set ``REFUSED``. Every start
+requested after ``rst_n`` rises is taken (section 7).
 
 No pin accepts a transfer while the logic behind it is in reset: SPI
 transactions, AFE data and row-driver or host output are ignored or idle while
@@ -124,7 +129,9 @@ transactions, AFE data and row-driver or host output are ignored or idle while
 ``trst_n`` is low. The first SPI transaction may start in the first ``clk``
 cycle after the core domain leaves reset (two cycles after ``rst_n`` rises),
 and the first TAP transition in the first ``tck`` cycle after ``trst_n``
-rises.
+rises. An SPI transaction that ``rst_n`` interrupts, or whose ``spi_cs_n``
+falls before the core domain leaves reset, either has no effect or takes
+effect as sent, so the master repeats it after the reset.
 
 4 Frames
 ========
@@ -307,6 +314,8 @@ A write takes effect in the fourth ``clk`` cycle after the 32nd rising
 ``spi_sclk`` edge. A transaction cut short by ``spi_cs_n`` rising has no
 effect. ``spi_sclk`` must be high and low for at least 8 ``clk`` cycles each,
 and ``spi_cs_n`` high for at least 8 ``clk`` cycles between transactions.
+``spi_cs_n`` falls at least 8 ``clk`` cycles before the first rising
+``spi_sclk`` edge and rises no earlier than the last falling edge.
 
 6.2 Register map
 ----------------
@@ -320,19 +329,26 @@ Address  Name          Bits  Reset   Function
 0x0000   ``ID``        15:0  0x75C1  constant
 0x0001   ``CTRL``      0     0       ``ENABLE``: acquisition requested
 0x0001   ``CTRL``      1     0       ``OFFSET_BIN``: samples are offset binary
-0x0001   ``CTRL``      2     0       ``CAPTURE``: write 1 to request a capture frame; reads 1 while pending
-0x0002   ``STATUS``    0     1       ``IDLE``: no acquisition, decode, report or table build
-0x0002   ``STATUS``    1     0       ``RUNNING``: from acquisition start to the end of the readout-only chip
+0x0001   ``CTRL``      2     0       ``CAPTURE``: write 1 to request a capture frame, 0 has no effect;
+                                     reads 1 while pending
+0x0002   ``STATUS``    0     1       ``IDLE``: no acquisition, decode, report or table build; set in the
+                                     last ``clk`` cycle of the last report byte
+0x0002   ``STATUS``    1     0       ``RUNNING``: from acquisition start to the end of the interface step
+                                     of the last cycle of the readout-only chip, 3 ``clk`` cycles before
+                                     the rising ``clk_if`` edge that ends the chip
 0x0002   ``STATUS``    2     0       ``BIST_BUSY``: a BIST run is in progress
-0x0002   ``STATUS``    3     0       ``BASELINE_VALID``: a capture frame has completed since reset or BIST
+0x0002   ``STATUS``    3     0       ``BASELINE_VALID``: a capture frame has completed since reset or since
+                                     the start of the last BIST run
 0x0003   ``CHIP_LEN``  11:0  838     chip length in interface cycles, 240 to 4095
 0x0004   ``SEED``      15:0  0xACE1  LFSR seed for the next acquisition
-0x0005   ``FRAMES``    15:0  0       number of reports sent since reset, modulo 2^16
+0x0005   ``FRAMES``    15:0  0       number of reports sent since reset, modulo 2^16; a report counts
+                                     once its last byte has been sent
 =======  ============  ====  ======  =======================================================================
 
-A ``CHIP_LEN`` write outside 240 to 4095 is clamped to the nearer limit, and
-a ``SEED`` write of 0 is stored as 0xACE1. Both registers read back the value
-stored, which is the value applied.
+``ID``, ``STATUS`` and ``FRAMES`` are read-only, and writes to them are
+ignored. A ``CHIP_LEN`` write outside 240 to 4095 is clamped to the nearer
+limit, and a ``SEED`` write of 0 is stored as 0xACE1. Both registers read
+back the value stored, which is the value applied.
 
 6.3 Requests that meet
 ----------------------
@@ -342,12 +358,15 @@ Where requests meet on one register or resource, the outcome is as follows.
 - ``CTRL.ENABLE`` set while not idle (the tail of a stopped acquisition is
   still running) is held pending. The new acquisition, its table build and its
   preamble start only when the old decode and report have finished, and the
-  old frame is reported intact.
+  old frame is reported intact. The held enable starts the acquisition in
+  the ``clk`` cycle in which ``STATUS.IDLE`` is set, with the timing of
+  section 5.2.
 - ``CTRL.ENABLE`` set while BIST runs is ignored and reads back 0.
 - A BIST start is taken in the ``clk`` cycle given in section 7. It is
   accepted only while ``STATUS.IDLE`` is 1, ``CTRL.ENABLE`` is 0,
-  ``test_mode`` is 0 and no SPI write setting ``CTRL.ENABLE`` takes effect
-  in the same ``clk`` cycle. Otherwise it is refused and
+  ``test_mode`` is 0, no BIST run is in progress and no SPI write setting
+  ``CTRL.ENABLE`` takes effect in the same ``clk`` cycle. Otherwise it is
+  refused and
   ``MBIST_STAT.REFUSED`` is set. A start and an enable in the same cycle
   thus give acquisition, not BIST. Release 1.0 accepted a start in test mode
   (section 9).
@@ -360,6 +379,23 @@ Where requests meet on one register or resource, the outcome is as follows.
 - ``CHIP_LEN`` writes take effect at the next frame start. ``SEED`` writes take
   effect at the next acquisition start. ``OFFSET_BIN`` is applied to each
   sample as its last bit is received.
+- A write meets these samplings as given in the following table. A write
+  counts for the event if it takes effect (section 6.1) no later than the
+  cycle given, and otherwise for the next one.
+
+  ================  ==============================================================
+  Write             Latest ``clk`` cycle in which it takes effect
+  ================  ==============================================================
+  ``CHIP_LEN``      4 cycles before the rising ``afe_sclk`` edge that begins the
+                    preamble or the frame
+  ``CTRL.CAPTURE``  5 cycles before the rising ``afe_sclk`` edge that begins the
+                    frame
+  ``CTRL.ENABLE``   the cycle that begins at the rising ``afe_sclk`` edge that
+                    begins chip 127
+  ``OFFSET_BIN``    the cycle that begins at the rising ``afe_sclk`` edge that
+                    captures the sample's last bit
+  ================  ==============================================================
+
 - The permutation memory serves the decode first, then the row-bit transmit,
   then the table generator. This order is internal and never changes a result.
 - The sample buffer gives a decode read one ``clk`` cycle in four and sample
@@ -431,7 +467,9 @@ A start is requested at the falling ``tck`` edge in Update-DR of
 synchronizer. It is taken, and ``STATUS.BIST_BUSY`` is set, in ``clk`` cycle 5
 after that edge, or in cycle 6 if the edge comes within the setup time of a
 ``clk`` edge. The falling ``tck`` edge can lie anywhere in a ``clk`` period,
-so ``BIST_BUSY`` rises 4 to 5 ``clk`` periods after it, and at most 6. The
+so ``BIST_BUSY`` rises 4 to 5 ``clk`` periods after it, and at most 6. A
+start requested after ``rst_n`` rises but before the core domain leaves
+reset is taken in ``clk`` cycle 5 after the core domain leaves reset. The
 crossing is listed in the following table.
 
 ==========================================  ==============================
@@ -452,8 +490,8 @@ in parallel through their BIST ports. ``u_perm`` takes part while the address
 is below 256. Before and after the run every functional and BIST enable is
 held low for one cycle on each side of the change of ``A_BIST_EN``. A run
 takes about 10,300 ``clk`` cycles. BIST leaves the memories undefined and
-clears ``BASELINE_VALID``. The next acquisition builds its tables afresh, and
-a capture frame is needed again.
+clears ``BASELINE_VALID`` when the run starts. The next acquisition builds
+its tables afresh, and a capture frame is needed again.
 
 9 Test mode
 ===========

@@ -148,10 +148,16 @@ modes  = ["func", "mbist"]
 reason = "SPI pins are asynchronous to clk_core and enter through two-stage synchronizers"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core/u_jtag_tap/start_tgl*", "u_core/u_jtag_tap/u_sync_*"]
+reason = "the chip reset also clears the TAP's BIST start toggle and its four status synchronizers, so that the TAP and the core leave a chip reset with the same start level and status; the release is not synchronized to tck because each of these registers then holds its reset value at its input: the toggle changes only in Update-DR, and the status flags stay 0 until the core has left reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
-reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in the core and interface domains; in the TAP it clears the BIST start toggle and the four status synchronizers directly, and each of them holds its reset value at its input when the reset is released"
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer in the core and interface domains"
 
 [[crossing]]
 scheme = "other"
