@@ -85,8 +85,7 @@ set_output_delay -clock tck -max 40.0 [get_ports tdo]
 # bounded, to one core period, and their hold is not checked. For rst_n the
 # bound also covers the asynchronous assertion through the synchronizer
 # clear to every flop, and its direct clear of the TAP's BIST start toggle
-# and status synchronizers, each of which holds its reset value at its
-# input when rst_n rises.
+# and status synchronizers, whose release the core's synchronizers outlast.
 set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi rst_n}]
 set_max_delay 9.708 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

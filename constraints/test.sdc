@@ -7,7 +7,8 @@
 # --------------------------------------------------------------------------
 
 # In test mode the clock mux passes the pad clock to the interface tree, so
-# clk_scan reaches every scan flop and the divider output is not used.
+# clk_scan reaches every scan flop. The divider output clocks only the
+# gates of the forwarded clocks, which test mode holds closed.
 create_clock -name clk_scan -period 40.0 [get_ports clk]
 
 # --------------------------------------------------------------------------
@@ -44,6 +45,7 @@ set_output_delay -clock tck -min  0.0 [get_ports tdo]
 set_output_delay -clock tck -max 40.0 [get_ports tdo]
 
 # rst_n clears the TAP's BIST start toggle and status synchronizers at any
-# time against tck. Its wire to them is bounded in the mission modes, and
-# here it is not timed against the scan input delay.
-set_false_path -from [get_ports rst_n] -to [get_clocks tck]
+# time against tck. The bound adds one core period to the tester's 16 ns,
+# as the mission modes give its wire, and hold is not checked.
+set_max_delay 25.708 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tck]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks tck]

@@ -396,9 +396,10 @@ the divider ahead of the test clock mux.
 
 ``test_mode`` is static, and high selects scan test. ``clk`` then clocks
 every scan flop directly, so the tester controls all clocks, and the divider
-plays no part (Testability Design Rating System: Testability Handbook,
-section 7.4.2). The resets come straight from ``rst_n``, which must be held
-high while patterns are shifted. The forwarded clocks stay low.
+clocks only the closed gates of the forwarded clocks (Testability Design
+Rating System: Testability Handbook, section 7.4.2). The resets come
+straight from ``rst_n``, which must be held high while patterns are
+shifted. The forwarded clocks stay low.
 The TAP is not scanned and keeps working in test mode. Because ``tdi`` also
 carries chain 7, the TAP must stay out of Shift-IR and Shift-DR, which is
 simplest with ``trst_n`` held low for the whole scan test.

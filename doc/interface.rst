@@ -55,7 +55,7 @@ Pin                 Dir  Clock         Function
 The forwarded clocks ``afe_sclk``, ``rd_sclk`` and ``host_clk``  are the
 interface clock ``clk_if`` (``clk`` divided by 4, high for two ``clk`` cycles
 and low for two). Each is stopped low while the chip is in reset and in test
-mode. Data on the AFE, row-driver and host pins is launched by a rising edge
+mode, from the first rising ``clk`` edge of either. Data on the AFE, row-driver and host pins is launched by a rising edge
 of its forwarded clock and is captured by the receiver on the next rising
 edge. An interface cycle ``j`` begins at a rising edge and ends at the next
 one.
@@ -92,9 +92,11 @@ Reset           Minimum length    Clears
 ==============  ================  ===================================================================
 
 ``rst_n`` is applied asynchronously and released through a two-stage
-synchronizer in each domain. The core domain leaves reset two ``clk`` cycles
-after ``rst_n`` rises, and the interface domain two ``clk_if`` cycles after
-the divider starts. While ``rst_n`` is low the divider is held low, so
+synchronizer in the core and interface domains. The TAP registers that it
+clears are released directly. The core domain leaves reset two ``clk``
+cycles after ``rst_n`` rises, and the interface domain two ``clk_if`` cycles
+after the divider starts. From the first rising ``clk`` edge with ``rst_n``
+low the divider is held low, so
 ``clk_if`` and the forwarded clocks never carry a high or low phase shorter
 than one ``clk`` cycle. For the forwarded clocks this holds also when
 ``test_mode`` changes while ``rst_n`` is low. They stay low until the
@@ -109,8 +111,10 @@ A reset of one domain alone has the following effects.
   ``host_valid`` = 0, ``host_data`` = 0, the forwarded clocks low and
   ``spi_miso`` high-impedance. The TAP keeps its state and instruction. A TAP
   read of ``MBIST_STAT`` whose capture (the rising ``tck`` edge in
-  Capture-DR) comes after ``rst_n`` falls returns the reset value of the
-  status, and one captured earlier shifts out what it captured.
+  Capture-DR) comes at least 10 ns after ``rst_n`` falls returns the reset
+  value of the status, and one captured before ``rst_n`` falls shifts out
+  what it captured. A capture within those 10 ns may take either value for
+  each bit.
 - ``trst_n`` or five ``tms`` high: the TAP goes to Test-Logic-Reset with
   IDCODE selected. A BIST run in progress is aborted: the sequencer stops,
   returns the macros to functional use through the same exit as a normal
@@ -121,7 +125,8 @@ A reset of one domain alone has the following effects.
 
 A BIST start requested through the TAP while ``rst_n`` is low is ignored. It
 starts no run after the reset and does not set ``REFUSED``. Every start
-requested after ``rst_n`` rises is taken (section 7).
+requested after ``rst_n`` rises is taken or refused as section 6.3 gives,
+at the cycle of section 7.
 
 No pin accepts a transfer while the logic behind it is in reset: SPI
 transactions, AFE data and row-driver or host output are ignored or idle while

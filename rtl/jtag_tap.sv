@@ -137,8 +137,9 @@ module jtag_tap (
 
   // The chip reset also clears the start toggle and the status
   // synchronizers, so that the TAP and the core restart from one reference.
-  // Its release is not synchronized to tck because every register it clears
-  // then holds its reset value at its input.
+  // Its release is not synchronized to tck. The status inputs are still 0
+  // then, and a toggle that an Update-DR meets at the release settles while
+  // the core's synchronizer is still in reset.
   logic bist_rst_n;
 
   assign bist_rst_n = trst_n & rst_pad_n;

@@ -151,7 +151,7 @@ reason = "SPI pins are asynchronous to clk_core and enter through two-stage sync
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core/u_jtag_tap/start_tgl*", "u_core/u_jtag_tap/u_sync_*"]
-reason = "the chip reset also clears the TAP's BIST start toggle and its four status synchronizers, so that the TAP and the core leave a chip reset with the same start level and status; the release is not synchronized to tck because each of these registers then holds its reset value at its input: the toggle changes only in Update-DR, and the status flags stay 0 until the core has left reset"
+reason = "the chip reset also clears the TAP's BIST start toggle and its four status synchronizers, so that the TAP and the core leave a chip reset with the same start level and status; the release is not synchronized to tck: the status flags stay 0 until the core has left reset, and a toggle that an Update-DR meets at the release settles while the core's start synchronizer is still held in reset"
 
 [[crossing]]
 scheme = "reset"
@@ -167,7 +167,7 @@ reason = "the IEEE 1149.1 TAP reset clears the TAP directly; it reaches the core
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core/u_jtag_tap/start_tgl*", "u_core/u_jtag_tap/tap_reset*"]
-reason = "the BIST start toggle and the TAP reset level enter the core through two-stage synchronizers"
+reason = "the BIST start toggle enters the core through a four-stage synchronizer and the TAP reset level through a two-stage one"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -175,8 +175,15 @@ from   = ["u_core/u_mbist_ctrl/stat_done*", "u_core/u_mbist_ctrl/stat_busy*", "u
 reason = "the BIST status flags enter the tck domain through two-stage synchronizers"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_core/u_mbist_ctrl/stat_fail*"]
+modes  = ["scan_shift", "scan_capture"]
+reason = "in the scan modes the fail flags and first failing addresses are scan flops on clk_scan, and the tester holds trst_n low through the scan test, so the TAP captures none of them"
+
+[[crossing]]
 scheme = "static"
 from   = ["u_core/u_mbist_ctrl/stat_fail*"]
+modes  = ["func", "mbist"]
 reason = "fail flags and first failing addresses change only at the end of a run, as DONE rises, and on a chip reset, which clears the synchronized DONE at the same time; the TAP takes them only through the synchronized DONE, so a read never samples them while they change"
 
 [[crossing]]
