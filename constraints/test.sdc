@@ -44,8 +44,7 @@ set_input_delay  -clock tck -max 40.0 [get_ports tms]
 set_output_delay -clock tck -min  0.0 [get_ports tdo]
 set_output_delay -clock tck -max 40.0 [get_ports tdo]
 
-# rst_n clears the TAP's BIST start toggle and status synchronizers at any
-# time against tck. The bound adds one core period to the tester's 16 ns,
-# as the mission modes give its wire, and hold is not checked.
-set_max_delay 25.708 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tck]
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks tck]
+# The tester holds trst_n low through the scan test, so the TAP stays in
+# Test-Logic-Reset, and rst_n, which also clears the TAP's BIST start toggle
+# and status synchronizers, never meets a tck edge there.
+set_case_analysis 0 [get_ports trst_n]

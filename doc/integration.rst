@@ -400,9 +400,10 @@ clocks only the closed gates of the forwarded clocks (Testability Design
 Rating System: Testability Handbook, section 7.4.2). The resets come
 straight from ``rst_n``, which must be held high while patterns are
 shifted. The forwarded clocks stay low.
-The TAP is not scanned and keeps working in test mode. Because ``tdi`` also
-carries chain 7, the TAP must stay out of Shift-IR and Shift-DR, which is
-simplest with ``trst_n`` held low for the whole scan test.
+The TAP is not scanned. ``trst_n`` is held low for the whole scan test, as
+the scan files do, so the TAP stays in Test-Logic-Reset while ``tdi``
+carries chain 7 and ``rst_n`` pulses. The scan modes are timed with
+``trst_n`` at 0.
 
 While ``scan_en`` is high every macro's ``A_MEN`` is held low, so no shift
 writes an SRAM, and ``A_BIST_EN`` is held low throughout test mode. Capture
