@@ -43,8 +43,3 @@ set_input_delay  -clock tck -max 40.0 [get_ports tms]
 
 set_output_delay -clock tck -min  0.0 [get_ports tdo]
 set_output_delay -clock tck -max 40.0 [get_ports tdo]
-
-# The tester holds trst_n low through the scan test, so the TAP stays in
-# Test-Logic-Reset, and rst_n, which also clears the TAP's BIST start toggle
-# and status synchronizers, never meets a tck edge there.
-set_case_analysis 0 [get_ports trst_n]
