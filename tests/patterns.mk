@@ -91,17 +91,20 @@ pattern-sim: $(CELL_MODELS) $(PATTERN_VECTORS)/slices.txt
 # Bad input
 # ==========================================================================
 
-# The writer must refuse a record that the pattern format lacks, and the
-# converter a STIL statement that it does not read and a setup whose first
-# cycle leaves rst_n high. One expected bit of the
+# The writer must refuse a record that the pattern format lacks, placed
+# after the header of the run's own pattern file so that the chains match
+# the layout, and the converter a STIL statement that it does not read and
+# a setup whose first cycle leaves rst_n high. One expected bit of the
 # chain test flipped in the STIL file must fail slice 0 at that cycle and
 # pin, and the other slices must equal the good ones.
 .PHONY: pattern-sim-bad
 pattern-sim-bad: $(CELL_MODELS) $(PATTERN_VECTORS)/slices.txt
 	@mkdir -p $(PATTERN_BAD_DIR)
-	@if python3 flow/write_stil.py tests/cases/patsim_bad_record.txt --output $(PATTERN_BAD_DIR)/bad_record.stil \
+	@{ sed -n '1,2p' tests/cases/patsim_bad_record.txt; sed -n '/^format /,/^outputs /p' $(PATTERN_FILE); \
+	   sed '1,2d' tests/cases/patsim_bad_record.txt; } > $(PATTERN_BAD_DIR)/patsim_bad_record.txt
+	@if python3 flow/write_stil.py $(PATTERN_BAD_DIR)/patsim_bad_record.txt --output $(PATTERN_BAD_DIR)/bad_record.stil \
 	        > $(PATTERN_BAD_DIR)/bad_record.log 2>&1 \
-	        || ! grep -q "patsim_bad_record.txt:16: 'patterns' expected: shift" $(PATTERN_BAD_DIR)/bad_record.log; then \
+	        || ! grep -q "patsim_bad_record.txt:17: 'patterns' expected: shift" $(PATTERN_BAD_DIR)/bad_record.log; then \
 	    cat $(PATTERN_BAD_DIR)/bad_record.log; echo "pattern_sim_bad: the unknown record was not refused"; exit 1; \
 	fi; \
 	cat $(PATTERN_BAD_DIR)/bad_record.log
