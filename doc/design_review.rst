@@ -334,7 +334,7 @@ The findings are listed in the following table.
        constraints from the first stage (sections 6.1 and 11.2).
      - ``make scan-en-endpoints``, in which the fast-corner hold report of
        ``scan_capture`` has one ``scan_en`` endpoint per scan flop and clock
-       gate (8,598 of 8,598, worst +0.231 ns in run ``signoff_2_0``), with
+       gate (8,595 of 8,595, worst +0.644 ns in run ``signoff_2_0_mends``), with
        ``make scan-en-endpoints-fault`` failing on constraints that hold
        ``scan_en``, and the timed scan run at the fast corner with inputs at
        0 ns (``make sdf-sim``)
@@ -371,8 +371,8 @@ The findings are listed in the following table.
        counted in utilization, which is reported with and without them
        (section 11.4).
      - the distance figures and area share of ``make check-spares``, and
-       the utilization figure of the 2.0 run. In run ``signoff_2_0`` the
-       cover holds (104 groups, farthest logic cell 189.6 um), but the
+       the utilization figure of the 2.0 run. In run ``signoff_2_0_mends``
+       the cover holds (104 groups, farthest logic cell 190.1 um), but the
        logic fills the whole core around the macros, so the cover takes
        twice the estimated groups and the share is 3.17%, over the cap. The
        check reports it as a fault, and it stays open.

@@ -256,22 +256,21 @@ Power is measured over the correlation burst of the workload run, in the
 functional mode at the typical corner. The on-die budget is a static drop of
 1.6% per rail at that power (19.2 mV at 1.20 V). This is the specification's
 2% at 1.25 times the burst power, scaled to the burst power itself. The
-sign-off run of release 2.0 reports the figures of the following table.
+sign-off run reports the figures of the following table.
 
 ====================================  ====================  ==========================================
 Figure                                Limit                 Measured
 ====================================  ====================  ==========================================
-Total power over the burst            reported              92.78 mW
-Internal, switching, leakage          reported              65.94, 26.82 and 0.02 mW
-Clock tree                            reported              19.35 mW
-Registers, logic, SRAMs, pads         reported              37.14, 12.62, 13.69 and 9.98 mW
-Energy over the burst                 reported              7,520 nJ over 81.05 us
+Total power over the burst            reported              92.88 mW
+Internal, switching, leakage          reported              65.93, 26.93 and 0.02 mW
+Clock tree                            reported              19.48 mW
+Registers, logic, SRAMs, pads         reported              37.11, 12.61, 13.70 and 9.98 mW
+Energy over the burst                 reported              7,528 nJ over 81.05 us
 Static IR drop, VDD                   1.6% (19.2 mV)        0.43% (5.13 mV)
-Static IR drop, VSS                   1.6% (19.2 mV)        0.57% (6.80 mV)
+Static IR drop, VSS                   1.6% (19.2 mV)        0.54% (6.52 mV)
 ====================================  ====================  ==========================================
 
-The power figures come from run ``record_2_0`` and the drop from run
-``signoff_2_0``, both on the 2.0 final layout.
+The figures come from run ``signoff_2_0_mends``.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The drop is computed with ideal supplies at the six pad pins of
@@ -328,21 +327,21 @@ port.
 ==============================================  ===================  ======================================
 Figure                                          Limit                Measured, slow / typical / fast
 ==============================================  ===================  ======================================
-``clk_if`` arrival, mean of its port registers  3.5 ns at slow       2.389 / 1.53 / 1.044 ns
-``clk_scan`` arrival, mean of its port          reported             2.346 / 1.566 / 1.109 ns
+``clk_if`` arrival, mean of its port registers  3.5 ns at slow       2.290 / 1.475 / 1.010 ns
+``clk_scan`` arrival, mean of its port          reported             2.227 / 1.488 / 1.050 ns
 registers
-``tck`` arrival, mean of its port registers     reported             1.174 / 0.752 / 0.505 ns
-``clk_if`` skew over its 19 port registers      1.165 ns             0.089 / 0.052 / 0.044 ns
-``clk_scan`` skew over its 8,570 port           1.2 ns               0.131 / 0.110 / 0.119 ns
+``tck`` arrival, mean of its port registers     reported             1.415 / 0.905 / 0.607 ns
+``clk_if`` skew over its 19 port registers      1.165 ns             0.119 / 0.070 / 0.061 ns
+``clk_scan`` skew over its 8,567 port           1.2 ns               0.149 / 0.098 / 0.092 ns
 registers
-``tck`` skew over its 11 port registers         3 ns                 0.463 / 0.291 / 0.186 ns
-Clock pin slew, worst of 8,704 pins, typical    150 ps               37.1 ps
+``tck`` skew over its 11 port registers         3 ns                 0.241 / 0.149 / 0.092 ns
+Clock pin slew, worst of 8,701 pins, typical    150 ps               63.6 ps
 ==============================================  ===================  ======================================
 
-The figures come from run ``release_2_0``. The project's own check gave an
-insertion of 2.363 ns for ``clk_core`` and 2.323 ns for ``clk_if`` at the
-slow corner, skews of 0.280 ns and 0.168 ns, and ``tck`` 1.508 ns with a
-skew of 0.572 ns (run ``signoff_2_0``).
+The figures come from run ``signoff_2_0_mends``. The project's own check
+gave an insertion of 2.231 ns for ``clk_core`` and 2.298 ns for ``clk_if``
+at the slow corner, skews of 0.275 ns and 0.271 ns, and ``tck`` 1.539 ns
+with a skew of 0.339 ns (same run).
 
 The project's own clock check (``make check-clocks``) measures insertion and
 skew over every register of each tree at the slow corner, against 3.5 ns and
@@ -446,10 +445,11 @@ The project's ``scan_en`` check (``make scan-en-endpoints``) requires one
 ``scan_en`` hold endpoint for each scan flop and clock gate in the report of
 the capture mode at the fast corner. The three clock gates of the forwarded
 clocks and the spare flops have their enables tied by design and are
-counted apart. On the 2.0 final database it finds 8,598 of 8,598
+counted apart. On the final database it finds 8,595 of 8,595
 endpoints, 211 enables tied by design (the 3 gates and 208 spare flops) and
 27 other ``scan_en`` endpoints at the macro enables, with a worst hold
-slack of +0.231 ns (run ``signoff_2_0``, the flow's own extraction). The
+slack of +0.644 ns (run ``signoff_2_0_mends``, the flow's own
+extraction). The
 check fails on constraints that hold ``scan_en`` constant
 (``make scan-en-endpoints-fault``), and so does the hand-off check on a
 capture view that holds it (``make handoff-release-faults``).
@@ -564,29 +564,29 @@ Revision cell                                 a fault of a revision cell, which 
 
 Test coverage is the detected faults over all faults but the redundant,
 tied, spare and revision ones, and fault coverage the detected faults over
-all. The classes of the 2.0 final netlist (run ``signoff_2_0``) are listed
-in the following table.
+all. The classes of the final netlist (run ``signoff_2_0_mends``) are
+listed in the following table.
 
 ============================================  ==========  ===========
 Class                                         Collapsed   Uncollapsed
 ============================================  ==========  ===========
-Detected by a capture pattern                 172,294     234,088
-Detected by the chain test                    49,264      56,795
-Proved redundant                              917         1,017
-Tied by a constant of the netlist             575         604
-Untestable only because of an SRAM            6,531       16,114
-Untestable under the test-mode constraints    3,085       4,940
-Aborted                                       12          12
-Not detected                                  1,247       1,468
+Detected by a capture pattern                 172,821     234,720
+Detected by the chain test                    49,383      56,747
+Proved redundant                              894         958
+Tied by a constant of the netlist             575         599
+Untestable only because of an SRAM            6,527       16,148
+Untestable under the test-mode constraints    3,140       5,038
+Aborted                                       13          13
+Not detected                                  1,223       1,419
 Spare cell                                    7,696       7,904
 Revision cell                                 8           8
-All faults                                    241,629     322,950
+All faults                                    242,280     323,554
 ============================================  ==========  ===========
 
-The test coverage of the scan patterns is 95.32% (92.81% uncollapsed) and
-the fault coverage 91.69%. With the TAP test, test coverage is 96.11%
-(93.78% uncollapsed), and the TAP test covers 64.85% of ``u_jtag_tap``.
-The generator writes 1,854 patterns. The TAP test is
+The test coverage of the scan patterns is 95.32% (92.80% uncollapsed) and
+the fault coverage 91.71%. With the TAP test, test coverage is 96.07%
+(93.67% uncollapsed), and the TAP test covers 60.08% of ``u_jtag_tap``.
+The generator writes 1,876 patterns. The TAP test is
 fault-simulated over the same list (``make tap-faultsim``), which gives its
 coverage of the TAP and the coverage of the scan patterns and the TAP test
 together. ``make atpg-coverage`` fails when the test coverage of the scan
@@ -643,8 +643,8 @@ The TAP test comes first, because every later step relies on the TAP
 either being held in reset or working. It takes 424 cycles (42.4 us). The
 chain test and the scan patterns are one file, with the chain test first,
 and their shift cycles take nearly all of the program's tester time: the
-chain test 2,144 cycles and the whole file 1,991,490 cycles (79.66 ms at
-25 MHz). The program takes 79.83 ms in all, parametric tests aside. Memory
+chain test 2,144 cycles and the whole file 2,015,096 cycles (80.60 ms at
+25 MHz). The program takes 80.78 ms in all, parametric tests aside. Memory
 BIST comes last, since it runs with ``test_mode`` low after a full reset
 and leaves the memories undefined. Its pattern takes 13,387 vectors
 (130.0 us).
@@ -666,10 +666,10 @@ first clock edge. Their bad input is the fast SDF with no delay on the
 ``scan_en`` tree, which then reaches the scan enables ahead of the clock, as
 the tree of release 1.1 did. The scan run must fail on it, with its failed
 checks only on pins that ``scan_en`` drives (``make sdf-scan-sim-bad``).
-On the 2.0 final database every run passed at both corners with no failed
-check at any edge, and the bad input failed with 31,943 output mismatches
-and 60 setup violations at the SRAM enables that ``scan_en`` gates (run
-``signoff_2_0``).
+On the final database every run passed at both corners with no failed
+check at any edge, and the bad input failed with 35,834 output mismatches
+and 75 setup violations at the SRAM enables that ``scan_en`` gates (run
+``signoff_2_0_mends``).
 
 6.6 TAP test
 ------------
@@ -710,9 +710,9 @@ and a driven level in 323. The first cycle is not compared, since the TAP
 state before ``trst_n`` is unknown. The test's stuck-at coverage is found by
 fault simulation (section 6.4). On the final netlist it must pass, and it
 must fail at its cycle on an IDCODE with one bit flipped (``make tap-sim``
-and ``make tap-sim-bad``). On the 2.0 final netlist it passes, and the
+and ``make tap-sim-bad``). On the final netlist it passes, and the
 flipped bit fails the run at cycle 28, on ``tdo`` alone (run
-``signoff_2_0``).
+``signoff_2_0_mends``).
 
 7 TAP and memory BIST
 =====================
@@ -896,8 +896,8 @@ The design has the following limitations.
 - The stuck-at patterns do not cover the logic around the SRAMs that only a
   known macro output or an observed macro input would reach, nor the TAP,
   which is held in reset during scan test (section 6.4). The TAP test
-  covers 64.85% of the TAP's collapsed faults. The memories themselves are tested by BIST, whose
-  pattern is not fault-simulated.
+  covers 60.08% of the TAP's collapsed faults. The memories themselves are
+  tested by BIST, whose pattern is not fault-simulated.
 - The SPI has no memory window, so images reach the host only through the
   report port.
 - ``CHIP_LEN`` values below 240 are clamped, so the shortest frame is
@@ -926,6 +926,15 @@ locked limits are those of release 1.3. The changes are listed below.
 
 - The refusal of a BIST start in test mode, made by release 1.1 as an ECO,
   is part of the RTL (section 7.2).
+- ``rst_n`` also clears the TAP's BIST start request and status. Every
+  start requested after ``rst_n`` rises is taken, where 1.3 ignored those
+  made in the first core cycles after the reset ended, and an
+  ``MBIST_STAT`` read captured after ``rst_n`` falls returns 0, where 1.3
+  could return the old ``DONE`` or ``BUSY`` (section 5.4).
+- The forwarded clocks come from the divider ahead of the test clock mux,
+  so a change of ``test_mode`` during a reset no longer cuts their high
+  phase short. The scan test holds ``trst_n`` low (section 6.1), as the
+  scan files of 1.3 already did.
 - The two delay cells that release 1.2 placed ahead of the ``scan_en`` tree
   are gone. ``scan_en`` is timed in the capture mode of the flow's own
   constraints, and the clock tree and hold repair meet it (section 6.2).
@@ -997,12 +1006,12 @@ free span of the standard-cell rows, and a cover pass before the leaf clock
 trees adds groups where needed, so that every logic cell of the final
 layout lies within 200 um (Manhattan) of the centroid of a group. The spare
 check (``make check-spares``) reports the number of groups and their share
-of the standard-cell area. The 2.0 layout holds 104 groups (1,976 cells,
-30,380 um2), and the farthest logic cell lies 189.6 um from a group (run
-``signoff_2_0``). Their share, 3.17% of the standard-cell area, is over the
+of the standard-cell area. The layout holds 104 groups (1,976 cells,
+30,380 um2), and the farthest logic cell lies 190.1 um from a group (run
+``signoff_2_0_mends``). Their share, 3.17% of the standard-cell area, is over the
 cap of 1.5% set in the Hualpen-TSC design specification, section 11.4, and
-stays an open item (section 11). Core utilization is 52.41% without the
-spares and 52.92% with them.
+stays an open item (section 11). Core utilization is 52.40% without the
+spares and 52.91% with them.
 
 The spare map (``spare_map.csv``) lists every spare cell with its cell, its
 group and the placement origin (``x``, ``y``) in um from the die's lower left
@@ -1066,8 +1075,8 @@ does not change. Holding them is planned for release 2.1 (section 11).
 11 Open items at release
 ========================
 
-The items that stay open at release 2.0 are listed in the following table
-with their reasons.
+The items that stay open on the layout of these notes are listed in the
+following table with their reasons.
 
 .. list-table::
    :header-rows: 1
@@ -1080,22 +1089,16 @@ with their reasons.
        special wiring, so that the routers never move the Metal2 link, and
        the extractor leaves special wiring out. The sign-off run finds
        these four loaded nets without parasitics at every corner (run
-       ``release_2_0``). A routed copy of the same shapes, added at the
-       final stage, gave each net about 1.9 fF when tried on the 2.0
-       database. The revision check and the version-3 rewrite must then
-       take the copy as part of the link. Neither was done in release 2.0.
-   * - Slew on one wrapper net
-     - Seven pins on the net that ``u_core/_1532_`` (``sg13g2_buf_1``)
-       drives to seven SRAM wrappers reach 2.625 ns at the slow corner
-       against the Liberty limit of 2.507 ns (run ``release_2_0``). The
-       flow's own extraction kept the net within the limit, so the ECO
-       stage needs a repair of slew with a margin, which was not run in
-       release 2.0.
+       ``signoff_2_0_mends``). A routed copy of the same shapes, added at
+       the final stage, gave each net about 1.9 fF when tried on the first
+       2.0 database. The revision check and the version-3 rewrite must then
+       take the copy as part of the link. Neither is done.
    * - Mutants at the release bars
      - One of the 30 mutants drawn over all modules holds the tie-low net
        of revision cell ``u_rev28`` at 0, its own value, which no test can
-       tell apart. The bench catches 25 of 30 (83.3% against 85%) and 17 of
-       20 in control logic (run ``release_2_0``).
+       tell apart. The bench catches 25 of 30 (83.3% against the release
+       bar of 85%) and 17 of 20 in control logic (run
+       ``signoff_2_0_mends``).
    * - Signal layers at the ports
      - The sign-off command's layer check reports the 35 signal ports as
        nets above Metal5, as it did on 1.0 to 1.3. Each is a signal port
@@ -1143,6 +1146,21 @@ with their reasons.
      - The spare groups needed to keep every logic cell within 200 um of a
        group take more than the 1.5% of the standard-cell area that the
        design specification allows (section 10.1).
+   * - Reset races left unchecked
+     - A runt on the forwarded clocks is possible if ``rst_n`` falls at a
+       rising edge of the divider output, where the asynchronous clear of
+       the interface synchronizer meets the gates' latches. ``DONE`` and
+       ``BUSY`` of ``MBIST_STAT`` can disagree for one ``tck`` cycle at the
+       end of a run, since their synchronizers are independent. A capture
+       of ``MBIST_STAT`` within 10 ns after ``rst_n`` falls may take either
+       value for each bit. None of these is tested.
+   * - Reset tests at the pins
+     - The test of a start just after ``rst_n`` rises checks that the start
+       is taken and the run ends with ``DONE``, not the ``clk`` cycle of
+       ``BIST_BUSY``, which no pin shows within the length of an SPI
+       transaction. The tests of ``MBIST_STAT`` across a reset try the ends
+       of each timing range, and the test of the forwarded clocks one point
+       in the low half of the ``clk`` cycle, in zero-delay simulation.
    * - Wires kept by the ECO stage
      - The ECO stage of the flow holds no wire of an untouched net, the
        clock nets among them, so the router may move them. A later
