@@ -270,11 +270,14 @@ setup violations, all on SRAM enables that ``scan_en`` drives.
 6 Continuous integration
 ========================
 
-``.ci/run`` was rehearsed in a fresh clone of 2b007e1 with an empty HOME,
-beside nothing else: every step passed, and ``make ci`` took 436 s. The
-bench entry of the three new tests runs there, in the sign-off command's
-bench check (16 of 16 items). A rehearsal of 1ff6615 had failed in its
-early step on the scan-mode bound of 25.708 ns (section 1). CI_FINAL
+``.ci/run`` was rehearsed in fresh clones with an empty HOME, beside
+nothing else. On 2b007e1 every step passed, and ``make ci`` took 436 s. On
+528cf9f, the commit of this record's figures (run ``ci_rehearsal_mends``),
+every step passed in 456 s. The bench entry of the three new tests runs
+there, in the sign-off command's bench check (16 of 16 items). A rehearsal
+of 1ff6615 had failed in its early step on the scan-mode bound of
+25.708 ns (section 1). The commit that adds this paragraph changes only
+the record and the README.
 
 7 Not run and open
 ==================
