@@ -929,8 +929,8 @@ locked limits are those of release 1.3. The changes are listed below.
 - ``rst_n`` also clears the TAP's BIST start request and status. Every
   start requested after ``rst_n`` rises is taken, where 1.3 ignored those
   made in the first core cycles after the reset ended, and an
-  ``MBIST_STAT`` read captured after ``rst_n`` falls returns 0, where 1.3
-  could return the old ``DONE`` or ``BUSY`` (section 5.4).
+  ``MBIST_STAT`` read captured at least 10 ns after ``rst_n`` falls returns
+  0, where 1.3 could return the old ``DONE`` or ``BUSY`` (section 5.4).
 - The forwarded clocks come from the divider ahead of the test clock mux,
   so a change of ``test_mode`` during a reset no longer cuts their high
   phase short. The scan test holds ``trst_n`` low (section 6.1), as the

@@ -184,7 +184,7 @@ reason = "in the scan modes the fail flags and first failing addresses are scan 
 scheme = "static"
 from   = ["u_core/u_mbist_ctrl/stat_fail*"]
 modes  = ["func", "mbist"]
-reason = "fail flags and first failing addresses change only at the end of a run, as DONE rises, and on a chip reset, which clears the synchronized DONE at the same time; the TAP takes them only through the synchronized DONE, so a read never samples them while they change"
+reason = "fail flags and first failing addresses change only at the end of a run, as DONE rises, and on a chip reset, which also clears the synchronized DONE, in no fixed order with them; the TAP takes them only through the synchronized DONE, so a read never samples them while they change, except a capture within 10 ns after rst_n falls, which may take either value for each bit (interface specification, section 3.2)"
 
 [[crossing]]
 scheme = "other"
