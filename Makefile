@@ -260,7 +260,8 @@ $(eval $(call stamp_rule,cts,$(PNR_DIR)/place/$(TOP).odb flow/cts.tcl flow/spare
 $(eval $(call stamp_rule,route,$(PNR_DIR)/cts/$(TOP).odb flow/route.tcl $(SDC_FILES) $(LATE_COMMON)))
 $(eval $(call stamp_rule,eco,$(PNR_DIR)/route/$(TOP).odb $(PNR_DIR)/route/$(TOP).slow.spef \
     $(PNR_DIR)/route/$(TOP).fast.spef flow/eco.tcl $(SDC_FILES) $(LATE_COMMON)))
-$(eval $(call stamp_rule,final,$(PNR_DIR)/eco/$(TOP).odb flow/finish.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp_rule,final,$(PNR_DIR)/eco/$(TOP).odb flow/finish.tcl flow/revision_final.tcl \
+    $(LAYOUT_COMMON)))
 
 $(PNR_DIR)/cts/$(TOP).odb: $(STAMPS)/cts.sum
 	$(call layout,cts,flow/cts.tcl)

@@ -76,6 +76,7 @@ def read_lef(paths):
 # ==========================================================================
 
 TOKEN = re.compile(r"\(|\)|[^\s()]+")
+ROUTING_LAYER = re.compile(r"^(Top)?Metal\d+$")
 
 
 def statements(lines):
@@ -143,11 +144,13 @@ def parse_component(text):
     return name, {"master": master, "status": status, "location": location, "orient": orient}
 
 
-def parse_net(text, special):
+def parse_net(text, special, via_layers):
     """Connections and shapes of one NETS or SPECIALNETS statement.
 
     Shapes are ('wire', layer, width, (x1, y1), (x2, y2)), ('via', name,
-    (x, y)) and ('rect', layer, box). Wires of special nets have flush ends.
+    (x, y)) and ('rect', layer, box). Wires of special nets have flush ends,
+    and those of regular nets have the width None. A path goes on after a
+    via on the via's other routing layer, which via_layers gives by name.
     """
     tokens = TOKEN.findall(text)
     if len(tokens) < 2 or tokens[0] != "-":
@@ -234,7 +237,13 @@ def parse_net(text, special):
             continue
         if last is None:
             raise ParseError(f"via {token} of {name} has no point")
+        if token not in via_layers:
+            raise ParseError(f"via {token} of {name} is in no LEF and no VIAS section")
+        others = [other for other in via_layers[token] if ROUTING_LAYER.match(other) and other != layer]
+        if len(others) != 1 or layer not in via_layers[token]:
+            raise ParseError(f"via {token} of {name} does not lead on from {layer}")
         shapes.append(("via", token, last))
+        layer = others[0]
         index += 1
     return name, connections, shapes
 
@@ -275,6 +284,38 @@ def wire_box(shape):
     if y1 == y2:
         return (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
     raise ParseError(f"wire on {layer} is not horizontal or vertical")
+
+
+def regular_box(shape, half):
+    """Rectangle of a wire of a regular net, which extends half its width
+    past each end"""
+    _, layer, _, (x1, y1), (x2, y2) = shape
+    if x1 != x2 and y1 != y2:
+        raise ParseError(f"wire on {layer} is not horizontal or vertical")
+    return (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+
+
+def merged(boxes):
+    """Boxes with every two of one direction that lie on one line and touch
+    joined into one, so that a stub drawn as several wires counts once"""
+    boxes = list(boxes)
+    joined = True
+    while joined:
+        joined = False
+        for first in range(len(boxes)):
+            for second in range(first + 1, len(boxes)):
+                a, b = boxes[first], boxes[second]
+                across = a[2] - a[0] > a[3] - a[1] and b[2] - b[0] > b[3] - b[1]
+                along = a[3] - a[1] > a[2] - a[0] and b[3] - b[1] > b[2] - b[0]
+                if (across and (a[1], a[3]) == (b[1], b[3]) and a[0] <= b[2] and b[0] <= a[2]
+                        or along and (a[0], a[2]) == (b[0], b[2]) and a[1] <= b[3] and b[1] <= a[3]):
+                    boxes[first] = (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
+                    del boxes[second]
+                    joined = True
+                    break
+            if joined:
+                break
+    return boxes
 
 
 def inside(inner, outer):
@@ -359,7 +400,7 @@ CELLS = (("hi", "sg13g2_tiehi", "L_HI"), ("lo", "sg13g2_tielo", "L_LO"), ("link"
 
 def check_bit(bit, prefix, layout, cells, vias, units, reference, report):
     """Layout value of one bit, or None where it cannot be read"""
-    components, nets_of_pin, net_shapes, net_pins, special, routed, foreign = layout
+    components, nets_of_pin, net_shapes, net_pins, special, statuses, foreign = layout
     names = {role: f"{prefix}/u_{role}" for role, _, _ in CELLS}
     placed = {}
     for role, master, _ in CELLS:
@@ -414,10 +455,13 @@ def check_bit(bit, prefix, layout, cells, vias, units, reference, report):
         if net is None:
             report.fault(f"bit {bit}: {label} is on no net in the DEF")
             continue
-        if net not in special:
-            report.fault(f"bit {bit}: net {net} of {label} is not special")
-        if routed.get(net):
-            report.fault(f"bit {bit}: net {net} of {label} carries {routed[net]} routed shapes")
+        # The final stage writes the wiring as regular wiring, which the
+        # extractor reads, with the status that keeps routers off it
+        if net in special:
+            report.fault(f"bit {bit}: net {net} of {label} has special wiring")
+        if statuses.get(net) != ["FIXED"]:
+            report.fault(f"bit {bit}: net {net} of {label} is wired "
+                         f"{' '.join(statuses.get(net, [])) or 'not at all'}, not FIXED alone")
         pin_boxes = [place_box(box, component["location"], component["orient"],
                                cells[component["master"]]["size"], units)
                      for box in cells[component["master"]]["pins"][pin]]
@@ -567,6 +611,7 @@ def run_check(args):
     pads = {name: [(layer, tuple(round(value * units) for value in box)) for layer, box in shapes]
             for name, shapes in vias.items()}
     pads.update(def_via_pads(found.get("VIAS", []), units))
+    via_layers = {name: {layer for layer, _ in shapes} for name, shapes in pads.items()}
     default_width = round(0.2 * units)
     foreign = []
 
@@ -597,32 +642,35 @@ def run_check(args):
 
     nets_of_pin = {}
     net_pins = {}
-    routed = {}
+    statuses = {}
     revision_nets = set()
+    net_shapes = {}
     for text in statements(found["NETS"]):
-        name, connections, shapes = parse_net(text, special=False)
+        name, connections, shapes = parse_net(text, False, via_layers)
         ours = [pin for instance, pin in connections if instance.startswith(wanted)]
         if ours:
             net_pins[name] = connections
-            routed[name] = len(shapes)
             for instance, pin in connections:
                 nets_of_pin[(instance, pin)] = name
         if set(ours) & {"L_HI", "L_LO", "A"}:
             revision_nets.add(name)
+            statuses[name] = re.findall(r"\+ (ROUTED|FIXED|COVER|NOSHIELD|SHIELD)\b", text)
+            if "NONDEFAULTRULE" in text:
+                raise ParseError(f"revision net {name} has a non-default rule")
+            net_shapes[name] = shapes
+            net_shapes[name + "#metal2"] = merged(
+                regular_box(shape, default_width // 2) if shape[0] == "wire" else shape[2]
+                for shape in shapes if shape[0] != "via" and shape[1] == "Metal2")
         else:
             collect(shapes, False, "NONDEFAULTRULE" in text)
 
-    net_shapes = {}
     special = set()
     for text in statements(found["SPECIALNETS"]):
-        name, _, shapes = parse_net(text, special=True)
-        if name not in revision_nets:
+        name, _, shapes = parse_net(text, True, via_layers)
+        if name in revision_nets:
+            special.add(name)
+        else:
             collect(shapes, True, False)
-            continue
-        special.add(name)
-        net_shapes[name] = shapes
-        net_shapes[name + "#metal2"] = [wire_box(shape) if shape[0] == "wire" else shape[2]
-                                        for shape in shapes if shape[1] == "Metal2"]
 
     report.check(f"{len(foreign)} Metal2 shapes of other nets within 5 um of the revision cells")
 
@@ -637,7 +685,7 @@ def run_check(args):
                 name, component = parse_component(text)
                 reference[name] = component
 
-    layout = (components, nets_of_pin, net_shapes, net_pins, special, routed, foreign)
+    layout = (components, nets_of_pin, net_shapes, net_pins, special, statuses, foreign)
     values = {}
     for bit, prefix in zip(bits, prefixes):
         values[bit] = check_bit(bit, prefix, layout, cells, vias, units, reference, report)
@@ -705,7 +753,7 @@ def run_check(args):
 # Layer comparison
 # ==========================================================================
 
-def layer_shapes(path):
+def layer_shapes(path, tech_vias):
     """Components, other sections and routed shapes of a DEF by layer"""
     found, header, units = sections(path)
     for name in ("COMPONENTS", "NETS"):
@@ -722,10 +770,12 @@ def layer_shapes(path):
         layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
         if layers:
             via_layers[name] |= set(layers.groups())
+    layers_of_via = {name: {layer for layer, _ in shapes} for name, shapes in tech_vias.items()}
+    layers_of_via.update(via_layers)
     by_layer = collections.defaultdict(collections.Counter)
     for section, special in (("NETS", False), ("SPECIALNETS", True)):
         for text in statements(found.get(section, [])):
-            _, _, shapes = parse_net(text, special)
+            _, _, shapes = parse_net(text, special, layers_of_via)
             for shape in shapes:
                 if shape[0] == "via":
                     by_layer["via " + shape[1]][shape[2]] += 1
@@ -740,8 +790,8 @@ def layer_shapes(path):
 
 def run_compare(args, tech_vias):
     report = Report()
-    before = layer_shapes(args.compare[0])
-    after = layer_shapes(args.compare[1])
+    before = layer_shapes(args.compare[0], tech_vias)
+    after = layer_shapes(args.compare[1], tech_vias)
     components_a, others_a, header_a, layers_a, vias_a = before
     components_b, others_b, header_b, layers_b, vias_b = after
 

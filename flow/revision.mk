@@ -41,13 +41,15 @@ define revision_fault
 endef
 
 .PHONY: check-revision-faults
-check-revision-faults: $(FINAL_DEF) $(FINAL_NETLIST)
+check-revision-faults: $(FINAL_DEF) $(FINAL_NETLIST) $(PNR_DIR)/eco/$(TOP).odb
 	@mkdir -p $(REVISION_FAULTS)
 	$(PYTHON) tests/cases/revision_faults.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) \
 	    --out-dir $(REVISION_FAULTS)
 	$(call revision_fault,link_removed,$(REVISION_FAULTS)/link_removed.def,$(FINAL_NETLIST),bit 29: 0 Metal2 links)
 	$(call revision_fault,link_both,$(REVISION_FAULTS)/link_both.def,$(FINAL_NETLIST),bit 30: 2 Metal2 links)
 	$(call revision_fault,not_abutted,$(REVISION_FAULTS)/not_abutted.def,$(FINAL_NETLIST),bit 31: .* are not abutted)
+	$(call revision_fault,link_routed,$(REVISION_FAULTS)/link_routed.def,$(FINAL_NETLIST),bit 31: net .* is wired ROUTED)
+	$(call revision_fault,special_wiring,$(PNR_DIR)/eco/$(TOP).def,$(FINAL_NETLIST),bit 28: net .* has special wiring)
 	$(call revision_fault,netlist_disagrees,$(FINAL_DEF),$(REVISION_FAULTS)/netlist_disagrees.v,bit 28: the netlist gives 1)
 	$(call revision_fault,column_taken,$(REVISION_FAULTS)/column_taken.def,$(FINAL_NETLIST),bit 28: the other column .* is taken)
 	$(call revision_fault,truncated,$(REVISION_FAULTS)/truncated.def,$(FINAL_NETLIST),input not understood)

@@ -4,15 +4,16 @@
 # ==========================================================================
 
 import argparse
-import os
 import re
 import sys
 
-CELL_LEF = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef",
-                        "sg13g2_stdcell.lef")
-
-SEGMENT = re.compile(r"^\s*(\+ (?:FIXED|ROUTED)|NEW) (\S+) (\d+) (?:\+ SHAPE \S+ )?"
-                     r"\( (\d+) (\d+) \)(?: \( (\d+) (\d+) \))?(?: (\w+))?\s*;?\s*$")
+# The wiring that the final stage writes for a revision net: a path from
+# the tie's Via1 along its stub to the column, on a link net up the column
+# and along the A stub to the buffer's Via1, and a branch for the part of
+# the A stub beyond the column
+PATH = re.compile(r"^\s*\+ FIXED Metal1 \( (\d+) (\d+) \) (\w+) \( (\d+) \* \)"
+                  r"(?: \( \* (\d+) \) \( (\d+) \* \) (\w+))?\s*(;)?\s*$")
+BRANCH = re.compile(r"^\s*NEW Metal2 \( (\d+) (\d+) \) \( (\d+) \* \)\s*;\s*$")
 
 
 def fail(message):
@@ -32,15 +33,6 @@ def section_range(lines, name):
     return start, end
 
 
-def cell_size(master):
-    with open(CELL_LEF) as text:
-        body = text.read()
-    found = re.search(r"^MACRO " + master + r"\n.*?^\s*SIZE (\S+) BY (\S+) ;", body, re.M | re.S)
-    if not found:
-        fail(f"{master} is not in {CELL_LEF}")
-    return float(found.group(1)), float(found.group(2))
-
-
 def component(lines, name):
     """Index and fields of a one-line COMPONENTS statement"""
     start, end = section_range(lines, "COMPONENTS")
@@ -53,116 +45,94 @@ def component(lines, name):
     fail(f"component {name} is not in the DEF")
 
 
-def net_line(lines, instance, pin):
-    """Index and name of the one-line NETS statement holding a pin"""
+def net_statement(lines, instance, pin):
+    """First and last line and name of the NETS statement holding a pin on
+    its first line"""
     start, end = section_range(lines, "NETS")
     key = f"( {escaped(instance)} {pin} )"
     found = [index for index in range(start, end) if key in lines[index]]
-    if len(found) != 1 or not lines[found[0]].rstrip().endswith(";"):
-        fail(f"{instance} {pin} is not on exactly one one-line net")
-    return found[0], lines[found[0]].split()[1]
-
-
-def special_net(lines, name):
-    """First and last line of a SPECIALNETS statement and its segments"""
-    start, end = section_range(lines, "SPECIALNETS")
-    first = next((index for index in range(start, end) if lines[index].split()[:2] == ["-", name]), None)
-    if first is None:
-        fail(f"net {name} is not special")
-    last = first
+    if len(found) != 1 or lines[found[0]].split()[:1] != ["-"]:
+        fail(f"{instance} {pin} is not on the first line of exactly one net")
+    last = found[0]
     while not lines[last].rstrip().endswith(";"):
         last += 1
-    segments = []
-    for line in lines[first + 1:last + 1]:
-        found = SEGMENT.match(line)
-        if not found:
-            fail(f"special wiring not understood: {line.strip()}")
-        layer, width = found.group(2), int(found.group(3))
-        points = [(int(found.group(4)), int(found.group(5)))]
-        if found.group(6):
-            points.append((int(found.group(6)), int(found.group(7))))
-        segments.append({"layer": layer, "width": width, "points": points, "via": found.group(8)})
-    return first, last, segments
+        if last >= end:
+            fail(f"the net of {instance} {pin} is not closed")
+    return found[0], last, lines[found[0]].split()[1]
 
 
-def write_segments(header, segments):
+def wiring(lines, first, last):
+    """Tie via, via name, column, A via and far end of the A stub of a
+    revision net's wiring; the A via and the far end are None on the
+    unused tie's net"""
+    body = lines[first + 1:last + 1]
+    if not body:
+        fail(f"net {lines[first].split()[1]} has no wiring")
+    path = PATH.match(body[0])
+    if not path or (path.group(8) is None) != (len(body) > 1) or len(body) > 2:
+        fail(f"revision wiring not understood: {' '.join(line.strip() for line in body)}")
+    wired = {"tie": (int(path.group(1)), int(path.group(2))), "via": path.group(3),
+             "column": int(path.group(4)), "a": None, "far": None}
+    if path.group(5):
+        if path.group(7) != wired["via"]:
+            fail(f"the two vias of net {lines[first].split()[1]} differ")
+        wired["a"] = (int(path.group(6)), int(path.group(5)))
+        wired["far"] = wired["column"]
+    if len(body) == 2:
+        branch = BRANCH.match(body[1])
+        if not branch or wired["a"] is None or (int(branch.group(1)), int(branch.group(2))) \
+                != (wired["column"], wired["a"][1]):
+            fail(f"revision branch not understood: {body[1].strip()}")
+        wired["far"] = int(branch.group(3))
+    return wired
+
+
+def tie_path(wired):
+    """The tie's via and its stub to the column"""
+    x, y = wired["tie"]
+    return f"Metal1 ( {x} {y} ) {wired['via']} ( {wired['column']} * )"
+
+
+def link_paths(wired):
+    """The paths of a link net as the final stage writes them"""
+    (x, y), (a_x, a_y) = wired["tie"], wired["a"]
+    paths = [f"Metal1 ( {x} {y} ) {wired['via']} ( {wired['column']} * ) ( * {a_y} ) ( {a_x} * ) "
+             f"{wired['via']}"]
+    if wired["far"] != wired["column"]:
+        paths.append(f"Metal2 ( {wired['column']} {a_y} ) ( {wired['far']} * )")
+    return paths
+
+
+def write_net(header, paths):
+    """A NETS statement with its first line and regular fixed wiring"""
     out = [header]
-    for index, segment in enumerate(segments):
-        lead = "      + FIXED" if index == 0 else "      NEW"
-        points = " ".join(f"( {x} {y} )" for x, y in segment["points"])
-        via = f" {segment['via']}" if segment["via"] else ""
-        out.append(f"{lead} {segment['layer']} {segment['width']} {points}{via}")
+    for index, path in enumerate(paths):
+        out.append(f"      {'+ FIXED' if index == 0 else 'NEW'} {path}")
     out[-1] += " ;"
     return out
 
 
-def box_of(segment):
-    (x1, y1), (x2, y2) = segment["points"]
-    half = segment["width"] // 2
-    if x1 == x2:
-        return (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
-    return (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
-
-
-def holds(box, point):
-    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
-
-
-def revision_bit(lines, prefix, units):
-    """Nets, vias, stubs and link of one revision bit as drawn"""
-    link_index, link_net = net_line(lines, f"{prefix}/u_link", "A")
-    hi_index, hi_net = net_line(lines, f"{prefix}/u_hi", "L_HI")
-    lo_index, lo_net = net_line(lines, f"{prefix}/u_lo", "L_LO")
+def revision_bit(lines, prefix):
+    """Nets and wiring of one revision bit as drawn"""
+    link_first, link_last, link_net = net_statement(lines, f"{prefix}/u_link", "A")
+    hi_first, hi_last, hi_net = net_statement(lines, f"{prefix}/u_hi", "L_HI")
+    lo_first, lo_last, lo_net = net_statement(lines, f"{prefix}/u_lo", "L_LO")
     if (hi_net == link_net) == (lo_net == link_net):
         fail(f"{prefix}/u_link A is not on exactly one tie")
     used, other = ("hi", "lo") if hi_net == link_net else ("lo", "hi")
-    open_net = lo_net if used == "hi" else hi_net
-
-    _, words = component(lines, f"{prefix}/u_link")
-    width, height = cell_size(words[2])
-    x, y = int(words[6]), int(words[7])
-    link_box = (x, y, x + round(width * units), y + round(height * units))
-
-    bit = {"used": used, "other": other, "link_net": link_net, "open_net": open_net,
-           "nets": {"hi": hi_index, "lo": lo_index, "link": link_index}}
-    for key, name in (("link_wiring", link_net), ("open_wiring", open_net)):
-        bit[key] = special_net(lines, name)
-    vias = [segment for segment in bit["link_wiring"][2] + bit["open_wiring"][2] if segment["via"]]
-    wires = [segment for segment in bit["link_wiring"][2] + bit["open_wiring"][2]
-             if not segment["via"] and segment["layer"] == "Metal2"]
-    a_via = [via for via in vias if holds(link_box, via["points"][0])]
-    if len(a_via) != 1 or len(vias) != 3:
-        fail(f"{prefix} has {len(vias)} vias, {len(a_via)} of them on the buffer")
-    bit["a_via"] = a_via[0]
-    bit["open_via"] = next(segment for segment in bit["open_wiring"][2] if segment["via"])
-    bit["used_via"] = next(via for via in vias if via is not bit["a_via"] and via is not bit["open_via"])
-    stub_of = {}
-    links = []
-    for wire in wires:
-        owners = [name for name in ("a_via", "open_via", "used_via") if holds(box_of(wire), bit[name]["points"][0])]
-        if owners:
-            stub_of[owners[0]] = wire
-        else:
-            links.append(wire)
-    if len(stub_of) != 3 or len(links) != 1:
-        fail(f"{prefix} has {len(stub_of)} stubs and {len(links)} links, not three and one")
-    bit["stubs"] = stub_of
-    bit["link"] = links[0]
+    open_first, open_last = (lo_first, lo_last) if used == "hi" else (hi_first, hi_last)
+    bit = {"used": used, "other": other,
+           "link": (link_first, link_last, wiring(lines, link_first, link_last)),
+           "open": (open_first, open_last, wiring(lines, open_first, open_last))}
+    if bit["link"][2]["a"] is None or bit["open"][2]["a"] is not None:
+        fail(f"{prefix}: the link net does not reach A, or the unused tie's net does")
     return bit
 
 
-def column_link(bit, stub_name):
-    """A vertical link from the far end of a stub up or down to the A stub"""
-    stub = bit["stubs"][stub_name]
-    half = stub["width"] // 2
-    via_x = bit[stub_name]["points"][0][0]
-    ends = sorted(point[0] for point in stub["points"])
-    far = ends[0] if abs(ends[0] - via_x) > abs(ends[1] - via_x) else ends[1]
-    column = far + half if far == ends[0] else far - half
-    stub_y = stub["points"][0][1]
-    a_y = bit["stubs"]["a_via"]["points"][0][1]
-    return {"layer": "Metal2", "width": stub["width"], "via": None,
-            "points": [(column, min(stub_y, a_y) - half), (column, max(stub_y, a_y) + half)]}
+def free_column(bit):
+    """Column and the two ends of the link that the unused tie would take"""
+    opened, linked = bit["open"][2], bit["link"][2]
+    return opened["column"], opened["tie"][1], linked["a"][1]
 
 
 def units_of(lines):
@@ -179,28 +149,26 @@ def replace_statement(lines, first, last, new_lines):
 
 def move_link(lines, prefix):
     """The DEF with the link moved to the other tie's stub and the nets swapped"""
-    units = units_of(lines)
-    bit = revision_bit(lines, prefix, units)
+    bit = revision_bit(lines, prefix)
     names = {"hi": (f"{prefix}/u_hi", "L_HI"), "lo": (f"{prefix}/u_lo", "L_LO")}
     used_pin = "( {} {} )".format(escaped(names[bit["used"]][0]), names[bit["used"]][1])
     other_pin = "( {} {} )".format(escaped(names[bit["other"]][0]), names[bit["other"]][1])
 
-    link_segments = [bit["stubs"]["a_via"], bit["stubs"]["open_via"], column_link(bit, "open_via"),
-                     bit["a_via"], bit["open_via"]]
-    open_segments = [bit["stubs"]["used_via"], bit["used_via"]]
+    # The A stub keeps its far end, and the link takes the other column
+    linked, opened = bit["link"][2], bit["open"][2]
+    new_link = dict(linked, tie=opened["tie"], column=opened["column"])
+    new_open = dict(opened, tie=linked["tie"], column=linked["column"])
 
     # Later statements first, so that earlier line numbers hold
     edits = []
-    for key, segments in (("link_wiring", link_segments), ("open_wiring", open_segments)):
+    for key, paths, swap in (("link", link_paths(new_link), (used_pin, other_pin)),
+                             ("open", [tie_path(new_open)], (other_pin, used_pin))):
         first, last, _ = bit[key]
-        edits.append((first, last, write_segments(lines[first], segments)))
+        if swap[0] not in lines[first]:
+            fail(f"{prefix}: the {key} net does not name {swap[0]} on its first line")
+        edits.append((first, last, write_net(lines[first].replace(*swap), paths)))
     for first, last, new_lines in sorted(edits, reverse=True):
         lines = replace_statement(lines, first, last, new_lines)
-
-    link_index, _ = net_line(lines, f"{prefix}/u_link", "A")
-    open_index, _ = net_line(lines, *names[bit["other"]])
-    lines[link_index] = lines[link_index].replace(used_pin, other_pin)
-    lines[open_index] = lines[open_index].replace(other_pin, used_pin)
     return lines, bit
 
 
