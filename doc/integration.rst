@@ -1040,11 +1040,15 @@ The four cells are placed in core row 4, between two TopMetal1 stripes next
 to the JTAG pads, with bit 28 to the west. Both tie outputs and the buffer
 input carry a Via1 and a Metal2 stub, and one Metal2 link joins the buffer's
 stub to the stub of the used tie. Moving a link to the other stub changes
-its bit on Metal2 alone. Release 2.1 will thus give version 3 by moving the
-link of bit 28 to its tie-high stub. ``make revision-metal-change`` makes
-this change on the final layout and compares every layer: 2 of about
-562,000 Metal2 shapes differ, and every other layer and every cell is the
-same. Only bits 31:28 may change in a metal-only mask set.
+its bit on Metal2 alone. Release 2.1 will thus give version 3 by moving
+the link of bit 28 to its tie-high stub. In the final DEF the stubs and
+links are regular wiring with the status ``FIXED``, which a router leaves
+in place and the extractor reads, so each link net carries its
+parasitics, and a metal-only change keeps them so. ``make
+revision-metal-change`` makes this change on the final layout and compares
+every layer: 5 of 567,558 Metal2 shapes differ (run ``signoff_2_0_links``),
+and every other layer and every cell is the same. Only bits 31:28 may
+change in a metal-only mask set.
 
 The revision map (``revision_map.csv``) lists each bit with the instance
 and placement origin of its tie-high, tie-low and buffer cells, the used tie
@@ -1084,15 +1088,6 @@ following table with their reasons.
 
    * - Item
      - Reason
-   * - Parasitics of the revision links
-     - The four nets from a revision cell's tie to its buffer are drawn as
-       special wiring, so that the routers never move the Metal2 link, and
-       the extractor leaves special wiring out. The sign-off run finds
-       these four loaded nets without parasitics at every corner (run
-       ``signoff_2_0_mends``). A routed copy of the same shapes, added at
-       the final stage, gave each net about 1.9 fF when tried on the first
-       2.0 database. The revision check and the version-3 rewrite must then
-       take the copy as part of the link. Neither is done.
    * - Mutants at the release bars
      - One of the 30 mutants drawn over all modules holds the tie-low net
        of revision cell ``u_rev28`` at 0, its own value, which no test can

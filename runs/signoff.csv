@@ -30,7 +30,7 @@ hualpen_tsc_2,power_mw,92.8783
 hualpen_tsc_2,setup_slack_ns,0.943489
 hualpen_tsc_2,synth_cells,35274
 hualpen_tsc_2,timed_endpoints,117928
-hualpen_tsc_2,wire_length_um,3.16299e+06
+hualpen_tsc_2,wire_length_um,3.16305e+06
 hualpen_tsc_eco1,bench_burst_end_ns,2.51815e+06
 hualpen_tsc_eco1,bench_burst_start_ns,2.4371e+06
 hualpen_tsc_eco1,bench_decode_cycles,7509

@@ -39,3 +39,4 @@ record_2_0,working build of 95ced2d (2.0 final DEF 440d4b84...),--record --only 
 release_2_0,make signoff build of 95ced2d in a clean clone (2.0),sign-off run with the release bars (SIGNOFF FAIL; 25 passed; failed mutants routing parasitics electrical record),1.14,1.14,0.00,0.07,0,0,52.9,988730,release_2_0.rst
 signoff_2_0,make signoff from a clean checkout of 95ced2d (2.0),whole sign-off run of 2.0 with the extra DRC rules (SIGNOFF FAIL; 26 passed; failed parasitics electrical; routing open; DRC clean),1.14,1.14,0.00,0.07,0,0,52.9,988730,release_2_0.rst
 signoff_2_0_mends,make signoff from a clean checkout of c0397d6 (2.0 with the three mends),whole sign-off run with the extra DRC rules (SIGNOFF FAIL; 27 passed; failed parasitics; routing open; DRC clean),1.08,1.08,0.00,0.08,0,0,52.9,988746,mends_2_0.rst
+signoff_2_0_links,make signoff from a clean checkout of b316b1e (2.0 with the revision links as regular wiring),whole sign-off run with the extra DRC rules (SIGNOFF OPEN in routing; 27 passed; parasitics passed; DRC clean),1.08,1.08,0.00,0.08,0,0,52.9,988746,revision_links.rst
