@@ -175,3 +175,11 @@ bench alone. Survivor 25 still holds the tie-low net of ``u_rev28`` at 0,
 its own value.
 
 The row of ``runs/signoff.csv`` that this run rewrote is the wire length.
+
+5 Continuous integration
+========================
+
+``.ci/run`` was rehearsed in a fresh clone of commit 34febe1, the commit of
+this record's figures, with an empty HOME and a bare environment: every
+step passed, and ``make ci`` took 461 s. The commit that adds this section
+changes only the record.
