@@ -389,7 +389,7 @@ CI_FLOW_JOBS   ?= 3
 CI_NETLIST     := $(PNR_DIR)/place/$(TOP).v
 CI_FLOW_VARS   := SYNTH_THREADS=1 SIM_THREADS=1 EQUIV_THREADS=1 EARLY_JOBS=1
 CI_STEPS       := bench place early layout-ci equiv gatesim corr-bank-test sram-model \
-                  atpg-bad-inputs model-test
+                  atpg-bad-inputs model-test wide-space
 
 # Steps after placement take its database as it is (make -o), so that two
 # of them never rewrite its stamps at the same time
@@ -447,6 +447,9 @@ ci-atpg-bad-inputs: | ci-place
 
 ci-model-test: | ci-place
 	$(call ci_step,model-test,$(CI_MAKE) model-test)
+
+ci-wide-space: | ci-place
+	$(call ci_step,wide-space,$(CI_MAKE) wide-space-cases wide-space-cases-shielded)
 
 # --------------------------------------------------------------------------
 # make ci

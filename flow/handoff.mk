@@ -68,6 +68,35 @@ gds-check-faults:
 	@echo "the stream and the fill failed on their bad inputs"
 
 # ==========================================================================
+# Space beside wide lines
+# ==========================================================================
+
+# signoff/rules/wide_space.drc runs inside the sign-off command's drc
+# check. Here it runs on its layout cases alone, and must give each marker
+# that the cases ask for and no other. The kit's shielded form of the same
+# check, made from a copy of the script without the transparent option,
+# must miss the cases that it cannot see, or the cases prove nothing.
+WIDE_SPACE_DECK := signoff/rules/wide_space.drc
+WIDE_SPACE_DIR  := $(GDS_DIR)/wide_space
+
+.PHONY: wide-space-cases wide-space-cases-shielded
+wide-space-cases:
+	$(PYTHON) tests/wide_space_test.py --deck $(WIDE_SPACE_DECK) --work $(WIDE_SPACE_DIR)/own
+
+wide-space-cases-shielded:
+	@mkdir -p $(WIDE_SPACE_DIR)/shielded
+	sed 's/, transparent)/)/' $(WIDE_SPACE_DECK) > $(WIDE_SPACE_DIR)/shielded/wide_space.drc
+	@! cmp -s $(WIDE_SPACE_DECK) $(WIDE_SPACE_DIR)/shielded/wide_space.drc \
+	    || { echo "the copy still holds the transparent option"; exit 1; }
+	@if $(PYTHON) tests/wide_space_test.py --deck $(WIDE_SPACE_DIR)/shielded/wide_space.drc \
+	    --work $(WIDE_SPACE_DIR)/shielded > $(WIDE_SPACE_DIR)/shielded/test.log 2>&1; then \
+	    echo "the shielded form passed the cases"; exit 1; fi
+	@grep -q 'under: 0 markers, 1 expected' $(WIDE_SPACE_DIR)/shielded/test.log \
+	    || { tail -3 $(WIDE_SPACE_DIR)/shielded/test.log; exit 1; }
+	@grep 'FAIL' $(WIDE_SPACE_DIR)/shielded/test.log
+	@echo "the shielded form missed the cases, as it must"
+
+# ==========================================================================
 # Views
 # ==========================================================================
 

@@ -113,6 +113,7 @@ atpg-coverage: $(ATPG_DIR)/patterns.txt
 # as failed and is named.
 SIGNOFF_STAGES  := synth floorplan grid scan place cts route eco finish gds
 SIGNOFF_SCRIPTS := handoff handoff-release-faults views-check-faults gds-check-faults \
+                   wide-space-cases wide-space-cases-shielded \
                    atpg-coverage pattern-sim pattern-sim-faults atpg-bad-inputs \
                    equiv-final equiv-test-mode-fail scan-en-endpoints scan-en-endpoints-fault \
                    check-clocks check-wire-layers check-floorplan-final check-spares check-spares-faults \

@@ -121,10 +121,13 @@ set revision_wire_width    0.2
 
 # TopMetal1 (0.021 ohm/sq) and TopMetal2 (0.0145 ohm/sq) stripes of 10 um at
 # a 100 um pitch make a mesh of 0.21 and 0.145 ohm/sq, which the IR check
-# of the sign-off is to confirm against the 1.6% limit.
+# of the sign-off is to confirm against the 1.6% limit. The ring's VDD and
+# VSS lines are 10 um wide and run the length of each side, so their gap
+# follows the kit's rule TM2.bR: 5.0 um beside a TopMetal2 line wider than
+# 5.0 um over a parallel run of more than 50 um.
 set ring_layers        {TopMetal1 TopMetal2}
 set ring_width         10.0
-set ring_spacing       4.0
+set ring_spacing       5.0
 set ring_core_offset   6.0
 
 set rail_width         0.44

@@ -6,7 +6,13 @@ include = "signoff/hualpen_tsc.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The kit's extra rules run too (the default)
+# The kit's extra rules run too (the default). The kit's deck checks the
+# space beside wide metal lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) in a form
+# that finds no gap between two wide lines; the own script checks those
+# rules again in a form that does, and its markers count like the kit's.
+
+[decks]
+own = ["signoff/rules/wide_space.drc"]
 
 [vars]
 pnr = "build/pnr"
