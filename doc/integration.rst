@@ -1137,6 +1137,13 @@ following table with their reasons.
        the same black boxes. Clearing Pad.kR and Pad.d1R needs a bond pad
        drawn without TopVia2 under its opening and about 3.1 um more between
        the opening and the I/O cell, which changes the pad ring.
+   * - Whole sign-off run of the core ring change
+     - The core ring's lines are 5 um apart, as the kit's rule TM2.bR asks
+       on TopMetal2 (commit 920f4b8). The layout with that ring had no
+       whole sign-off run: the own script for the space beside wide lines
+       found no marker on its GDS, and slack and electrical passed on it
+       (runs ``wide_space_2_0`` and ``wide_space_slack``). The other
+       figures of these notes are those of the earlier ring.
    * - Spare area
      - The spare groups needed to keep every logic cell within 200 um of a
        group take more than the 1.5% of the standard-cell area that the
