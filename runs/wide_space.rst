@@ -121,3 +121,11 @@ Worst setup slack +0.943 ns and hold slack +0.078 ns equal those of
 
 ``runs/routed.png`` and ``runs/spares.png`` are drawn from the final DEF
 of this build (``make routed-picture``).
+
+6 Continuous integration
+========================
+
+Run ``ci_rehearsal_wide_space``: ``.ci/run`` in a clean clone of 920f4b8
+with an empty HOME and build folder, on this machine: 11 steps passed, 0
+failed, ``wide-space`` among them (10 s); ``make ci`` took 493 s. The
+commit after it changes only documents, records and pictures.
