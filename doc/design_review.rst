@@ -334,7 +334,7 @@ The findings are listed in the following table.
        constraints from the first stage (sections 6.1 and 11.2).
      - ``make scan-en-endpoints``, in which the fast-corner hold report of
        ``scan_capture`` has one ``scan_en`` endpoint per scan flop and clock
-       gate (8,595 of 8,595, worst +0.644 ns in run ``signoff_2_0_mends``), with
+       gate (8,595 of 8,595, worst +0.644 ns in run ``signoff_2_0_ring``), with
        ``make scan-en-endpoints-fault`` failing on constraints that hold
        ``scan_en``, and the timed scan run at the fast corner with inputs at
        0 ns (``make sdf-sim``)
@@ -371,7 +371,7 @@ The findings are listed in the following table.
        counted in utilization, which is reported with and without them
        (section 11.4).
      - the distance figures and area share of ``make check-spares``, and
-       the utilization figure of the 2.0 run. In run ``signoff_2_0_mends``
+       the utilization figure of the 2.0 run. In run ``signoff_2_0_ring``
        the cover holds (104 groups, farthest logic cell 190.1 um), but the
        logic fills the whole core around the macros, so the cover takes
        twice the estimated groups and the share is 3.17%, over the cap. The

@@ -261,16 +261,16 @@ sign-off run reports the figures of the following table.
 ====================================  ====================  ==========================================
 Figure                                Limit                 Measured
 ====================================  ====================  ==========================================
-Total power over the burst            reported              92.88 mW
-Internal, switching, leakage          reported              65.93, 26.93 and 0.02 mW
-Clock tree                            reported              19.48 mW
-Registers, logic, SRAMs, pads         reported              37.11, 12.61, 13.70 and 9.98 mW
-Energy over the burst                 reported              7,528 nJ over 81.05 us
+Total power over the burst            reported              92.87 mW
+Internal, switching, leakage          reported              65.93, 26.92 and 0.02 mW
+Clock tree                            reported              19.47 mW
+Registers, logic, SRAMs, pads         reported              37.11, 12.61, 13.69 and 9.98 mW
+Energy over the burst                 reported              7,527 nJ over 81.05 us
 Static IR drop, VDD                   1.6% (19.2 mV)        0.43% (5.13 mV)
-Static IR drop, VSS                   1.6% (19.2 mV)        0.54% (6.52 mV)
+Static IR drop, VSS                   1.6% (19.2 mV)        0.54% (6.53 mV)
 ====================================  ====================  ==========================================
 
-The figures come from run ``signoff_2_0_mends``.
+The figures come from run ``signoff_2_0_ring``.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The drop is computed with ideal supplies at the six pad pins of
@@ -328,19 +328,19 @@ port.
 Figure                                          Limit                Measured, slow / typical / fast
 ==============================================  ===================  ======================================
 ``clk_if`` arrival, mean of its port registers  3.5 ns at slow       2.290 / 1.475 / 1.010 ns
-``clk_scan`` arrival, mean of its port          reported             2.227 / 1.488 / 1.050 ns
+``clk_scan`` arrival, mean of its port          reported             2.225 / 1.487 / 1.050 ns
 registers
 ``tck`` arrival, mean of its port registers     reported             1.415 / 0.905 / 0.607 ns
 ``clk_if`` skew over its 19 port registers      1.165 ns             0.119 / 0.070 / 0.061 ns
-``clk_scan`` skew over its 8,567 port           1.2 ns               0.149 / 0.098 / 0.092 ns
+``clk_scan`` skew over its 8,567 port           1.2 ns               0.150 / 0.097 / 0.091 ns
 registers
 ``tck`` skew over its 11 port registers         3 ns                 0.241 / 0.149 / 0.092 ns
 Clock pin slew, worst of 8,701 pins, typical    150 ps               63.6 ps
 ==============================================  ===================  ======================================
 
-The figures come from run ``signoff_2_0_mends``. The project's own check
-gave an insertion of 2.231 ns for ``clk_core`` and 2.298 ns for ``clk_if``
-at the slow corner, skews of 0.275 ns and 0.271 ns, and ``tck`` 1.539 ns
+The figures come from run ``signoff_2_0_ring``. The project's own check
+gave an insertion of 2.225 ns for ``clk_core`` and 2.289 ns for ``clk_if``
+at the slow corner, skews of 0.269 ns and 0.262 ns, and ``tck`` 1.539 ns
 with a skew of 0.339 ns (same run).
 
 The project's own clock check (``make check-clocks``) measures insertion and
@@ -448,7 +448,7 @@ clocks and the spare flops have their enables tied by design and are
 counted apart. On the final database it finds 8,595 of 8,595
 endpoints, 211 enables tied by design (the 3 gates and 208 spare flops) and
 27 other ``scan_en`` endpoints at the macro enables, with a worst hold
-slack of +0.644 ns (run ``signoff_2_0_mends``, the flow's own
+slack of +0.644 ns (run ``signoff_2_0_ring``, the flow's own
 extraction). The
 check fails on constraints that hold ``scan_en`` constant
 (``make scan-en-endpoints-fault``), and so does the hand-off check on a
@@ -564,7 +564,7 @@ Revision cell                                 a fault of a revision cell, which 
 
 Test coverage is the detected faults over all faults but the redundant,
 tied, spare and revision ones, and fault coverage the detected faults over
-all. The classes of the final netlist (run ``signoff_2_0_mends``) are
+all. The classes of the final netlist (run ``signoff_2_0_ring``) are
 listed in the following table.
 
 ============================================  ==========  ===========
@@ -574,19 +574,19 @@ Detected by a capture pattern                 172,821     234,720
 Detected by the chain test                    49,383      56,747
 Proved redundant                              894         958
 Tied by a constant of the netlist             575         599
-Untestable only because of an SRAM            6,527       16,148
+Untestable only because of an SRAM            6,527       16,160
 Untestable under the test-mode constraints    3,140       5,038
 Aborted                                       13          13
 Not detected                                  1,223       1,419
 Spare cell                                    7,696       7,904
 Revision cell                                 8           8
-All faults                                    242,280     323,554
+All faults                                    242,280     323,566
 ============================================  ==========  ===========
 
 The test coverage of the scan patterns is 95.32% (92.80% uncollapsed) and
 the fault coverage 91.71%. With the TAP test, test coverage is 96.07%
 (93.67% uncollapsed), and the TAP test covers 60.08% of ``u_jtag_tap``.
-The generator writes 1,876 patterns. The TAP test is
+The generator writes 1,898 patterns. The TAP test is
 fault-simulated over the same list (``make tap-faultsim``), which gives its
 coverage of the TAP and the coverage of the scan patterns and the TAP test
 together. ``make atpg-coverage`` fails when the test coverage of the scan
@@ -643,8 +643,8 @@ The TAP test comes first, because every later step relies on the TAP
 either being held in reset or working. It takes 424 cycles (42.4 us). The
 chain test and the scan patterns are one file, with the chain test first,
 and their shift cycles take nearly all of the program's tester time: the
-chain test 2,144 cycles and the whole file 2,015,096 cycles (80.60 ms at
-25 MHz). The program takes 80.78 ms in all, parametric tests aside. Memory
+chain test 2,144 cycles and the whole file 2,038,702 cycles (81.55 ms at
+25 MHz). The program takes 81.72 ms in all, parametric tests aside. Memory
 BIST comes last, since it runs with ``test_mode`` low after a full reset
 and leaves the memories undefined. Its pattern takes 13,387 vectors
 (130.0 us).
@@ -667,9 +667,9 @@ first clock edge. Their bad input is the fast SDF with no delay on the
 the tree of release 1.1 did. The scan run must fail on it, with its failed
 checks only on pins that ``scan_en`` drives (``make sdf-scan-sim-bad``).
 On the final database every run passed at both corners with no failed
-check at any edge, and the bad input failed with 35,834 output mismatches
-and 75 setup violations at the SRAM enables that ``scan_en`` gates (run
-``signoff_2_0_mends``).
+check at any edge, and the bad input failed with 38,285 output mismatches
+and 88 setup violations at the SRAM enables that ``scan_en`` gates (run
+``signoff_2_0_ring``).
 
 6.6 TAP test
 ------------
@@ -712,7 +712,7 @@ fault simulation (section 6.4). On the final netlist it must pass, and it
 must fail at its cycle on an IDCODE with one bit flipped (``make tap-sim``
 and ``make tap-sim-bad``). On the final netlist it passes, and the
 flipped bit fails the run at cycle 28, on ``tdo`` alone (run
-``signoff_2_0_mends``).
+``signoff_2_0_ring``).
 
 7 TAP and memory BIST
 =====================
@@ -1008,10 +1008,10 @@ layout lies within 200 um (Manhattan) of the centroid of a group. The spare
 check (``make check-spares``) reports the number of groups and their share
 of the standard-cell area. The layout holds 104 groups (1,976 cells,
 30,380 um2), and the farthest logic cell lies 190.1 um from a group (run
-``signoff_2_0_mends``). Their share, 3.17% of the standard-cell area, is over the
-cap of 1.5% set in the Hualpen-TSC design specification, section 11.4, and
-stays an open item (section 11). Core utilization is 52.40% without the
-spares and 52.91% with them.
+``signoff_2_0_ring``). Their share, 3.17% of the standard-cell area, is
+over the cap of 1.5% set in the Hualpen-TSC design specification, section
+11.4, and stays an open item (section 11). Core utilization is 52.40%
+without the spares and 52.91% with them.
 
 The spare map (``spare_map.csv``) lists every spare cell with its cell, its
 group and the placement origin (``x``, ``y``) in um from the die's lower left
@@ -1046,7 +1046,7 @@ links are regular wiring with the status ``FIXED``, which a router leaves
 in place and the extractor reads, so each link net carries its
 parasitics, and a metal-only change keeps them so. ``make
 revision-metal-change`` makes this change on the final layout and compares
-every layer: 5 of 567,558 Metal2 shapes differ (run ``signoff_2_0_links``),
+every layer: 5 of 567,536 Metal2 shapes differ (run ``signoff_2_0_ring``),
 and every other layer and every cell is the same. Only bits 31:28 may
 change in a metal-only mask set.
 
@@ -1093,7 +1093,7 @@ following table with their reasons.
        of revision cell ``u_rev28`` at 0, its own value, which no test can
        tell apart. The bench catches 25 of 30 (83.3% against the release
        bar of 85%) and 17 of 20 in control logic (run
-       ``signoff_2_0_mends``).
+       ``signoff_2_0_ring``).
    * - Signal layers at the ports
      - The sign-off command's layer check reports the 35 signal ports as
        nets above Metal5, as it did on 1.0 to 1.3. Each is a signal port
@@ -1137,13 +1137,6 @@ following table with their reasons.
        the same black boxes. Clearing Pad.kR and Pad.d1R needs a bond pad
        drawn without TopVia2 under its opening and about 3.1 um more between
        the opening and the I/O cell, which changes the pad ring.
-   * - Whole sign-off run of the core ring change
-     - The core ring's lines are 5 um apart, as the kit's rule TM2.bR asks
-       on TopMetal2 (commit 920f4b8). The layout with that ring had no
-       whole sign-off run: the own script for the space beside wide lines
-       found no marker on its GDS, and slack and electrical passed on it
-       (runs ``wide_space_2_0`` and ``wide_space_slack``). The other
-       figures of these notes are those of the earlier ring.
    * - Spare area
      - The spare groups needed to keep every logic cell within 200 um of a
        group take more than the 1.5% of the standard-cell area that the

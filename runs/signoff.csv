@@ -18,7 +18,7 @@ hualpen_tsc,wire_length_um,3.02543e+06
 hualpen_tsc_2,bench_burst_end_ns,2.51815e+06
 hualpen_tsc_2,bench_burst_start_ns,2.4371e+06
 hualpen_tsc_2,bench_decode_cycles,7509
-hualpen_tsc_2,cell_area_um2,988746
+hualpen_tsc_2,cell_area_um2,988770
 hualpen_tsc_2,core_area_um2,5.95326e+06
 hualpen_tsc_2,die_area_um2,1.01251e+07
 hualpen_tsc_2,excepted_endpoints,1464
@@ -26,11 +26,11 @@ hualpen_tsc_2,exceptions,19
 hualpen_tsc_2,hold_slack_ns,0.078256
 hualpen_tsc_2,max_delays_ns,9.708
 hualpen_tsc_2,period_ns,9.708
-hualpen_tsc_2,power_mw,92.8783
-hualpen_tsc_2,setup_slack_ns,0.943489
+hualpen_tsc_2,power_mw,92.8697
+hualpen_tsc_2,setup_slack_ns,0.943485
 hualpen_tsc_2,synth_cells,35274
 hualpen_tsc_2,timed_endpoints,117928
-hualpen_tsc_2,wire_length_um,3.16305e+06
+hualpen_tsc_2,wire_length_um,3.16318e+06
 hualpen_tsc_eco1,bench_burst_end_ns,2.51815e+06
 hualpen_tsc_eco1,bench_burst_start_ns,2.4371e+06
 hualpen_tsc_eco1,bench_decode_cycles,7509

@@ -42,3 +42,4 @@ signoff_2_0_mends,make signoff from a clean checkout of c0397d6 (2.0 with the th
 signoff_2_0_links,make signoff from a clean checkout of b316b1e (2.0 with the revision links as regular wiring),whole sign-off run with the extra DRC rules (SIGNOFF OPEN in routing; 27 passed; parasitics passed; DRC clean),1.08,1.08,0.00,0.08,0,0,52.9,988746,revision_links.rst
 wide_space_2_0,working-tree build of 920f4b8 (core ring 5 um apart),own wide-line DRC script on the final GDS (old GDS 2 TM2.bR markers; new GDS none),,,,,not measured,0 (own script only),,,wide_space.rst
 wide_space_slack,working-tree build of 920f4b8,signoff --only slack and electrical (SIGNOFF PARTIAL; 2 passed; worst setup +0.943 ns over all modes),,,,0.08,not measured,not run,,,wide_space.rst
+signoff_2_0_ring,make signoff from a clean checkout of 1d4932c (core ring 5 um apart),whole sign-off run with the extra DRC rules and the own wide-line script (SIGNOFF OPEN in routing; 27 passed; DRC and own/wide_space clean),1.08,1.08,0.00,0.08,0,0,52.9,988770,ring_signoff.rst
