@@ -123,3 +123,12 @@ area, the power, the setup slack and the wire length.
 - The routing top-layer row, a tool row (section 2).
 - The lock check in the clone (not applicable there); it passed alone in
   the working checkout.
+
+5 Continuous integration
+========================
+
+Run ``ci_rehearsal_ring``: ``.ci/run`` in a clean clone of e2262e9, the
+commit that records this run, with an empty HOME and build folder and a
+bare environment, on this machine: 11 steps passed, 0 failed;
+``make ci`` took 524 s. The commit after it changes only this record and
+the README.
